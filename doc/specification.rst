@@ -295,3 +295,66 @@ Timing
    view is typical only, so the window read is registered in the bank group.
    The parser's two-sequence loop and the 32-bit hash multiply are pipelined
    to 0.72 ns. Figures that rest on the SRAM views are estimates.
+
+Floorplan
+---------
+
+The outline is a bounding box *W* by *H* at 3:2 with its upper-right quarter
+removed for the sequence encoder. Until the RTL freeze the box is 345 um by
+230 um, so the notch spans x from 172.5 to 345 um and y from 115 to 230 um, and
+the L covers 59,513 um2. With about 8,000 um2 of standard cells and 22,906
+um2 of macros (eight window macros of 33.25 by 84 um and two hash macros of
+8.36 by 33.6 um) this gives the planned 52% utilization over the L. Sign-off
+counts the bounding box for ``die_area_um2`` and ``utilisation_pct``, so our
+floorplan check measures utilization as standard-cell, tap and macro area over
+the L-shaped core. The die-area goal fixed at the RTL freeze is the bounding
+box's area.
+
+The notch is kept free of rows, cells and wires on every layer, either as a
+rectilinear die or as placement and routing blockages, and the hand-off LEF is
+an L so that the encoder and the candidate wiring can use the notch.
+
+Each window macro has its pins on one long edge in M4 and blocks M1 to M4, so
+signals may cross it in M5 to M7. Orientations are R0 and MY only, so that the
+pin edges stay vertical.
+
+==================  ============================  ===============================================
+region              place                         contents
+==================  ============================  ===============================================
+even banks 0 2 4 6  left leg, flush north         two columns of two macros facing a 40 um
+                                                  channel (west column MY, east column R0), with
+                                                  the even-row read muxes and registers in it
+odd banks 1 3 5 7   bottom band, flush south      two facing pairs, each around a 40 um channel,
+                    and east                      with the odd-row read muxes above them
+datapath            inner corner of the L         copy engine, match verification and the rehash
+                                                  window reads, between the two bank groups
+input logic         south-west                    stream input registers, token parser, new-data
+                                                  buffer, APB and scan logic
+hash table          west of the notch             the two hash macros with pins facing the logic,
+                                                  the rehash lanes and lookups, next to the
+                                                  candidate link
+==================  ============================  ===============================================
+
+A row-pair read always takes one even and one odd row, so each read port
+takes exactly one bank of each group. The 2,048 bits at the macros become 512
+bits out of each group (256 for each read port), and 1,024 bits reach the
+datapath. The 256-bit write bus runs from the corner to both groups.
+
+Both streams enter on the west edge below the even group. APB, scan, clocks
+and resets are on the south edge west of the odd group, and the candidate link
+is split over the notch's two inner edges. The power grid has M1 rails, straps
+on the lower layers over and between the macros, and an M8 and M9 mesh that
+carries power only and holds the block's supply pins. Signals use M1 to M7.
+The core clock enters on the south edge, and one balanced tree reaches the
+SRAMs and the flip-flops.
+
+Verification
+------------
+
+A Python reference model of decode, rehash and match finding gives the
+testbench its expected candidate records and counter values. The top-level
+testbench is self-checking and drives only the ports. Its runs are listed in
+the design review table against the cases they cover, and the workload run
+measures ``decode_bytes_per_cycle``, ``rehash_cycles`` and
+``lookup_latency_cycles`` and gives the activity for power. Each unit also
+has a short bench of its own under ``tests/unit``.

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second reading of the plan and the
+requirements added cases R2-1 to R2-5. Each row gives the failing case, its
+severity, the fix that is now in the specification, and the bench run or flow
+run that covers it. Bench runs are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - One sequence a cycle with 16-byte copy paths gives 10.7 bytes a cycle
+       on alternating (4, 4) and (4, 20) sequences and about 14 on geometric
+       lengths, below the required 16. A mix without tokens over 16 bytes hid
+       this.
+     - serious
+     - Two sequences a cycle in the parser and the copy engine, two window
+       read ports and 32 output bytes a cycle. A match that continues uses the
+       rows already read.
+     - ``test=workload`` prints ``decode_bytes_per_cycle`` against the goal of
+       16; ``test=alternating`` checks both alternating cases.
+   * - DR-2
+     - New data or a decode whose length is not a multiple of 32 leaves its
+       last row in the accumulator. Lookups wait for bytes that never come,
+       and the rehash reads stale bytes.
+     - serious
+     - At the end of the decode and at ``new_tlast`` the last partial row is
+       read, merged and written, and the last lookups cap the verify length at
+       the bytes left.
+     - ``test=lengths``
+   * - DR-3
+     - Appends run ahead of the lookups, so a way 65,534 bytes back can be
+       verified against bytes already overwritten, or at offset 0.
+     - serious
+     - Appends are held to 64 bytes ahead of the oldest unfinished lookup, and
+       ways with offset 0 or above 65,472 are dropped.
+     - ``test=reach``
+   * - DR-4
+     - After the window wraps, a match at offset 65,530 reads bytes of the
+       row being filled. Forwarding that row whole returns unwritten bytes in
+       place of the history still in the SRAM.
+     - serious
+     - The partly filled row is forwarded byte by byte, and bytes not yet
+       produced come from the SRAM.
+     - ``test=reach`` (offsets 65,505 to 65,535 after the wrap)
+   * - DR-5
+     - A format error stops the parser with most of the packet left in the
+       DMA. After a core reset alone in mid-packet the parser takes literal
+       bytes as a block size word.
+     - serious
+     - On an error the parser drains up to ``cmp_tlast``. The interface
+       specification states that a core reset loses the packet, and the
+       engine has drain commands.
+     - ``test=errors``, ``test=resets``
+   * - DR-6
+     - Synchronously reset ready and valid flops stay high in the first reset
+       cycle, so a beat or record is handed over and lost.
+     - minor
+     - The three handshake outputs are gated by the synchronized reset.
+     - ``test=resets`` asserts no handshake during the internal reset.
+   * - DR-7
+     - With the die equal to the bounding box, the abstract covers the notch
+       and sign-off reads 39% utilization against the L's 52%.
+     - serious
+     - The notch is kept free (rectilinear die or blockages on every layer),
+       the hand-off LEF is an L, utilization over the L comes from our own
+       script, and the die-area goal is the bounding box's.
+     - Floorplan check in CI (``make check-floorplan``); the LEF check comes
+       with the hand-off views.
+   * - DR-8
+     - The plan allowed 0.84 ns of logic a cycle, but a scan flip-flop's
+       clock-to-output and setup leave about 0.72 ns.
+     - minor
+     - Budget restated, and the parser loop and hash multiply are pipelined
+       to it.
+     - Placed timing at the slow corner with scan flip-flops, in the
+       placement run record.
+   * - DR-9
+     - Sign-off adds the locked macro power to the macro's own Liberty power,
+       so each SRAM counts about 8 mW.
+     - minor
+     - No change: the analysis is then at least as severe as required. The
+       documents state the figures used.
+     - The IR-drop run record, once the block is routed.
+   * - DR-10
+     - The locked cell ceiling of 100,000 lets a netlist twice the planned
+       size pass, and no lock holds the SLVT share.
+     - minor
+     - The lock stays a ceiling. Placed cells against 50,000 and the SLVT
+       share are measured by our own script.
+     - Floorplan check in CI fails above 25% SLVT.
+   * - R2-1
+     - After a failed decode, a ``new_`` packet already offered for the
+       failed run is taken by the next run's match phase.
+     - serious
+     - ``DRAIN_NEW`` discards ``new_`` beats up to ``new_tlast``, and the
+       interface specification tells software to use it after a failed run.
+     - ``test=errors`` (two runs around a decode error)
+   * - R2-2
+     - A reset synchronizer with an asynchronous clear would drop the ready
+       and valid outputs between clock edges, inside the neighbours' setup
+       window.
+     - serious
+     - Both edges of each reset are synchronized by plain flip-flops, and the
+       outputs change only on ``core_clk``.
+     - ``test=resets``; the reset crossing check of sign-off.
+   * - R2-3
+     - Fifteen (1, 4) sequences and one (1, 180) sequence average 8 bytes a
+       token but give 13.5 bytes a cycle if one match copies only 16 bytes a
+       cycle.
+     - serious
+     - One match copies up to 32 bytes a cycle, short offsets included.
+     - ``test=alternating``
+   * - R2-4
+     - With a history that does not end on a beat boundary, the 64-byte lead
+       counted on accepted bytes blocks the beat that would complete the row
+       a lookup waits for.
+     - serious
+     - The lead is counted on rows written, and the bytes of a beat beyond
+       the row it completes wait in the new-data buffer.
+     - ``test=lengths`` (history ends at every residue mod 16)
+   * - R2-5
+     - A packet that ends inside a block leaves the parser waiting, or it
+       decodes the next packet as the rest of the block.
+     - serious
+     - Error code 4, and no drain when the ``cmp_tlast`` beat was already
+       taken.
+     - ``test=errors`` (truncation at every point of a sequence)
