@@ -1,0 +1,67 @@
+# Unit bench of the copy engine with the history window.
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/copy
+SEED  ?= 1
+
+SOURCES := $(ROOT)/tb/models/fakeram7_256x256.sv \
+           $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv \
+           $(ROOT)/rtl/clock_gate.sv \
+           $(ROOT)/rtl/window_bank.sv \
+           $(ROOT)/rtl/history_window.sv \
+           $(ROOT)/rtl/copy_planner.sv \
+           $(ROOT)/rtl/copy_lane_control.sv \
+           $(ROOT)/rtl/copy_source_select.sv \
+           $(ROOT)/rtl/copy_literal_align.sv \
+           $(ROOT)/rtl/copy_assembler.sv \
+           $(ROOT)/rtl/copy_engine.sv \
+           $(ROOT)/tests/unit/copy_engine/tb_copy_engine.sv
+
+VERILATOR_FLAGS := --binary --timing --assert -j 2 --threads 1 \
+                   --x-assign unique --x-initial unique \
+                   -Wno-fatal -Wno-MULTIDRIVEN --top tb_copy_engine
+
+RUN_FLAGS := +verilator+seed+$(SEED) +verilator+rand+reset+2
+
+CASES := directed random geometric alternating groups long
+
+.PHONY: all run build cases throughput abort corrupt
+
+all: run
+
+build: $(BUILD)/obj/Vtb_copy_engine
+
+$(BUILD)/obj/Vtb_copy_engine: $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj $(SOURCES) > $(BUILD)/build.log 2>&1 || (tail -40 $(BUILD)/build.log; false)
+
+$(BUILD)/cases/%/meta.txt: gen_copy_cases.py
+	python3 gen_copy_cases.py $* $(BUILD)/cases/$* --seed $(SEED)
+
+# one decode of 600 KB, so the 18-bit positions wrap twice
+$(BUILD)/cases/long/meta.txt: gen_copy_cases.py
+	python3 gen_copy_cases.py geometric $(BUILD)/cases/long --size 600000 --seed $(SEED)
+
+cases: $(foreach case,$(CASES),$(BUILD)/cases/$(case)/meta.txt)
+
+# every case with random queue gaps, then the throughput cases with full queues
+run: build cases
+	for case in $(CASES); do \
+	  $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +case=$(BUILD)/cases/$$case +name=$$case || exit 1; \
+	done
+	$(MAKE) --no-print-directory throughput
+	$(MAKE) --no-print-directory abort
+
+throughput: build cases
+	for case in geometric alternating groups directed; do \
+	  $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +case=$(BUILD)/cases/$$case +name=$$case || exit 1; \
+	done
+
+# each long decode is first aborted part way, then run in full
+abort: build cases
+	for case in directed random; do \
+	  $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +abort +case=$(BUILD)/cases/$$case +name=$$case-abort || exit 1; \
+	done
+
+# the checker must fail when one expected byte is changed
+corrupt: build cases
+	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +corrupt +case=$(BUILD)/cases/directed +name=corrupt

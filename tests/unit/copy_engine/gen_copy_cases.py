@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+"""Command streams and expected output for the copy engine unit bench.
+
+Each case is a folder with meta.txt (one line per decode: commands, literal
+bytes, output bytes), cmds.hex (lit_len, match_len, offset, last packed as
+{last, offset, match_len, lit_len}), lits.hex and out.hex (one byte a line).
+"""
+
+import argparse
+import os
+import random
+
+MAX_LIT = 64
+MAX_MATCH = 65535
+MAX_OFFSET = 65535
+
+
+class Decode:
+    """Builds one decode and its byte-exact output."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.cmds = []
+        self.lits = []
+        self.out = bytearray()
+
+    def literal_bytes(self, count):
+        return [self.rng.randrange(256) for _ in range(count)]
+
+    def add(self, lit_len, match_len, offset):
+        """Appends one sequence, split the way the parser splits it."""
+        while lit_len > MAX_LIT:
+            self.emit(MAX_LIT, 0, self.rng.randrange(1, 65536))
+            lit_len -= MAX_LIT
+        if match_len == 0:
+            if lit_len > 0:
+                self.emit(lit_len, 0, self.rng.randrange(1, 65536))
+            return
+        offset = max(1, min(offset, len(self.out) + lit_len, MAX_OFFSET))
+        first = True
+        while match_len > 0:
+            part = min(match_len, MAX_MATCH)
+            self.emit(lit_len if first else 0, part, offset)
+            first = False
+            match_len -= part
+
+    def emit(self, lit_len, match_len, offset):
+        data = self.literal_bytes(lit_len)
+        self.lits.extend(data)
+        self.out.extend(data)
+        if match_len:
+            assert 1 <= offset <= min(len(self.out), MAX_OFFSET)
+            for _ in range(match_len):
+                self.out.append(self.out[-offset])
+        self.cmds.append([lit_len, match_len, offset if match_len else offset & 0xFFFF, 0])
+
+    def finish(self):
+        if not self.cmds:
+            self.cmds.append([0, 0, 0, 1])
+        else:
+            self.cmds[-1][3] = 1
+
+
+def geometric(rng, mean):
+    """Geometric count from 0 with the given mean."""
+    p = 1.0 / (mean + 1.0)
+    count = 0
+    while rng.random() > p:
+        count += 1
+    return count
+
+
+def random_offset(rng, low, high, produced):
+    """Offset drawn from low to high, but never beyond the bytes produced."""
+    high = min(high, produced, MAX_OFFSET)
+    low = min(low, high)
+    return rng.randint(max(low, 1), max(high, 1))
+
+
+def mixed_offset(rng, produced):
+    pick = rng.random()
+    if pick < 0.10:
+        return random_offset(rng, 1, 15, produced)
+    if pick < 0.33:
+        return random_offset(rng, 16, 63, produced)
+    return random_offset(rng, 64, MAX_OFFSET, produced)
+
+
+def workload_geometric(rng, size):
+    dec = Decode(rng)
+    dec.add(16, 0, 1)
+    while len(dec.out) < size:
+        lit = geometric(rng, 8)
+        match = 4 + geometric(rng, 4)
+        dec.add(lit, match, mixed_offset(rng, len(dec.out) + lit))
+    dec.finish()
+    return [dec]
+
+
+def workload_alternating(rng, size):
+    dec = Decode(rng)
+    dec.add(16, 0, 1)
+    index = 0
+    while len(dec.out) < size:
+        match = 4 if index % 2 == 0 else 20
+        dec.add(4, match, random_offset(rng, 1, MAX_OFFSET, len(dec.out) + 4))
+        index += 1
+    dec.finish()
+    return [dec]
+
+
+def workload_groups(rng, size):
+    dec = Decode(rng)
+    dec.add(16, 0, 1)
+    index = 0
+    while len(dec.out) < size:
+        match = 180 if index % 16 == 15 else 4
+        dec.add(1, match, random_offset(rng, 1, MAX_OFFSET, len(dec.out) + 1))
+        index += 1
+    dec.finish()
+    return [dec]
+
+
+def workload_directed(rng):
+    decodes = []
+
+    # empty decode, one byte, one row, one row plus one
+    for total in (0, 1, 31, 32, 33):
+        dec = Decode(rng)
+        if total:
+            dec.add(min(total, 64), 0, 1)
+        dec.finish()
+        decodes.append(dec)
+
+    # every short offset with long and short matches
+    dec = Decode(rng)
+    dec.add(40, 0, 1)
+    for offset in range(1, 40):
+        for match in (4, offset - 1, offset, offset + 1, 33, 70):
+            if match >= 1:
+                dec.add(rng.randint(0, 5), match, offset)
+    for offset in range(1, 33):
+        dec.add(0, 300, offset)
+    dec.finish()
+    decodes.append(dec)
+
+    # literal runs of every length, then matches right behind them
+    dec = Decode(rng)
+    dec.add(10, 0, 1)
+    for lit in range(0, 70):
+        dec.add(lit, rng.choice([0, 4, 5, 17, 32, 64]), rng.randint(1, 80))
+    dec.finish()
+    decodes.append(dec)
+
+    # wrapped window: offsets 65505 to 65535 reach the unwritten part of a row
+    dec = Decode(rng)
+    dec.add(64, 0, 1)
+    while len(dec.out) < 70000:
+        lit = rng.randint(0, 64)
+        dec.add(lit, rng.randint(0, 40), random_offset(rng, 1, MAX_OFFSET, len(dec.out) + lit))
+    for _ in range(600):
+        dec.add(rng.randint(0, 6), rng.randint(4, 40), rng.randint(65505, 65535))
+    for offset in range(65505, 65536):
+        for lit in range(0, 34, 3):
+            dec.add(lit, rng.randint(1, 12), offset)
+    dec.finish()
+    decodes.append(dec)
+
+    # long matches, one longer than a command can hold
+    dec = Decode(rng)
+    dec.add(64, 0, 1)
+    dec.add(3, 70000, 37)
+    dec.add(0, 65535, 64)
+    dec.add(9, 1000, 1)
+    dec.add(1, 5000, 20000)
+    dec.add(5, 3, 0)
+    dec.finish()
+    decodes.append(dec)
+    return decodes
+
+
+def workload_random(rng, count):
+    decodes = []
+    for _ in range(count):
+        dec = Decode(rng)
+        size = rng.choice([0, 5, 100, 1000, 5000, 20000, 80000])
+        if size:
+            dec.add(rng.randint(1, 64), 0, 1)
+        style = rng.random()
+        while len(dec.out) < size:
+            lit = rng.choice([0, 0, 1, 2, 3, 4, 8, rng.randint(0, 64), rng.randint(0, 200)])
+            match = rng.choice([0, 4, 5, 6, 8, rng.randint(4, 40), rng.randint(4, 300)])
+            if style < 0.3:
+                offset = rng.randint(1, 40)
+            elif style < 0.6:
+                offset = rng.randint(1, 300)
+            else:
+                offset = random_offset(rng, 1, MAX_OFFSET, len(dec.out) + lit)
+            dec.add(lit, match, offset)
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
+def write_case(folder, decodes):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "meta.txt"), "w") as meta, \
+         open(os.path.join(folder, "cmds.hex"), "w") as cmds, \
+         open(os.path.join(folder, "lits.hex"), "w") as lits, \
+         open(os.path.join(folder, "out.hex"), "w") as out:
+        for dec in decodes:
+            meta.write(f"{len(dec.cmds)} {len(dec.lits)} {len(dec.out)}\n")
+            for lit_len, match_len, offset, last in dec.cmds:
+                word = (last << 39) | (offset << 23) | (match_len << 7) | lit_len
+                cmds.write(f"{word:010x}\n")
+            lits.write("".join(f"{b:02x}\n" for b in dec.lits))
+            out.write("".join(f"{b:02x}\n" for b in dec.out))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=["geometric", "alternating", "groups", "directed", "random"])
+    parser.add_argument("folder")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--size", type=int, default=150000)
+    parser.add_argument("--count", type=int, default=12)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    if args.case == "geometric":
+        decodes = workload_geometric(rng, args.size)
+    elif args.case == "alternating":
+        decodes = workload_alternating(rng, args.size)
+    elif args.case == "groups":
+        decodes = workload_groups(rng, args.size)
+    elif args.case == "directed":
+        decodes = workload_directed(rng)
+    else:
+        decodes = workload_random(rng, args.count)
+    write_case(args.folder, decodes)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,550 @@
+// Unit bench of the copy engine with the history window and its banks
+module tb_copy_engine;
+
+  localparam int MAX_COMMANDS = 1 << 20;
+  localparam int MAX_BYTES    = 1 << 22;
+  localparam int MAX_DECODES  = 256;
+  localparam int LIT_CAPACITY = 128;
+  localparam int CMD_CAPACITY = 4;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #1 clk = ~clk;
+
+  // case data
+  logic [39:0] cmd_mem [MAX_COMMANDS];
+  logic [7:0]  lit_mem [MAX_BYTES];
+  logic [7:0]  out_mem [MAX_BYTES];
+  int          decode_cmds [MAX_DECODES];
+  int          decode_lits [MAX_DECODES];
+  int          decode_out  [MAX_DECODES];
+  int          decode_total;
+
+  string case_dir;
+  string case_name;
+  int    full_mode;
+  int    corrupt;
+  int    abort_mode;
+  int    seed;
+
+  // engine and window
+  logic              dec_start;
+  logic              dec_abort;
+  logic [1:0]        cmd_count;
+  logic [1:0][6:0]   cmd_lit_len;
+  logic [1:0][15:0]  cmd_match_len;
+  logic [1:0][15:0]  cmd_offset;
+  logic [1:0]        cmd_last;
+  logic [1:0]        cmd_pop;
+  logic [255:0]      lit_data;
+  logic [7:0]        lit_count;
+  logic [5:0]        lit_pop;
+  logic [1:0]        win_rd_en;
+  logic [1:0][10:0]  win_rd_row;
+  logic [1:0][511:0] win_rd_data;
+  logic              copy_wr_en;
+  logic [10:0]       copy_wr_row;
+  logic [255:0]      copy_wr_data;
+  logic [5:0]        out_bytes;
+  logic              copy_done;
+
+  logic              init_active;
+  logic              init_wr_en;
+  logic [10:0]       init_wr_row;
+  logic [255:0]      init_wr_data;
+
+  copy_engine u_copy (
+    .clk           (clk),
+    .rst           (rst),
+    .dec_start     (dec_start),
+    .dec_abort     (dec_abort),
+    .cmd_count     (cmd_count),
+    .cmd_lit_len   (cmd_lit_len),
+    .cmd_match_len (cmd_match_len),
+    .cmd_offset    (cmd_offset),
+    .cmd_last      (cmd_last),
+    .cmd_pop       (cmd_pop),
+    .lit_data      (lit_data),
+    .lit_count     (lit_count),
+    .lit_pop       (lit_pop),
+    .win_rd_en     (win_rd_en),
+    .win_rd_row    (win_rd_row),
+    .win_rd_data   (win_rd_data),
+    .win_wr_en     (copy_wr_en),
+    .win_wr_row    (copy_wr_row),
+    .win_wr_data   (copy_wr_data),
+    .out_bytes     (out_bytes),
+    .copy_done     (copy_done)
+  );
+
+  history_window u_window (
+    .clk       (clk),
+    .scan_mode (1'b0),
+    .scan_en   (1'b0),
+    .rd_en     (init_active ? 2'b00 : win_rd_en),
+    .rd_row    (win_rd_row),
+    .rd_data   (win_rd_data),
+    .wr_en     (init_active ? init_wr_en : copy_wr_en),
+    .wr_row    (init_active ? init_wr_row : copy_wr_row),
+    .wr_data   (init_active ? init_wr_data : copy_wr_data)
+  );
+
+  // parser queue model, state changes only at the clock edge
+  int cmd_base;
+  int lit_base;
+  int out_base;
+  int cmd_total;
+  int lit_total;
+  int out_total;
+  int cmd_head;
+  int cmd_tail;
+  int lit_head;
+  int lit_tail;
+  int lit_needed;
+  bit feeding;
+  logic [255:0] lit_noise;
+
+  function automatic logic [39:0] command(input int index);
+    return cmd_mem[cmd_base + index];
+  endfunction
+
+  always_comb begin
+    int shown;
+    shown = cmd_tail - cmd_head;
+    cmd_count = (shown > 2) ? 2'd2 : 2'(shown);
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [39:0] word;
+      word = (slot < shown) ? command(cmd_head + slot) : 40'(lit_noise);
+      cmd_lit_len[slot]   = word[6:0];
+      cmd_match_len[slot] = word[22:7];
+      cmd_offset[slot]    = word[38:23];
+      cmd_last[slot]      = word[39];
+    end
+    lit_count = 8'(lit_tail - lit_head);
+    for (int index = 0; index < 32; index++) begin
+      if (lit_head + index < lit_tail) begin
+        lit_data[8 * index +: 8] = lit_mem[lit_base + lit_head + index];
+      end
+      else begin
+        lit_data[8 * index +: 8] = lit_noise[8 * index +: 8];
+      end
+    end
+  end
+
+  int errors;
+  int checks;
+
+  always @(posedge clk) begin
+    int new_cmd_head;
+    int new_lit_head;
+    int budget;
+    for (int index = 0; index < 8; index++) begin
+      lit_noise[32 * index +: 32] <= $urandom;
+    end
+    if (feeding) begin
+      if (int'(cmd_pop) > int'(cmd_count)) begin
+        $error("cmd_pop %0d above cmd_count %0d", cmd_pop, cmd_count);
+        errors++;
+      end
+      if (int'(lit_pop) > int'(lit_count) || lit_pop > 6'd32) begin
+        $error("lit_pop %0d above lit_count %0d", lit_pop, lit_count);
+        errors++;
+      end
+      new_cmd_head = cmd_head + int'(cmd_pop);
+      new_lit_head = lit_head + int'(lit_pop);
+      if (full_mode != 0) begin
+        lit_tail <= (new_lit_head + LIT_CAPACITY < lit_total) ? new_lit_head + LIT_CAPACITY : lit_total;
+      end
+      else begin
+        budget = ($urandom_range(0, 9) < 3) ? 0 : $urandom_range(1, 16);
+        if (lit_tail + budget > new_lit_head + LIT_CAPACITY) begin
+          budget = new_lit_head + LIT_CAPACITY - lit_tail;
+        end
+        if (lit_tail + budget > lit_total) begin
+          budget = lit_total - lit_tail;
+        end
+        lit_tail <= lit_tail + budget;
+      end
+      // a command is pushed only once its literals are all queued
+      if (cmd_tail < cmd_total && cmd_tail - new_cmd_head < CMD_CAPACITY
+          && lit_needed + int'(command(cmd_tail)[6:0]) <= lit_tail
+          && (full_mode != 0 || $urandom_range(0, 3) != 0)) begin
+        cmd_tail   <= cmd_tail + 1;
+        lit_needed <= lit_needed + int'(command(cmd_tail)[6:0]);
+        if (full_mode != 0 && cmd_tail + 1 < cmd_total && cmd_tail + 1 - new_cmd_head < CMD_CAPACITY
+            && lit_needed + int'(command(cmd_tail)[6:0]) + int'(command(cmd_tail + 1)[6:0]) <= lit_tail) begin
+          cmd_tail   <= cmd_tail + 2;
+          lit_needed <= lit_needed + int'(command(cmd_tail)[6:0]) + int'(command(cmd_tail + 1)[6:0]);
+        end
+      end
+      cmd_head <= new_cmd_head;
+      lit_head <= new_lit_head;
+    end
+  end
+
+  // shadow of the window and the row checker
+  logic [255:0] shadow [2048];
+  int           rows_written;
+  int           bytes_out;
+  int           done_count;
+  longint       cycle;
+  longint       first_cycle;
+  longint       last_cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (init_active && init_wr_en) begin
+      shadow[init_wr_row] <= init_wr_data;
+    end
+    if (!init_active && copy_wr_en) begin
+      logic [255:0] expected;
+      int           row;
+      row = rows_written;
+      for (int lane = 0; lane < 32; lane++) begin
+        int position;
+        position = 32 * row + lane;
+        if (position < out_total) begin
+          expected[8 * lane +: 8] = out_mem[out_base + position] ^ ((corrupt != 0 && position == out_total / 2) ? 8'h01 : 8'h00);
+        end
+        else begin
+          expected[8 * lane +: 8] = shadow[row % 2048][8 * lane +: 8];
+        end
+      end
+      checks <= checks + 1;
+      if (copy_wr_row != 11'(row % 2048)) begin
+        $error("write of row %0d went to window row %0d", row, copy_wr_row);
+        errors++;
+      end
+      else if (copy_wr_data != expected) begin
+        $error("row %0d (positions %0d to %0d) differs:\n  got      %h\n  expected %h",
+               row, 32 * row, 32 * row + 31, copy_wr_data, expected);
+        errors++;
+      end
+      shadow[copy_wr_row] <= copy_wr_data;
+      rows_written <= rows_written + 1;
+    end
+    if (out_bytes != 6'd0) begin
+      if (first_cycle < 0) begin
+        first_cycle <= cycle;
+      end
+      last_cycle <= cycle;
+      bytes_out  <= bytes_out + int'(out_bytes);
+    end
+    if (copy_done) begin
+      done_count <= done_count + 1;
+    end
+  end
+
+  // plan trace for debugging
+  always @(posedge clk) begin
+    if ($test$plusargs("trace") && u_copy.u_planner.plan_valid) begin
+      $display("%0d plan pos %0d size %0d litA %0d mA %0d litB %0d offA %0d offB %0d rep %0d rd %b rowA %0d rowB %0d wrows %0d prev %0d fill %0d",
+               cycle, u_copy.plan_pos, u_copy.plan_size, u_copy.plan_lit_a, u_copy.plan_match_a, u_copy.plan_lit_b,
+               u_copy.plan_offset_a, u_copy.plan_offset_b, u_copy.plan_repeat, win_rd_en,
+               u_copy.plan_row_a, u_copy.plan_row_b, u_copy.plan_written_rows, u_copy.plan_prev_pos, u_copy.plan_fill);
+    end
+  end
+
+  // planner statistics
+  longint stat_plan;
+  longint stat_idle;
+  longint stat_conflict;
+  longint stat_ring;
+  longint stat_b_want;
+  longint stat_b_hits_a;
+  longint stat_b_hits_write;
+  longint stat_b_same;
+  longint stat_b_none;
+  longint stat_a_only;
+
+  initial begin
+    stat_plan = 0;
+    stat_idle = 0;
+    stat_conflict = 0;
+    stat_ring = 0;
+    stat_b_want = 0;
+    stat_b_hits_a = 0;
+    stat_b_hits_write = 0;
+    stat_b_same = 0;
+    stat_b_none = 0;
+    stat_a_only = 0;
+  end
+
+  always @(posedge clk) begin
+    if (feeding && u_copy.u_planner.running) begin
+      if (u_copy.u_planner.plan) begin
+        stat_plan++;
+        if (!u_copy.u_planner.a_done) begin
+          stat_a_only++;
+        end
+        else if (!u_copy.u_planner.b_valid) begin
+          stat_b_none++;
+        end
+        else if (u_copy.u_planner.b_want) begin
+          stat_b_want++;
+          if (!u_copy.u_planner.b_match_ok && u_copy.u_planner.both == '0) begin
+            stat_b_hits_a++;
+          end
+          else if (!u_copy.u_planner.b_match_ok) begin
+            stat_b_hits_write++;
+          end
+        end
+        else if (u_copy.u_planner.b_same_chunk) begin
+          stat_b_same++;
+        end
+      end
+      else if (!u_copy.u_planner.a_valid) begin
+        stat_idle++;
+      end
+      else if (u_copy.u_planner.stall_conflict) begin
+        stat_conflict++;
+      end
+      else begin
+        stat_ring++;
+      end
+    end
+  end
+
+  final begin
+    if ($test$plusargs("stats")) begin
+      $display("plans %0d, no head %0d, write conflict stalls %0d, ring stalls %0d", stat_plan, stat_idle, stat_conflict, stat_ring);
+      $display("A only %0d, no B %0d, B match wanted %0d (hits A %0d, hits forced write %0d), B same chunk %0d",
+               stat_a_only, stat_b_none, stat_b_want, stat_b_hits_a, stat_b_hits_write, stat_b_same);
+    end
+  end
+
+  // window contents against the shadow
+  task automatic check_banks();
+    int mismatches;
+    mismatches = 0;
+    for (int row = 0; row < 2048; row++) begin
+      logic [255:0] stored;
+      case (row % 8)
+        0: stored = u_window.g_bank[0].u_bank.u_macro.lines[row / 8];
+        1: stored = u_window.g_bank[1].u_bank.u_macro.lines[row / 8];
+        2: stored = u_window.g_bank[2].u_bank.u_macro.lines[row / 8];
+        3: stored = u_window.g_bank[3].u_bank.u_macro.lines[row / 8];
+        4: stored = u_window.g_bank[4].u_bank.u_macro.lines[row / 8];
+        5: stored = u_window.g_bank[5].u_bank.u_macro.lines[row / 8];
+        6: stored = u_window.g_bank[6].u_bank.u_macro.lines[row / 8];
+        default: stored = u_window.g_bank[7].u_bank.u_macro.lines[row / 8];
+      endcase
+      if (stored !== shadow[row]) begin
+        mismatches++;
+      end
+    end
+    if (mismatches != 0) begin
+      $error("%0d window rows differ from the rows written", mismatches);
+      errors++;
+    end
+  endtask
+
+  // Start a decode, abort it part way and check that the engine goes quiet.
+  // The rows it wrote before the abort are checked like any others.
+  task automatic run_abort(input int decode);
+    int wait_cycles;
+    cmd_total    = decode_cmds[decode];
+    lit_total    = decode_lits[decode];
+    out_total    = decode_out[decode];
+    cmd_head     <= 0;
+    cmd_tail     <= 0;
+    lit_head     <= 0;
+    lit_tail     <= 0;
+    lit_needed   <= 0;
+    rows_written <= 0;
+    dec_start    <= 1'b1;
+    @(posedge clk);
+    dec_start <= 1'b0;
+    feeding   <= 1'b1;
+    wait_cycles = $urandom_range(20, decode_out[decode] / 40);
+    repeat (wait_cycles) @(posedge clk);
+    dec_abort <= 1'b1;
+    feeding   <= 1'b0;
+    @(posedge clk);
+    dec_abort <= 1'b0;
+    cmd_head  <= 0;
+    cmd_tail  <= 0;
+    lit_head  <= 0;
+    lit_tail  <= 0;
+    @(posedge clk);
+    for (int index = 0; index < 40; index++) begin
+      if (copy_wr_en || win_rd_en != 2'b00 || out_bytes != 6'd0 || lit_pop != 6'd0 || cmd_pop != 2'd0 || copy_done) begin
+        $error("decode %0d: engine active %0d cycles after dec_abort", decode, index + 1);
+        errors++;
+      end
+      @(posedge clk);
+    end
+    $display("decode %0d: aborted after %0d cycles and %0d rows", decode, wait_cycles, rows_written);
+  endtask
+
+  task automatic load_case();
+    int    file;
+    int    count;
+    int    commands;
+    int    literals;
+    int    outputs;
+    file = $fopen({case_dir, "/meta.txt"}, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s/meta.txt", case_dir);
+    end
+    decode_total = 0;
+    while (!$feof(file)) begin
+      count = $fscanf(file, "%d %d %d\n", commands, literals, outputs);
+      if (count == 3) begin
+        decode_cmds[decode_total] = commands;
+        decode_lits[decode_total] = literals;
+        decode_out[decode_total]  = outputs;
+        decode_total++;
+      end
+      else begin
+        break;
+      end
+    end
+    $fclose(file);
+    $readmemh({case_dir, "/cmds.hex"}, cmd_mem);
+    $readmemh({case_dir, "/lits.hex"}, lit_mem);
+    $readmemh({case_dir, "/out.hex"}, out_mem);
+  endtask
+
+  initial begin
+    int     passed;
+    int     failed;
+    longint sum_bytes;
+    longint sum_cycles;
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $fatal(1, "no +case=folder given");
+    end
+    if (!$value$plusargs("name=%s", case_name)) begin
+      case_name = case_dir;
+    end
+    full_mode = $test$plusargs("full") ? 1 : 0;
+    corrupt   = $test$plusargs("corrupt") ? 1 : 0;
+    abort_mode = $test$plusargs("abort") ? 1 : 0;
+    load_case();
+
+    errors       = 0;
+    checks       = 0;
+    cycle        = 0;
+    feeding      = 1'b0;
+    dec_start    = 1'b0;
+    dec_abort    = 1'b0;
+    cmd_head     = 0;
+    cmd_tail     = 0;
+    lit_head     = 0;
+    lit_tail     = 0;
+    lit_needed   = 0;
+    cmd_total    = 0;
+    lit_total    = 0;
+    out_total    = 0;
+    init_active  = 1'b1;
+    init_wr_en   = 1'b0;
+    init_wr_row  = '0;
+    init_wr_data = '0;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+
+    // fill the window with random rows first
+    for (int row = 0; row < 2048; row++) begin
+      logic [255:0] data;
+      for (int index = 0; index < 8; index++) begin
+        data[32 * index +: 32] = $urandom;
+      end
+      init_wr_en   <= 1'b1;
+      init_wr_row  <= 11'(row);
+      init_wr_data <= data;
+      @(posedge clk);
+    end
+    init_wr_en <= 1'b0;
+    @(posedge clk);
+    init_active <= 1'b0;
+    repeat (2) @(posedge clk);
+
+    passed     = 0;
+    failed     = 0;
+    sum_bytes  = 0;
+    sum_cycles = 0;
+    cmd_base   = 0;
+    lit_base   = 0;
+    out_base   = 0;
+    for (int decode = 0; decode < decode_total; decode++) begin
+      int     errors_before;
+      longint start_cycle;
+      longint limit;
+      errors_before = errors;
+      if (abort_mode != 0 && decode_out[decode] >= 2000) begin
+        run_abort(decode);
+      end
+      cmd_total     = decode_cmds[decode];
+      lit_total     = decode_lits[decode];
+      out_total     = decode_out[decode];
+      cmd_head      <= 0;
+      cmd_tail      <= 0;
+      lit_head      <= 0;
+      lit_tail      <= 0;
+      lit_needed    <= 0;
+      rows_written  <= 0;
+      bytes_out     <= 0;
+      done_count    <= 0;
+      first_cycle   <= -1;
+      last_cycle    <= -1;
+      dec_start     <= 1'b1;
+      @(posedge clk);
+      dec_start   <= 1'b0;
+      feeding     <= 1'b1;
+      start_cycle = cycle;
+      limit       = 40 * longint'(out_total) + 20000;
+      while (done_count == 0 && cycle - start_cycle < limit) begin
+        @(posedge clk);
+      end
+      repeat (8) @(posedge clk);
+      feeding <= 1'b0;
+      @(posedge clk);
+      if (done_count != 1) begin
+        $error("decode %0d: copy_done seen %0d times", decode, done_count);
+        errors++;
+      end
+      if (rows_written != (out_total + 31) / 32) begin
+        $error("decode %0d: %0d rows written, %0d expected", decode, rows_written, (out_total + 31) / 32);
+        errors++;
+      end
+      if (bytes_out != out_total) begin
+        $error("decode %0d: out_bytes adds up to %0d, %0d expected", decode, bytes_out, out_total);
+        errors++;
+      end
+      if (cmd_head != cmd_total || lit_head != lit_total) begin
+        $error("decode %0d: took %0d of %0d commands and %0d of %0d literals",
+               decode, cmd_head, cmd_total, lit_head, lit_total);
+        errors++;
+      end
+      if (out_total > 0 && first_cycle >= 0) begin
+        sum_bytes  += out_total;
+        sum_cycles += last_cycle - first_cycle + 1;
+        $display("decode %0d: %0d bytes in %0d cycles, %0.2f bytes a cycle", decode, out_total,
+                 last_cycle - first_cycle + 1, real'(out_total) / real'(last_cycle - first_cycle + 1));
+      end
+      if (errors == errors_before) begin
+        passed++;
+      end
+      else begin
+        failed++;
+      end
+      cmd_base += cmd_total;
+      lit_base += lit_total;
+      out_base += out_total;
+    end
+    check_banks();
+    if (sum_cycles > 0) begin
+      $display("throughput %s (%s): %0d bytes in %0d cycles, %0.2f bytes a cycle", case_name,
+               full_mode != 0 ? "queues full" : "random gaps", sum_bytes, sum_cycles,
+               real'(sum_bytes) / real'(sum_cycles));
+    end
+    $display("%0d rows checked", checks);
+    $display("copy_engine %s: %0d passed, %0d failed", case_name, passed, failed + (errors > 0 && failed == 0 ? 1 : 0));
+    if (errors != 0) begin
+      $fatal(1, "%0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
