@@ -1,3 +1,9 @@
+// Token parser: compressed blocks in, copy commands and literal bytes out.
+// Beats fill a 64-byte ring, every ring position is decoded speculatively as a
+// possible token, and a scan loop retires up to two short sequences a cycle
+// with two selects on those results, while longer fields take a general path.
+// The extractor packs literal bytes and command fields, and the commit stage
+// checks offsets against the decoded byte count before the queues take them.
 module token_parser (
   input  logic              clk,
   input  logic              rst,
@@ -28,4 +34,299 @@ module token_parser (
   output logic [7:0]        lit_count,
   input  logic [5:0]        lit_pop
 );
+
+  localparam int COMMAND_DEPTH = 12;
+
+  logic halted;
+  logic error_found;
+
+  // input buffer
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic [4:0]   beat_bytes;
+  logic         beat_last;
+  logic         beat_pop;
+
+  token_input u_input (
+    .clk         (clk),
+    .rst         (rst),
+    .cmp_tdata   (cmp_tdata),
+    .cmp_tkeep   (cmp_tkeep),
+    .cmp_tlast   (cmp_tlast),
+    .cmp_tvalid  (cmp_tvalid),
+    .cmp_tready  (cmp_tready),
+    .dec_start   (dec_start),
+    .drain_start (drain_start),
+    .stop        (dec_error),
+    .drain_busy  (drain_busy),
+    .beat_valid  (beat_valid),
+    .beat_data   (beat_data),
+    .beat_bytes  (beat_bytes),
+    .beat_last   (beat_last),
+    .beat_pop    (beat_pop)
+  );
+
+  // ring
+  logic [63:0][7:0] ring;
+  logic [5:0]       tail;
+  logic [5:0]       fill_after;
+  logic             ended;
+  logic [5:0]       head;
+
+  token_ring u_ring (
+    .clk        (clk),
+    .rst        (rst),
+    .clear      (dec_start),
+    .enable     (~halted),
+    .beat_valid (beat_valid),
+    .beat_data  (beat_data),
+    .beat_bytes (beat_bytes),
+    .beat_last  (beat_last),
+    .beat_pop   (beat_pop),
+    .head       (head),
+    .ring       (ring),
+    .tail       (tail),
+    .fill_after (fill_after),
+    .ended      (ended)
+  );
+
+  // predecode
+  logic [5:0]       fill;
+  logic [6:0]       block_near;
+  logic [63:0]      seq_ok;
+  logic [63:0]      seq_wait;
+  logic [63:0][5:0] seq_end;
+  logic [63:0][5:0] seq_literals;
+
+  token_predecode u_predecode (
+    .clk          (clk),
+    .ring         (ring),
+    .head         (head),
+    .fill         (fill),
+    .fill_after   (fill_after),
+    .block_near   (block_near),
+    .ended        (ended),
+    .seq_ok       (seq_ok),
+    .seq_wait     (seq_wait),
+    .seq_end      (seq_end),
+    .seq_literals (seq_literals)
+  );
+
+  // scan
+  logic             hold;
+  logic             redirect;
+  logic [15:0]      redirect_offset;
+  logic             room;
+  logic [63:0][7:0] window;
+  logic [1:0]       fast_count;
+  logic [5:0]       first_literals;
+  logic [5:0]       second_literals;
+  logic [5:0]       first_length;
+  logic [5:0]       pair_end;
+  logic [5:0]       window_head;
+  logic             slow_valid;
+  logic [5:0]       slow_take;
+  logic             slow_command;
+  logic             slow_check;
+  logic             slow_window;
+  logic [6:0]       slow_literals;
+  logic [15:0]      slow_match;
+  logic [15:0]      slow_offset;
+  logic             slow_last;
+  logic [2:0]       slow_error;
+  logic             slow_block;
+  logic             slow_sequence;
+
+  token_scan u_scan (
+    .clk             (clk),
+    .rst             (rst),
+    .dec_start       (dec_start),
+    .halted          (halted),
+    .hold            (hold),
+    .redirect        (redirect),
+    .redirect_offset (redirect_offset),
+    .room            (room),
+    .ring            (ring),
+    .tail            (tail),
+    .ended           (ended),
+    .head            (head),
+    .fill            (fill),
+    .block_near      (block_near),
+    .seq_ok          (seq_ok),
+    .seq_wait        (seq_wait),
+    .seq_end         (seq_end),
+    .seq_literals    (seq_literals),
+    .window          (window),
+    .window_head     (window_head),
+    .fast_count      (fast_count),
+    .first_literals  (first_literals),
+    .second_literals (second_literals),
+    .first_length    (first_length),
+    .pair_end        (pair_end),
+    .slow_valid      (slow_valid),
+    .slow_take       (slow_take),
+    .slow_command    (slow_command),
+    .slow_check      (slow_check),
+    .slow_window     (slow_window),
+    .slow_literals   (slow_literals),
+    .slow_match      (slow_match),
+    .slow_offset     (slow_offset),
+    .slow_last       (slow_last),
+    .slow_error      (slow_error),
+    .slow_block      (slow_block),
+    .slow_sequence   (slow_sequence)
+  );
+
+  // extract
+  logic [5:0]       out_bytes;
+  logic [31:0][7:0] out_data;
+  logic [1:0]       out_commands;
+  logic [1:0][6:0]  out_literals;
+  logic [1:0][15:0] out_match;
+  logic [1:0][15:0] out_offset;
+  logic [1:0]       out_last;
+  logic [1:0]       out_check;
+  logic [2:0]       out_error;
+  logic             out_block;
+  logic [1:0]       out_sequences;
+
+  token_extract u_extract (
+    .clk             (clk),
+    .rst             (rst),
+    .flush           (dec_start | halted),
+    .window          (window),
+    .window_head     (window_head),
+    .fast_count      (fast_count),
+    .first_literals  (first_literals),
+    .second_literals (second_literals),
+    .first_length    (first_length),
+    .pair_end        (pair_end),
+    .slow_valid      (slow_valid),
+    .slow_take       (slow_take),
+    .slow_command    (slow_command),
+    .slow_check      (slow_check),
+    .slow_window     (slow_window),
+    .slow_literals   (slow_literals),
+    .slow_match      (slow_match),
+    .slow_offset     (slow_offset),
+    .slow_last       (slow_last),
+    .slow_error      (slow_error),
+    .slow_block      (slow_block),
+    .slow_sequence   (slow_sequence),
+    .hold            (hold),
+    .redirect        (redirect),
+    .redirect_offset (redirect_offset),
+    .out_bytes       (out_bytes),
+    .out_data        (out_data),
+    .out_commands    (out_commands),
+    .out_literals    (out_literals),
+    .out_match       (out_match),
+    .out_offset      (out_offset),
+    .out_last        (out_last),
+    .out_check       (out_check),
+    .out_error       (out_error),
+    .out_block       (out_block),
+    .out_sequences   (out_sequences)
+  );
+
+  // commit
+  logic [5:0]       literal_commit;
+  logic [1:0]       push_count;
+  logic [1:0][6:0]  push_literals;
+  logic [1:0][15:0] push_match;
+  logic [1:0][15:0] push_offset;
+  logic [1:0]       push_last;
+
+  token_commit u_commit (
+    .clk            (clk),
+    .rst            (rst),
+    .dec_start      (dec_start),
+    .halted         (halted),
+    .in_bytes       (out_bytes),
+    .in_commands    (out_commands),
+    .in_literals    (out_literals),
+    .in_match       (out_match),
+    .in_offset      (out_offset),
+    .in_last        (out_last),
+    .in_check       (out_check),
+    .in_error       (out_error),
+    .in_block       (out_block),
+    .in_sequences   (out_sequences),
+    .literal_commit (literal_commit),
+    .error_found    (error_found),
+    .push_count     (push_count),
+    .push_literals  (push_literals),
+    .push_match     (push_match),
+    .push_offset    (push_offset),
+    .push_last      (push_last),
+    .dec_error      (dec_error),
+    .dec_error_code (dec_error_code),
+    .block_done     (block_done),
+    .seq_done       (seq_done)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst | dec_start) begin
+      halted <= 1'b0;
+    end else if (error_found) begin
+      halted <= 1'b1;
+    end
+  end
+
+  // queues
+  logic [7:0] literals_stored;
+  logic [4:0] commands_used;
+
+  token_literal_queue u_literals (
+    .clk          (clk),
+    .rst          (rst),
+    .clear        (dec_abort | dec_start),
+    .write_bytes  (out_bytes),
+    .write_data   (out_data),
+    .commit_bytes (literal_commit),
+    .lit_pop      (lit_pop),
+    .lit_data     (lit_data),
+    .lit_count    (lit_count),
+    .stored       (literals_stored)
+  );
+
+  token_command_queue #(
+    .DEPTH (COMMAND_DEPTH)
+  ) u_commands (
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (dec_abort | dec_start),
+    .push_count    (push_count),
+    .push_literals (push_literals),
+    .push_match    (push_match),
+    .push_offset   (push_offset),
+    .push_last     (push_last),
+    .cmd_pop       (cmd_pop),
+    .cmd_count     (cmd_count),
+    .cmd_lit_len   (cmd_lit_len),
+    .cmd_match_len (cmd_match_len),
+    .cmd_offset    (cmd_offset),
+    .cmd_last      (cmd_last),
+    .used          (commands_used)
+  );
+
+  // room for the worst case of one scan cycle: two commands and 64 literal bytes
+  logic [4:0] commands_pending;
+  logic [8:0] literals_pending;
+  logic [6:0] scan_literals;
+
+  always_comb begin
+    scan_literals = {1'b0, slow_take};
+    if (fast_count == 2'd2) begin
+      scan_literals = {1'b0, first_literals} + {1'b0, second_literals};
+    end else if (fast_count == 2'd1) begin
+      scan_literals = {1'b0, first_literals};
+    end
+  end
+
+  assign commands_pending = commands_used + {3'd0, push_count} + {3'd0, out_commands}
+                          + {3'd0, fast_count} + {4'd0, slow_command};
+  assign literals_pending = {1'b0, literals_stored} + {3'd0, out_bytes} + {2'd0, scan_literals};
+  assign room = (commands_pending <= 5'(COMMAND_DEPTH - 2)) & (literals_pending <= 9'd64);
+
 endmodule

@@ -1,0 +1,236 @@
+// Literal bytes and command fields from the window copied at the head. With at
+// most one extended byte per length, the second literal run of a pair starts 4
+// to 7 bytes after the first one ends, so two small shifts pack both runs. A
+// pair with more than 32 literal bytes is sent over two cycles while the scan
+// holds.
+module token_extract (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  flush,
+
+  input  logic [63:0][7:0]      window,
+  input  logic [5:0]            window_head,
+
+  input  logic [1:0]            fast_count,
+  input  logic [5:0]            first_literals,
+  input  logic [5:0]            second_literals,
+  input  logic [5:0]            first_length,
+  input  logic [5:0]            pair_end,
+
+  input  logic                  slow_valid,
+  input  logic [5:0]            slow_take,
+  input  logic                  slow_command,
+  input  logic                  slow_check,
+  input  logic                  slow_window,
+  input  logic [6:0]            slow_literals,
+  input  logic [15:0]           slow_match,
+  input  logic [15:0]           slow_offset,
+  input  logic                  slow_last,
+  input  logic [2:0]            slow_error,
+  input  logic                  slow_block,
+  input  logic                  slow_sequence,
+
+  output logic                  hold,
+  output logic                  redirect,
+  output logic [15:0]           redirect_offset,
+
+  output logic [5:0]            out_bytes,
+  output logic [31:0][7:0]      out_data,
+  output logic [1:0]            out_commands,
+  output logic [1:0][6:0]       out_literals,
+  output logic [1:0][15:0]      out_match,
+  output logic [1:0][15:0]      out_offset,
+  output logic [1:0]            out_last,
+  output logic [1:0]            out_check,
+  output logic [2:0]            out_error,
+  output logic                  out_block,
+  output logic [1:0]            out_sequences
+);
+
+  logic       second_phase;
+  logic [5:0] pair_length;
+  logic [6:0] pair_literals;
+  logic       split;
+
+  assign pair_length   = pair_end - window_head;
+  assign pair_literals = {1'b0, first_literals} + {1'b0, second_literals};
+  assign split         = pair_literals > 7'd32;
+
+  logic pair_split;
+
+  assign pair_split = (fast_count == 2'd2) & split & ~second_phase;
+
+  // sequence fields
+  logic       first_long;
+  logic       second_long;
+  logic [3:0] first_token;
+  logic [3:0] second_token;
+  logic       first_extended;
+  logic       second_extended;
+
+  assign first_long      = first_literals >= 6'd15;
+  assign second_long     = second_literals >= 6'd15;
+  assign first_token     = window[0][3:0];
+  assign second_token    = window[first_length][3:0];
+  assign first_extended  = first_token == 4'hF;
+  assign second_extended = second_token == 4'hF;
+
+  // offset and match extension: the last two or three bytes of each sequence
+  logic [2:0][7:0] first_end_bytes;
+  logic [2:0][7:0] second_end_bytes;
+  logic [15:0]     first_offset;
+  logic [15:0]     second_offset;
+  logic [15:0]     first_match_length;
+  logic [15:0]     second_match_length;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      first_end_bytes[k]  = window[6'(first_length - 6'd3 + 6'(k))];
+      second_end_bytes[k] = window[6'(pair_length - 6'd3 + 6'(k))];
+    end
+  end
+
+  assign first_offset  = first_extended ? {first_end_bytes[1], first_end_bytes[0]}
+                                        : {first_end_bytes[2], first_end_bytes[1]};
+  assign second_offset = second_extended ? {second_end_bytes[1], second_end_bytes[0]}
+                                         : {second_end_bytes[2], second_end_bytes[1]};
+  assign first_match_length  = {12'd0, first_token} + 16'd4
+                             + (first_extended ? {8'd0, first_end_bytes[2]} : 16'd0);
+  assign second_match_length = {12'd0, second_token} + 16'd4
+                             + (second_extended ? {8'd0, second_end_bytes[2]} : 16'd0);
+
+  // A second match extension byte of 255 means the match goes on. Its command
+  // is held back and the scan, which already stands at the next byte, is sent
+  // to the general path (redirect). The scan loop checks the first sequence.
+  logic second_continues;
+
+  assign second_continues = second_extended & (second_end_bytes[2] == 8'hFF);
+  assign redirect_offset  = second_offset;
+
+  // literal packing
+  logic [1:0]       second_select;
+  logic [31:0][7:0] packed_pair;
+  logic [31:0][7:0] packed_rest;
+
+  // the second run starts 4 + first_long + first_extended + second_long bytes after the first ends
+  assign second_select = {1'b0, first_long} + {1'b0, first_extended} + {1'b0, second_long};
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      logic [7:0] first_byte;
+      logic [7:0] second_byte;
+      logic [7:0] rest_byte;
+      first_byte = first_long ? window[j + 2] : window[j + 1];
+      case (second_select)
+        2'd0:    second_byte = window[j + 4];
+        2'd1:    second_byte = window[j + 5];
+        2'd2:    second_byte = window[j + 6];
+        default: second_byte = window[j + 7];
+      endcase
+      case (second_select)
+        2'd0:    rest_byte = window[(j + 36 < 64) ? j + 36 : 63];
+        2'd1:    rest_byte = window[(j + 37 < 64) ? j + 37 : 63];
+        2'd2:    rest_byte = window[(j + 38 < 64) ? j + 38 : 63];
+        default: rest_byte = window[(j + 39 < 64) ? j + 39 : 63];
+      endcase
+      packed_pair[j] = (6'(j) < first_literals) ? first_byte : second_byte;
+      packed_rest[j] = rest_byte;
+    end
+  end
+
+  // one item a cycle
+  logic [5:0]       bytes_next;
+  logic [31:0][7:0] data_next;
+  logic [1:0]       commands_next;
+  logic [1:0][6:0]  literals_next;
+  logic [1:0][15:0] match_next;
+  logic [1:0][15:0] offset_next;
+  logic [1:0]       last_next;
+  logic [1:0]       check_next;
+  logic [2:0]       error_next;
+  logic             block_next;
+  logic [1:0]       sequences_next;
+
+  always_comb begin
+    bytes_next     = 6'd0;
+    data_next      = packed_pair;
+    commands_next  = 2'd0;
+    literals_next  = {7'(first_literals), 7'(first_literals)};
+    match_next     = {second_match_length, first_match_length};
+    offset_next    = {second_offset, first_offset};
+    last_next      = 2'b00;
+    check_next     = 2'b00;
+    error_next     = 3'd0;
+    block_next     = 1'b0;
+    sequences_next = 2'd0;
+    literals_next[1] = 7'(second_literals);
+    hold             = 1'b0;
+    redirect         = 1'b0;
+
+    if (fast_count != 2'd0) begin
+      if (second_phase) begin
+        bytes_next       = 6'(pair_literals - 7'd32);
+        data_next        = packed_rest;
+        commands_next    = {1'b0, ~second_continues};
+        literals_next[0] = 7'(second_literals);
+        match_next[0]    = second_match_length;
+        offset_next[0]   = second_offset;
+        sequences_next   = {1'b0, ~second_continues};
+        redirect         = second_continues;
+      end else if (pair_split) begin
+        bytes_next     = 6'd32;
+        commands_next  = 2'd1;
+        sequences_next = 2'd1;
+        hold           = 1'b1;
+      end else if ((fast_count == 2'd2) & second_continues) begin
+        bytes_next      = 6'(pair_literals);
+        commands_next   = 2'd1;
+        sequences_next  = 2'd1;
+        redirect        = 1'b1;
+      end else begin
+        bytes_next     = (fast_count == 2'd2) ? 6'(pair_literals) : first_literals;
+        commands_next  = fast_count;
+        sequences_next = fast_count;
+      end
+    end else if (slow_valid) begin
+      bytes_next       = slow_take;
+      data_next        = window[31:0];
+      commands_next    = {1'b0, slow_command | slow_check};
+      literals_next[0] = slow_literals;
+      match_next[0]    = slow_match;
+      offset_next[0]   = slow_window ? {window[1], window[0]} : slow_offset;
+      last_next[0]     = slow_last;
+      check_next[0]    = slow_check;
+      error_next       = slow_error;
+      block_next       = slow_block;
+      sequences_next   = {1'b0, slow_sequence};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      second_phase  <= 1'b0;
+      out_bytes     <= 6'd0;
+      out_commands  <= 2'd0;
+      out_error     <= 3'd0;
+      out_block     <= 1'b0;
+      out_sequences <= 2'd0;
+    end else begin
+      second_phase  <= hold;
+      out_bytes     <= bytes_next;
+      out_commands  <= commands_next;
+      out_error     <= error_next;
+      out_block     <= block_next;
+      out_sequences <= sequences_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data     <= data_next;
+    out_literals <= literals_next;
+    out_match    <= match_next;
+    out_offset   <= offset_next;
+    out_last     <= last_next;
+    out_check    <= check_next;
+  end
+
+endmodule
