@@ -1,5 +1,5 @@
 module lz4_append_engine #(
-  parameter int HASH_LANES = 8
+  parameter int HASH_LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
