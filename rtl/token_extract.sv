@@ -1,16 +1,16 @@
 // Literal bytes and command fields from the window copied at the head. With at
 // most one extended byte per length, the second literal run of a pair starts 4
-// to 7 bytes after the first one ends, so two small shifts pack both runs. A
-// pair with more than 32 literal bytes is sent over two cycles while the scan
-// holds.
+// to 7 bytes after the first one ends, so two small shifts pack both runs into
+// the 32 bytes that the scan allows a pair.
 module token_extract (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  flush,
 
-  input  logic [63:0][7:0]      window,
+  input  logic [41:0][7:0]      window,
   input  logic [5:0]            window_head,
 
+  input  logic [5:0]            take_bytes,
   input  logic [1:0]            fast_count,
   input  logic [5:0]            first_literals,
   input  logic [5:0]            second_literals,
@@ -18,7 +18,6 @@ module token_extract (
   input  logic [5:0]            pair_end,
 
   input  logic                  slow_valid,
-  input  logic [5:0]            slow_take,
   input  logic                  slow_command,
   input  logic                  slow_check,
   input  logic                  slow_window,
@@ -30,7 +29,6 @@ module token_extract (
   input  logic                  slow_block,
   input  logic                  slow_sequence,
 
-  output logic                  hold,
   output logic                  redirect,
   output logic [15:0]           redirect_offset,
 
@@ -47,18 +45,14 @@ module token_extract (
   output logic [1:0]            out_sequences
 );
 
-  logic       second_phase;
   logic [5:0] pair_length;
-  logic [6:0] pair_literals;
-  logic       split;
 
-  assign pair_length   = pair_end - window_head;
-  assign pair_literals = {1'b0, first_literals} + {1'b0, second_literals};
-  assign split         = pair_literals > 7'd32;
+  assign pair_length = pair_end - window_head;
 
-  logic pair_split;
+  // bytes past the window read as zero at a computed index
+  logic [63:0][7:0] window_padded;
 
-  assign pair_split = (fast_count == 2'd2) & split & ~second_phase;
+  assign window_padded = {176'd0, window};
 
   // sequence fields
   logic       first_long;
@@ -71,7 +65,7 @@ module token_extract (
   assign first_long      = first_literals >= 6'd15;
   assign second_long     = second_literals >= 6'd15;
   assign first_token     = window[0][3:0];
-  assign second_token    = window[first_length][3:0];
+  assign second_token    = window_padded[first_length][3:0];
   assign first_extended  = first_token == 4'hF;
   assign second_extended = second_token == 4'hF;
 
@@ -85,8 +79,8 @@ module token_extract (
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      first_end_bytes[k]  = window[6'(first_length - 6'd3 + 6'(k))];
-      second_end_bytes[k] = window[6'(pair_length - 6'd3 + 6'(k))];
+      first_end_bytes[k]  = window_padded[6'(first_length - 6'd3 + 6'(k))];
+      second_end_bytes[k] = window_padded[6'(pair_length - 6'd3 + 6'(k))];
     end
   end
 
@@ -110,7 +104,6 @@ module token_extract (
   // literal packing
   logic [1:0]       second_select;
   logic [31:0][7:0] packed_pair;
-  logic [31:0][7:0] packed_rest;
 
   // the second run starts 4 + first_long + first_extended + second_long bytes after the first ends
   assign second_select = {1'b0, first_long} + {1'b0, first_extended} + {1'b0, second_long};
@@ -118,7 +111,6 @@ module token_extract (
     for (int j = 0; j < 32; j++) begin
       logic [7:0] first_byte;
       logic [7:0] second_byte;
-      logic [7:0] rest_byte;
       first_byte = first_long ? window[j + 2] : window[j + 1];
       case (second_select)
         2'd0:    second_byte = window[j + 4];
@@ -126,14 +118,7 @@ module token_extract (
         2'd2:    second_byte = window[j + 6];
         default: second_byte = window[j + 7];
       endcase
-      case (second_select)
-        2'd0:    rest_byte = window[(j + 36 < 64) ? j + 36 : 63];
-        2'd1:    rest_byte = window[(j + 37 < 64) ? j + 37 : 63];
-        2'd2:    rest_byte = window[(j + 38 < 64) ? j + 38 : 63];
-        default: rest_byte = window[(j + 39 < 64) ? j + 39 : 63];
-      endcase
       packed_pair[j] = (6'(j) < first_literals) ? first_byte : second_byte;
-      packed_rest[j] = rest_byte;
     end
   end
 
@@ -151,7 +136,7 @@ module token_extract (
   logic [1:0]       sequences_next;
 
   always_comb begin
-    bytes_next     = 6'd0;
+    bytes_next     = take_bytes;
     data_next      = packed_pair;
     commands_next  = 2'd0;
     literals_next  = {7'(first_literals), 7'(first_literals)};
@@ -163,36 +148,18 @@ module token_extract (
     block_next     = 1'b0;
     sequences_next = 2'd0;
     literals_next[1] = 7'(second_literals);
-    hold             = 1'b0;
     redirect         = 1'b0;
 
     if (fast_count != 2'd0) begin
-      if (second_phase) begin
-        bytes_next       = 6'(pair_literals - 7'd32);
-        data_next        = packed_rest;
-        commands_next    = {1'b0, ~second_continues};
-        literals_next[0] = 7'(second_literals);
-        match_next[0]    = second_match_length;
-        offset_next[0]   = second_offset;
-        sequences_next   = {1'b0, ~second_continues};
-        redirect         = second_continues;
-      end else if (pair_split) begin
-        bytes_next     = 6'd32;
+      if ((fast_count == 2'd2) & second_continues) begin
         commands_next  = 2'd1;
         sequences_next = 2'd1;
-        hold           = 1'b1;
-      end else if ((fast_count == 2'd2) & second_continues) begin
-        bytes_next      = 6'(pair_literals);
-        commands_next   = 2'd1;
-        sequences_next  = 2'd1;
-        redirect        = 1'b1;
+        redirect       = 1'b1;
       end else begin
-        bytes_next     = (fast_count == 2'd2) ? 6'(pair_literals) : first_literals;
         commands_next  = fast_count;
         sequences_next = fast_count;
       end
     end else if (slow_valid) begin
-      bytes_next       = slow_take;
       data_next        = window[31:0];
       commands_next    = {1'b0, slow_command | slow_check};
       literals_next[0] = slow_literals;
@@ -208,14 +175,12 @@ module token_extract (
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      second_phase  <= 1'b0;
       out_bytes     <= 6'd0;
       out_commands  <= 2'd0;
       out_error     <= 3'd0;
       out_block     <= 1'b0;
       out_sequences <= 2'd0;
     end else begin
-      second_phase  <= hold;
       out_bytes     <= bytes_next;
       out_commands  <= commands_next;
       out_error     <= error_next;

@@ -1,8 +1,8 @@
 // Literal byte queue of 128 bytes with the 32 oldest bytes in flip-flops.
 // Bytes written in one cycle are counted in lit_count from the second cycle
 // after, because lit_data is taken from the storage as it stood in the cycle
-// before. The pop selects only in the last shift, so lit_pop stays off the
-// storage read.
+// before. The next head is read at the read pointer plus the pop, so lit_pop
+// should come from a flip-flop or shallow logic.
 module token_literal_queue (
   input  logic             clk,
   input  logic             rst,
@@ -65,27 +65,29 @@ module token_literal_queue (
     end
   end
 
-  // read 64 bytes from the read pointer, then shift by the pop
-  logic [63:0][7:0] front;
+  // Each lane takes the byte after the pop from the row that holds it, and a
+  // rotation puts the lanes in stream order.
+  logic [6:0]       read_next;
+  logic [31:0][7:0] lane_byte;
   logic [31:0][7:0] front_next;
 
-  token_rotate #(
-    .INPUTS  (128),
-    .OUTPUTS (64),
-    .BITS    (7)
-  ) u_front (
-    .data_in  (storage),
-    .amount   (read_pointer),
-    .data_out (front)
-  );
+  assign read_next = read_pointer + {1'b0, lit_pop};
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      logic [1:0] row;
+      row          = read_next[6:5] + {1'b0, 5'(k) < read_next[4:0]};
+      lane_byte[k] = storage[32 * int'(row) + k];
+    end
+  end
 
   token_rotate #(
-    .INPUTS  (64),
+    .INPUTS  (32),
     .OUTPUTS (32),
-    .BITS    (6)
-  ) u_pop (
-    .data_in  (front),
-    .amount   (lit_pop),
+    .BITS    (5)
+  ) u_front (
+    .data_in  (lane_byte),
+    .amount   (read_next[4:0]),
     .data_out (front_next)
   );
 
@@ -102,7 +104,7 @@ module token_literal_queue (
       stored        <= 8'd0;
     end else begin
       write_pointer <= write_pointer + {1'b0, commit_bytes};
-      read_pointer  <= read_pointer + {1'b0, lit_pop};
+      read_pointer  <= read_next;
       last_commit   <= commit_bytes;
       lit_count     <= lit_count - {2'd0, lit_pop} + {2'd0, last_commit};
       stored        <= stored - {2'd0, lit_pop} + {2'd0, commit_bytes};

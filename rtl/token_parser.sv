@@ -35,7 +35,7 @@ module token_parser (
   input  logic [5:0]        lit_pop
 );
 
-  localparam int COMMAND_DEPTH = 12;
+  localparam int COMMAND_DEPTH = 10;
 
   logic halted;
   logic error_found;
@@ -113,11 +113,12 @@ module token_parser (
   );
 
   // scan
-  logic             hold;
   logic             redirect;
   logic [15:0]      redirect_offset;
-  logic             room;
-  logic [63:0][7:0] window;
+  logic             command_room;
+  logic [5:0]       literal_room;
+  logic [41:0][7:0] window;
+  logic [5:0]       take_bytes;
   logic [1:0]       fast_count;
   logic [5:0]       first_literals;
   logic [5:0]       second_literals;
@@ -125,7 +126,6 @@ module token_parser (
   logic [5:0]       pair_end;
   logic [5:0]       window_head;
   logic             slow_valid;
-  logic [5:0]       slow_take;
   logic             slow_command;
   logic             slow_check;
   logic             slow_window;
@@ -142,10 +142,10 @@ module token_parser (
     .rst             (rst),
     .dec_start       (dec_start),
     .halted          (halted),
-    .hold            (hold),
     .redirect        (redirect),
     .redirect_offset (redirect_offset),
-    .room            (room),
+    .command_room    (command_room),
+    .literal_room    (literal_room),
     .ring            (ring),
     .tail            (tail),
     .ended           (ended),
@@ -158,13 +158,13 @@ module token_parser (
     .seq_literals    (seq_literals),
     .window          (window),
     .window_head     (window_head),
+    .take_bytes      (take_bytes),
     .fast_count      (fast_count),
     .first_literals  (first_literals),
     .second_literals (second_literals),
     .first_length    (first_length),
     .pair_end        (pair_end),
     .slow_valid      (slow_valid),
-    .slow_take       (slow_take),
     .slow_command    (slow_command),
     .slow_check      (slow_check),
     .slow_window     (slow_window),
@@ -196,13 +196,13 @@ module token_parser (
     .flush           (dec_start | halted),
     .window          (window),
     .window_head     (window_head),
+    .take_bytes      (take_bytes),
     .fast_count      (fast_count),
     .first_literals  (first_literals),
     .second_literals (second_literals),
     .first_length    (first_length),
     .pair_end        (pair_end),
     .slow_valid      (slow_valid),
-    .slow_take       (slow_take),
     .slow_command    (slow_command),
     .slow_check      (slow_check),
     .slow_window     (slow_window),
@@ -213,7 +213,6 @@ module token_parser (
     .slow_error      (slow_error),
     .slow_block      (slow_block),
     .slow_sequence   (slow_sequence),
-    .hold            (hold),
     .redirect        (redirect),
     .redirect_offset (redirect_offset),
     .out_bytes       (out_bytes),
@@ -310,23 +309,14 @@ module token_parser (
     .used          (commands_used)
   );
 
-  // room for the worst case of one scan cycle: two commands and 64 literal bytes
+  // room for one scan cycle: two commands, and literal bytes up to the free space
   logic [4:0] commands_pending;
-  logic [8:0] literals_pending;
-  logic [6:0] scan_literals;
-
-  always_comb begin
-    scan_literals = {1'b0, slow_take};
-    if (fast_count == 2'd2) begin
-      scan_literals = {1'b0, first_literals} + {1'b0, second_literals};
-    end else if (fast_count == 2'd1) begin
-      scan_literals = {1'b0, first_literals};
-    end
-  end
+  logic [8:0] literals_free;
 
   assign commands_pending = commands_used + {3'd0, push_count} + {3'd0, out_commands}
                           + {3'd0, fast_count} + {4'd0, slow_command};
-  assign literals_pending = {1'b0, literals_stored} + {3'd0, out_bytes} + {2'd0, scan_literals};
-  assign room = (commands_pending <= 5'(COMMAND_DEPTH - 2)) & (literals_pending <= 9'd64);
+  assign command_room     = commands_pending <= 5'(COMMAND_DEPTH - 2);
+  assign literals_free    = 9'd128 - {1'b0, literals_stored} - {3'd0, out_bytes} - {3'd0, take_bytes};
+  assign literal_room     = (literals_free >= 9'd32) ? 6'd32 : literals_free[5:0];
 
 endmodule

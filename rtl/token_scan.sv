@@ -2,17 +2,17 @@
 // two short sequences with two selects on the registered predecode, and all
 // else (size words, stored blocks, long runs and lengths, block ends, format
 // errors) takes a general path that handles one field per action. The ring
-// bytes at the head are copied into a 64-byte window every cycle for the
+// bytes at the head are copied into a 42-byte window every cycle for the
 // extractor, so the ring can be refilled as soon as the head has passed.
 module token_scan (
   input  logic             clk,
   input  logic             rst,
   input  logic             dec_start,
   input  logic             halted,
-  input  logic             hold,
   input  logic             redirect,
   input  logic [15:0]      redirect_offset,
-  input  logic             room,
+  input  logic             command_room,
+  input  logic [5:0]       literal_room,
 
   input  logic [63:0][7:0] ring,
   input  logic [5:0]       tail,
@@ -26,9 +26,10 @@ module token_scan (
   input  logic [63:0][5:0] seq_end,
   input  logic [63:0][5:0] seq_literals,
 
-  output logic [63:0][7:0] window,
+  output logic [41:0][7:0] window,
   output logic [5:0]       window_head,
 
+  output logic [5:0]       take_bytes,
   output logic [1:0]       fast_count,
   output logic [5:0]       first_literals,
   output logic [5:0]       second_literals,
@@ -36,7 +37,6 @@ module token_scan (
   output logic [5:0]       pair_end,
 
   output logic             slow_valid,
-  output logic [5:0]       slow_take,
   output logic             slow_command,
   output logic             slow_check,
   output logic             slow_window,
@@ -135,13 +135,24 @@ module token_scan (
 
   assign first_continues = (head_token[3:0] == 4'hF) & ff_before[first_end];
 
-  assign go          = ~hold & ~halted & room & ~redirect;
+  // One scan cycle pushes at most literal_room bytes (32 or fewer), so a pair
+  // needs both runs to fit. The first run's share is subtracted while the
+  // second run's length is still being selected.
+  logic       first_fits;
+  logic       second_fits;
+  logic [5:0] second_room;
+  logic       ready;
+
+  assign first_fits  = first_lit <= literal_room;
+  assign second_room = literal_room - first_lit;
+  assign second_fits = second_lit <= second_room;
+
+  assign ready       = ~halted & ~redirect & command_room;
+  assign go          = ready & literal_room[5];
   assign fast_mode   = (mode == MODE_TOKEN) & ~settle;
-  assign take_first  = fast_mode & go & first_ok & ~first_continues;
-  assign take_second = take_first & second_ok;
-  assign to_general  = fast_mode & go & ((~first_ok & ~first_wait) | (first_ok & first_continues));
-
-
+  assign take_first  = fast_mode & ready & first_ok & ~first_continues & first_fits;
+  assign take_second = take_first & second_ok & second_fits;
+  assign to_general  = fast_mode & ready & ((~first_ok & ~first_wait) | (first_ok & first_continues));
 
   // general path
   logic        fresh;
@@ -626,14 +637,12 @@ module token_scan (
     end else begin
       head_before    <= head;
       block_base     <= block_set ? block_set_value : block_left;
-      window_current <= window_current | ~hold;
-      if (!hold) begin
-        mode         <= mode_next;
-        head         <= head_next;
-        last_sent    <= last_sent_next;
-        literal_held <= literal_held_next;
-        settle       <= block_set & (mode_next == MODE_TOKEN);
-      end
+      window_current <= 1'b1;
+      mode           <= mode_next;
+      head           <= head_next;
+      last_sent      <= last_sent_next;
+      literal_held   <= literal_held_next;
+      settle         <= block_set & (mode_next == MODE_TOKEN);
     end
   end
 
@@ -641,7 +650,7 @@ module token_scan (
     if (redirect) begin
       match_sum    <= 17'd274;
       match_offset <= redirect_offset;
-    end else if (!hold) begin
+    end else begin
       literal_left <= literal_left_next;
       match_sum    <= match_sum_next;
       match_offset <= match_offset_next;
@@ -649,12 +658,14 @@ module token_scan (
     end
   end
 
-  // window copy at the head
-  logic [63:0][7:0] ring_at_head;
+  // Window copy at the head. A pair holds two tokens, two offsets, at most
+  // four extension bytes and 32 literal bytes, 42 bytes in all, and the
+  // general path reads at most 32.
+  logic [41:0][7:0] ring_at_head;
 
   token_rotate #(
     .INPUTS  (64),
-    .OUTPUTS (64),
+    .OUTPUTS (42),
     .BITS    (6)
   ) u_window (
     .data_in  (ring),
@@ -663,43 +674,51 @@ module token_scan (
   );
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      window       <= ring_at_head;
-      window_head  <= head;
-      window_fill  <= fill;
-      window_ended <= ended;
-    end
+    window       <= ring_at_head;
+    window_head  <= head;
+    window_fill  <= fill;
+    window_ended <= ended;
   end
 
   // items to the extractor
+  logic [5:0] bytes_next;
+
+  always_comb begin
+    bytes_next = item_take;
+    if (take_second) begin
+      bytes_next = first_lit + second_lit;
+    end else if (take_first) begin
+      bytes_next = first_lit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | dec_start | halted | redirect) begin
+      take_bytes <= 6'd0;
       fast_count <= 2'd0;
       slow_valid <= 1'b0;
-    end else if (!hold) begin
+    end else begin
+      take_bytes <= bytes_next;
       fast_count <= {take_second, take_first & ~take_second};
       slow_valid <= item_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      first_literals  <= first_lit;
-      second_literals <= second_lit;
-      first_length    <= first_end - head;
-      pair_end        <= second_end;
-      slow_take       <= item_take;
-      slow_command    <= item_command;
-      slow_check      <= item_check;
-      slow_window     <= item_window;
-      slow_literals   <= item_literals;
-      slow_match      <= item_match;
-      slow_offset     <= item_offset;
-      slow_last       <= item_last;
-      slow_error      <= item_error;
-      slow_block      <= item_block;
-      slow_sequence   <= item_sequence;
-    end
+    first_literals  <= first_lit;
+    second_literals <= second_lit;
+    first_length    <= first_end - head;
+    pair_end        <= second_end;
+    slow_command    <= item_command;
+    slow_check      <= item_check;
+    slow_window     <= item_window;
+    slow_literals   <= item_literals;
+    slow_match      <= item_match;
+    slow_offset     <= item_offset;
+    slow_last       <= item_last;
+    slow_error      <= item_error;
+    slow_block      <= item_block;
+    slow_sequence   <= item_sequence;
   end
 
 endmodule

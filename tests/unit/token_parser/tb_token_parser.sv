@@ -416,7 +416,8 @@ module tb_token_parser;
 
   // events seen over the run
   int seen_redirect;
-  int seen_split;
+  int seen_cut;
+  int seen_tight;
   int seen_general;
   int seen_wait;
   int seen_error[8];
@@ -425,7 +426,8 @@ module tb_token_parser;
   always @(posedge clk) begin
     if (!rst) begin
       seen_redirect += int'(dut.u_extract.redirect);
-      seen_split    += int'(dut.u_extract.hold);
+      seen_cut      += int'(dut.u_scan.take_first && dut.u_scan.second_ok && !dut.u_scan.second_fits);
+      seen_tight    += int'(dut.u_scan.take_first && !dut.u_scan.literal_room[5]);
       seen_general  += int'(dut.u_scan.mode != 4'd2 && dut.u_scan.mode != 4'd1 && dut.u_scan.mode > 4'd0 &&
                             dut.u_scan.mode < 4'd10);
       seen_wait     += int'(dut.u_scan.fast_mode && !dut.u_scan.first_ok && dut.u_scan.first_wait);
@@ -436,13 +438,23 @@ module tb_token_parser;
     end
   end
 
+  // the room rule must never let a write overrun bytes still held
+  always @(posedge clk) begin
+    if (!rst && !dut.u_literals.clear) begin
+      if (int'(dut.u_literals.stored) + int'(dut.u_literals.commit_bytes) > 128 + int'(lit_pop)) begin
+        fail($sformatf("literal queue overrun: %0d bytes written over %0d held, %0d popped",
+                       dut.u_literals.commit_bytes, dut.u_literals.stored, lit_pop));
+      end
+    end
+  end
+
   // where scan cycles go, for the throughput runs
   int tally[16];
 
   always @(posedge clk) begin
     if (profile) begin
-      if (dut.u_scan.hold) tally[0]++;
-      else if (!dut.u_scan.room) tally[1]++;
+      if (dut.u_scan.take_first && dut.u_scan.second_ok && !dut.u_scan.second_fits) tally[0]++;
+      if (!dut.u_scan.command_room || !dut.u_scan.literal_room[5]) tally[1]++;
       else if (dut.u_scan.mode != 4'd2) tally[2]++;
       else if (dut.u_scan.settle) tally[3]++;
       else if (dut.u_scan.take_second) tally[4]++;
@@ -496,7 +508,7 @@ module tb_token_parser;
                  case_name, input_bytes, total_cycles, real'(input_bytes) / real'(total_cycles),
                  sequences_seen, real'(sequences_seen) / real'(total_cycles), end_cycle - start_cycle);
         if (profile) begin
-          $display("  hold %0d room %0d general %0d settle %0d two %0d one %0d wait %0d other %0d | header %0d literals %0d offset %0d lowfill %0d | accepted %0d refused %0d ringfull %0d",
+          $display("  cut %0d room %0d general %0d settle %0d two %0d one %0d wait %0d other %0d | header %0d literals %0d offset %0d lowfill %0d | accepted %0d refused %0d ringfull %0d",
                    tally[0], tally[1], tally[2], tally[3], tally[4], tally[5], tally[6], tally[7],
                    tally[8], tally[9], tally[10], tally[11], tally[12], tally[13], tally[14]);
           for (int k = 0; k < 16; k++) tally[k] = 0;
@@ -504,8 +516,8 @@ module tb_token_parser;
       end
     end
     $fclose(file);
-    $display("EVENTS redirect %0d split %0d general_cycles %0d wait_cycles %0d drain_cycles %0d errors 1:%0d 2:%0d 3:%0d 4:%0d",
-             seen_redirect, seen_split, seen_general, seen_wait, seen_drain, seen_error[1], seen_error[2],
+    $display("EVENTS redirect %0d cut %0d tight %0d general_cycles %0d wait_cycles %0d drain_cycles %0d errors 1:%0d 2:%0d 3:%0d 4:%0d",
+             seen_redirect, seen_cut, seen_tight, seen_general, seen_wait, seen_drain, seen_error[1], seen_error[2],
              seen_error[3], seen_error[4]);
     if (failures == 0) begin
       $display("PASS %0d cases", cases_run);
