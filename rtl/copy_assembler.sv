@@ -10,18 +10,18 @@ module copy_assembler #(
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             flush,
+  input  logic                             scan_en,
 
   input  logic                             build_valid,
   input  logic                             build_fill,
   input  logic [5:0]                       build_size,
   input  logic [1:0][31:0]                 build_previous,
-  input  logic [1:0][4:0]                  build_rotate,
+  input  logic [1:0][3:0][4:0]             build_rotate,
   input  logic [31:0]                      build_period,
-  input  logic [31:0]                      build_literal,
-  input  logic [31:0]                      build_match_a,
-  input  logic [31:0]                      build_match_b,
+  input  logic [5:0]                       build_lit_end_a,
+  input  logic [5:0]                       build_match_end_a,
+  input  logic [5:0]                       build_lit_end_b,
   input  logic [4:0]                       build_lane,
-  input  logic [31:0]                      build_chunk_lanes,
   input  logic                             build_complete,
   input  logic [$clog2(RING_ROWS)-1:0]     build_slot,
 
@@ -37,18 +37,18 @@ module copy_assembler #(
   output logic [5:0]                       out_bytes
 );
 
-  // rotate down: result[j] = value[(j + amount) mod 32]
-  function automatic logic [31:0][7:0] rotate_down(input logic [31:0][7:0] value, input logic [4:0] amount);
+  // Rotate down: result[j] = value[(j + amount) mod 32]. Each group of eight
+  // result bytes has its own copy of the amount, which cuts the fan-out of
+  // the selects at the head of the assembly path.
+  function automatic logic [31:0][7:0] rotate_down(input logic [31:0][7:0] value, input logic [3:0][4:0] amount);
     logic [31:0][7:0] result;
     result = value;
     for (int level = 0; level < 5; level++) begin
-      if (amount[level]) begin
-        logic [31:0][7:0] moved;
-        for (int index = 0; index < 32; index++) begin
-          moved[index] = result[(index + (1 << level)) % 32];
-        end
-        result = moved;
+      logic [31:0][7:0] moved;
+      for (int index = 0; index < 32; index++) begin
+        moved[index] = amount[index / 8][level] ? result[(index + (1 << level)) % 32] : result[index];
       end
+      result = moved;
     end
     return result;
   endfunction
@@ -69,8 +69,46 @@ module copy_assembler #(
     return result;
   endfunction
 
+  // rotate up a lane mask: result[j] = value[(j - amount) mod 32]
+  function automatic logic [31:0] rotate_mask(input logic [31:0] value, input logic [4:0] amount);
+    logic [31:0] result;
+    result = value;
+    for (int level = 0; level < 5; level++) begin
+      if (amount[level]) begin
+        logic [31:0] moved;
+        for (int index = 0; index < 32; index++) begin
+          moved[index] = result[(index + 32 - (1 << level)) % 32];
+        end
+        result = moved;
+      end
+    end
+    return result;
+  endfunction
+
   logic [31:0][7:0] chunk_lanes_q;
   logic [31:0][7:0] acc;
+
+  // byte roles in chunk order and the lanes of the chunk
+  logic [31:0] literal_bytes;
+  logic [31:0] match_a_bytes;
+  logic [31:0] match_b_bytes;
+  logic [31:0] size_bound;
+  logic [31:0] chunk_lanes;
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      logic [5:0] position;
+      position = 6'(index);
+      literal_bytes[index] = (position < build_lit_end_a) || (position >= build_match_end_a && position < build_lit_end_b);
+      match_a_bytes[index] = (position >= build_lit_end_a) && (position < build_match_end_a);
+      match_b_bytes[index] = (position >= build_lit_end_b) && (position < build_size);
+    end
+    for (int index = 0; index < 32; index++) begin
+      size_bound[index] = build_valid && (6'(index) < build_size);
+    end
+  end
+
+  assign chunk_lanes = rotate_mask(size_bound, build_lane);
 
   // forwarding from the previous chunk
   logic [1:0][31:0][7:0] source;
@@ -102,48 +140,55 @@ module copy_assembler #(
     return mask;
   endfunction
 
-  logic [31:0][7:0] repeated;
+  // merge in chunk order, with the byte roles folded into the selects
+  logic [31:0][7:0] chunk;
 
-  for (genvar index = 0; index < 32; index++) begin : g_repeat
+  for (genvar index = 0; index < 32; index++) begin : g_merge
     logic [index:0][7:0] term;
 
     for (genvar source_index = 0; source_index <= index; source_index++) begin : g_source
       localparam logic [31:0] MASK = period_mask(index, source_index);
 
-      assign term[source_index] = {8{(build_period & MASK) != 32'd0}} & aligned[0][source_index];
+      assign term[source_index] = {8{match_a_bytes[index] && ((build_period & MASK) != 32'd0)}} & aligned[0][source_index];
     end
 
     always_comb begin
-      repeated[index] = '0;
+      chunk[index] = ({8{literal_bytes[index]}} & literal[index])
+                   | ({8{match_b_bytes[index]}} & aligned[1][index]);
       for (int source_index = 0; source_index <= index; source_index++) begin
-        repeated[index] = repeated[index] | term[source_index];
+        chunk[index] = chunk[index] | term[source_index];
       end
     end
   end
 
-  // merge in chunk order, then into lanes
-  logic [31:0][7:0] chunk;
   logic [31:0][7:0] lanes;
 
-  always_comb begin
-    for (int index = 0; index < 32; index++) begin
-      chunk[index] = ({8{build_literal[index]}} & literal[index])
-                   | ({8{build_match_a[index]}} & repeated[index])
-                   | ({8{build_match_b[index]}} & aligned[1][index]);
-    end
-    lanes = rotate_up(chunk, build_lane);
+  assign lanes = rotate_up(chunk, build_lane);
+
+  // previous chunk
+  always_ff @(posedge clk) begin
+    chunk_lanes_q <= lanes;
   end
 
-  // chunk, accumulator and ring
-  always_ff @(posedge clk) begin
-    if (build_valid) begin
-      chunk_lanes_q <= lanes;
-      for (int lane = 0; lane < 32; lane++) begin
-        if (build_chunk_lanes[lane]) begin
-          acc[lane] <= lanes[lane];
-        end
-      end
+  // Accumulator and ring registers load through clock gates, one per lane of
+  // the accumulator and one per ring slot, to avoid a hold mux on each flop.
+  for (genvar lane = 0; lane < 32; lane++) begin : g_acc
+    logic lane_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chunk_lanes[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clock)
+    );
+
+    logic [7:0] lane_byte;
+
+    always_ff @(posedge lane_clock) begin
+      lane_byte <= lanes[lane];
     end
+
+    assign acc[lane] = lane_byte;
   end
 
   // completed row: the chunk's lanes of this row over the accumulator
@@ -156,15 +201,44 @@ module copy_assembler #(
   end
 
   for (genvar slot = 0; slot < RING_ROWS; slot++) begin : g_ring
-    always_ff @(posedge clk) begin
-      if (build_valid && build_complete && build_slot == $clog2(RING_ROWS)'(slot)) begin
-        ring_row[slot] <= completed;
-      end
+    logic slot_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (build_valid && build_complete && build_slot == $clog2(RING_ROWS)'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    logic [255:0] slot_row;
+
+    always_ff @(posedge slot_clock) begin
+      slot_row <= completed;
+    end
+
+    assign ring_row[slot] = slot_row;
+  end
+
+  // write data: the completed row straight from the lanes, or a ring row
+  logic [255:0] waiting_row;
+  logic [31:0]  from_lanes;
+  logic [31:0]  from_acc;
+
+  assign waiting_row = ring_row[write_slot];
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      from_lanes[lane] = write_direct && (5'(lane) >= build_lane);
+      from_acc[lane]   = write_direct && (5'(lane) < build_lane);
     end
   end
 
   always_ff @(posedge clk) begin
-    write_data <= write_direct ? completed : ring_row[write_slot];
+    for (int lane = 0; lane < 32; lane++) begin
+      write_data[8 * lane +: 8] <= ({8{from_lanes[lane]}} & lanes[lane])
+                                 | ({8{from_acc[lane]}} & acc[lane])
+                                 | ({8{!write_direct}} & waiting_row[8 * lane +: 8]);
+    end
   end
 
   always_ff @(posedge clk) begin

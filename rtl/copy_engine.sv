@@ -7,6 +7,7 @@
 module copy_engine (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   input  logic              dec_start,
   input  logic              dec_abort,
@@ -41,129 +42,128 @@ module copy_engine (
   assign flush = dec_abort | dec_start;
 
   // planner
-  logic              plan_valid;
-  logic              plan_fill;
-  logic [17:0]       plan_pos;
-  logic [17:0]       plan_prev_pos;
-  logic [12:0]       plan_written_rows;
-  logic [5:0]        plan_size;
-  logic [5:0]        plan_lit_a;
-  logic [5:0]        plan_match_a;
-  logic [5:0]        plan_lit_b;
-  logic [16:0]       plan_offset_a;
-  logic [15:0]       plan_offset_b;
-  logic [12:0]       plan_row_a;
-  logic [12:0]       plan_row_b;
-  logic              plan_repeat;
-  logic              plan_complete;
+  logic                 plan_valid;
+  logic                 plan_fill;
+  logic [17:0]          plan_pos;
+  logic [12:0]          plan_prev_row;
+  logic [5:0]           plan_size;
+  logic [5:0]           plan_lit_a;
+  logic [5:0]           plan_match_a;
+  logic [5:0]           plan_lit_b;
+  logic [4:0]           plan_period;
+  logic [1:0][17:0]     plan_start;
+  logic [1:0][5:0]      plan_sram_end;
+  logic [1:0][5:0]      plan_forward_end;
+  logic [12:0]          plan_row_a;
+  logic [12:0]          plan_row_b;
+  logic                 plan_complete;
   logic [SLOT_BITS-1:0] write_slot;
-  logic              write_direct;
+  logic                 write_direct;
 
   copy_planner #(
     .RING_ROWS (RING_ROWS)
   ) u_planner (
-    .clk               (clk),
-    .rst               (rst),
-    .dec_start         (dec_start),
-    .dec_abort         (dec_abort),
-    .cmd_count         (cmd_count),
-    .cmd_lit_len       (cmd_lit_len),
-    .cmd_match_len     (cmd_match_len),
-    .cmd_offset        (cmd_offset),
-    .cmd_last          (cmd_last),
-    .cmd_pop           (cmd_pop),
-    .plan_valid        (plan_valid),
-    .plan_fill         (plan_fill),
-    .plan_pos          (plan_pos),
-    .plan_prev_pos     (plan_prev_pos),
-    .plan_written_rows (plan_written_rows),
-    .plan_size         (plan_size),
-    .plan_lit_a        (plan_lit_a),
-    .plan_match_a      (plan_match_a),
-    .plan_lit_b        (plan_lit_b),
-    .plan_offset_a     (plan_offset_a),
-    .plan_offset_b     (plan_offset_b),
-    .plan_row_a        (plan_row_a),
-    .plan_row_b        (plan_row_b),
-    .plan_repeat       (plan_repeat),
-    .plan_complete     (plan_complete),
-    .win_rd_en         (win_rd_en),
-    .win_rd_row        (win_rd_row),
-    .win_wr_en         (win_wr_en),
-    .win_wr_row        (win_wr_row),
-    .write_slot        (write_slot),
-    .write_direct      (write_direct),
-    .copy_done         (copy_done)
+    .clk              (clk),
+    .rst              (rst),
+    .dec_start        (dec_start),
+    .dec_abort        (dec_abort),
+    .cmd_count        (cmd_count),
+    .cmd_lit_len      (cmd_lit_len),
+    .cmd_match_len    (cmd_match_len),
+    .cmd_offset       (cmd_offset),
+    .cmd_last         (cmd_last),
+    .cmd_pop          (cmd_pop),
+    .lit_pop          (lit_pop),
+    .plan_valid       (plan_valid),
+    .plan_fill        (plan_fill),
+    .plan_pos         (plan_pos),
+    .plan_prev_row    (plan_prev_row),
+    .plan_size        (plan_size),
+    .plan_lit_a       (plan_lit_a),
+    .plan_match_a     (plan_match_a),
+    .plan_lit_b       (plan_lit_b),
+    .plan_period      (plan_period),
+    .plan_start       (plan_start),
+    .plan_sram_end    (plan_sram_end),
+    .plan_forward_end (plan_forward_end),
+    .plan_row_a       (plan_row_a),
+    .plan_row_b       (plan_row_b),
+    .plan_complete    (plan_complete),
+    .win_rd_en        (win_rd_en),
+    .win_rd_row       (win_rd_row),
+    .win_wr_en        (win_wr_en),
+    .win_wr_row       (win_wr_row),
+    .write_slot       (write_slot),
+    .write_direct     (write_direct),
+    .copy_done        (copy_done)
   );
 
   // lane controls
-  logic [1:0][31:0]                 source_low;
-  logic [1:0][31:0]                 source_high;
-  logic [1:0][31:0]                 source_acc;
-  logic [1:0][RING_ROWS-1:0][31:0]  source_ring;
-  logic [5:0]                       lit_keep;
-  logic [4:0]                       lit_shift;
-  logic                             build_valid;
-  logic                             build_fill;
-  logic [5:0]                       build_size;
-  logic [1:0][31:0]                 build_previous;
-  logic [1:0][4:0]                  build_rotate;
-  logic [31:0]                      build_period;
-  logic [31:0]                      build_literal;
-  logic [31:0]                      build_match_a;
-  logic [31:0]                      build_match_b;
-  logic [4:0]                       build_lane;
-  logic [31:0]                      build_chunk_lanes;
-  logic                             build_complete;
-  logic [SLOT_BITS-1:0]             build_slot;
+  logic [1:0][4:0]           source_rotate;
+  logic [1:0][5:0]           source_sram_end;
+  logic [1:0][5:0]           source_forward_end;
+  logic [1:0][1:0]           source_first_half;
+  logic [1:0][1:0]           source_second_half;
+  logic [1:0][RING_ROWS:0]   source_first_slot;
+  logic [1:0][RING_ROWS:0]   source_second_slot;
+  logic                      build_valid;
+  logic                      build_fill;
+  logic [5:0]                build_size;
+  logic [1:0][3:0][4:0]      build_rotate;
+  logic [31:0]               build_period;
+  logic [5:0]                build_lit_end_a;
+  logic [5:0]                build_match_end_a;
+  logic [5:0]                build_lit_end_b;
+  logic [4:0]                build_lane;
+  logic                      build_complete;
+  logic [SLOT_BITS-1:0]      build_slot;
 
   copy_lane_control #(
     .RING_ROWS (RING_ROWS)
   ) u_lane_control (
-    .clk               (clk),
-    .rst               (rst),
-    .flush             (flush),
-    .plan_valid        (plan_valid),
-    .plan_fill         (plan_fill),
-    .plan_pos          (plan_pos),
-    .plan_prev_pos     (plan_prev_pos),
-    .plan_written_rows (plan_written_rows),
-    .plan_size         (plan_size),
-    .plan_lit_a        (plan_lit_a),
-    .plan_match_a      (plan_match_a),
-    .plan_lit_b        (plan_lit_b),
-    .plan_offset_a     (plan_offset_a),
-    .plan_offset_b     (plan_offset_b),
-    .plan_row_a        (plan_row_a),
-    .plan_row_b        (plan_row_b),
-    .plan_repeat       (plan_repeat),
-    .plan_complete     (plan_complete),
-    .source_low        (source_low),
-    .source_high       (source_high),
-    .source_acc        (source_acc),
-    .source_ring       (source_ring),
-    .lit_pop           (lit_pop),
-    .lit_keep          (lit_keep),
-    .lit_shift         (lit_shift),
-    .build_valid       (build_valid),
-    .build_fill        (build_fill),
-    .build_size        (build_size),
-    .build_previous    (build_previous),
-    .build_rotate      (build_rotate),
-    .build_period      (build_period),
-    .build_literal     (build_literal),
-    .build_match_a     (build_match_a),
-    .build_match_b     (build_match_b),
-    .build_lane        (build_lane),
-    .build_chunk_lanes (build_chunk_lanes),
-    .build_complete    (build_complete),
-    .build_slot        (build_slot)
+    .clk                (clk),
+    .rst                (rst),
+    .flush              (flush),
+    .plan_valid         (plan_valid),
+    .plan_fill          (plan_fill),
+    .plan_pos           (plan_pos),
+    .plan_prev_row      (plan_prev_row),
+    .plan_size          (plan_size),
+    .plan_lit_a         (plan_lit_a),
+    .plan_match_a       (plan_match_a),
+    .plan_lit_b         (plan_lit_b),
+    .plan_period        (plan_period),
+    .plan_start         (plan_start),
+    .plan_sram_end      (plan_sram_end),
+    .plan_forward_end   (plan_forward_end),
+    .plan_row_a         (plan_row_a),
+    .plan_row_b         (plan_row_b),
+    .plan_complete      (plan_complete),
+    .source_rotate      (source_rotate),
+    .source_sram_end    (source_sram_end),
+    .source_forward_end (source_forward_end),
+    .source_first_half  (source_first_half),
+    .source_second_half (source_second_half),
+    .source_first_slot  (source_first_slot),
+    .source_second_slot (source_second_slot),
+    .build_valid        (build_valid),
+    .build_fill         (build_fill),
+    .build_size         (build_size),
+    .build_rotate       (build_rotate),
+    .build_period       (build_period),
+    .build_lit_end_a    (build_lit_end_a),
+    .build_match_end_a  (build_match_end_a),
+    .build_lit_end_b    (build_lit_end_b),
+    .build_lane         (build_lane),
+    .build_complete     (build_complete),
+    .build_slot         (build_slot)
   );
 
   // arrival registers
   logic [255:0]                acc_row;
   logic [RING_ROWS-1:0][255:0] ring_row;
   logic [1:0][31:0][7:0]       window;
+  logic [1:0][31:0]            build_previous;
   logic [31:0][7:0]            literal;
 
   for (genvar port = 0; port < 2; port++) begin : g_window
@@ -174,19 +174,23 @@ module copy_engine (
       .read_data   (win_rd_data[port]),
       .acc_row     (acc_row),
       .ring_row    (ring_row),
-      .select_low  (source_low[port]),
-      .select_high (source_high[port]),
-      .select_acc  (source_acc[port]),
-      .select_ring (source_ring[port]),
-      .window      (window[port])
+      .rotate      (source_rotate[port]),
+      .sram_end    (source_sram_end[port]),
+      .forward_end (source_forward_end[port]),
+      .first_half  (source_first_half[port]),
+      .second_half (source_second_half[port]),
+      .first_slot  (source_first_slot[port]),
+      .second_slot (source_second_slot[port]),
+      .window      (window[port]),
+      .previous    (build_previous[port])
     );
   end
 
   copy_literal_align u_literal (
     .clk       (clk),
     .lit_data  (lit_data),
-    .lit_keep  (lit_keep),
-    .lit_shift (lit_shift),
+    .lit_keep  (plan_lit_a),
+    .lit_shift (plan_match_a[4:0]),
     .literal   (literal)
   );
 
@@ -205,17 +209,17 @@ module copy_engine (
     .clk               (clk),
     .rst               (rst),
     .flush             (flush),
+    .scan_en           (scan_en),
     .build_valid       (build_valid),
     .build_fill        (build_fill),
     .build_size        (build_size),
     .build_previous    (build_previous),
     .build_rotate      (build_rotate),
     .build_period      (build_period),
-    .build_literal     (build_literal),
-    .build_match_a     (build_match_a),
-    .build_match_b     (build_match_b),
+    .build_lit_end_a   (build_lit_end_a),
+    .build_match_end_a (build_match_end_a),
+    .build_lit_end_b   (build_lit_end_b),
     .build_lane        (build_lane),
-    .build_chunk_lanes (build_chunk_lanes),
     .build_complete    (build_complete),
     .build_slot        (build_slot),
     .window            (window),

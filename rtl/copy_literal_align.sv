@@ -1,6 +1,7 @@
-// Literal arrival register: the popped queue head placed in chunk order.
-// Literals of A stay where they are and those of B move up past the match
-// bytes of A.
+// Literal registers of the copy engine. The popped queue head is put in
+// chunk order in the cycle of the pop and then waits two cycles for the
+// window data of its chunk. Literals of A stay where they are and those of B
+// move up past the match bytes of A.
 module copy_literal_align (
   input  logic              clk,
   input  logic [255:0]      lit_data,
@@ -23,6 +24,8 @@ module copy_literal_align (
 
   logic [31:0][7:0] queued;
   logic [31:0][7:0] moved;
+  logic [31:0][7:0] aligned;
+  logic [31:0][7:0] delayed;
 
   assign queued = lit_data;
   assign moved  = shift_up(queued, lit_shift);
@@ -30,12 +33,17 @@ module copy_literal_align (
   always_ff @(posedge clk) begin
     for (int index = 0; index < 32; index++) begin
       if (6'(index) < lit_keep) begin
-        literal[index] <= queued[index];
+        aligned[index] <= queued[index];
       end
       else begin
-        literal[index] <= moved[index];
+        aligned[index] <= moved[index];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    delayed <= aligned;
+    literal <= delayed;
   end
 
 endmodule

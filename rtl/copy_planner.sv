@@ -1,5 +1,6 @@
-// Command intake and chunk planner of the copy engine. Commands are taken
-// from the parser into an inbox, given absolute positions and queued. Each
+// Command intake and chunk planner of the copy engine. Raw commands are taken
+// from the parser into an inbox, then given absolute positions on their way
+// into the queue, or straight into the head when the queue is empty. Each
 // cycle the planner cuts one output chunk of up to 32 bytes from the rest of
 // the head command (A) and, where it fits, the next one (B), and it issues
 // the window reads of both matches and the write of one finished row, so that
@@ -7,7 +8,7 @@
 // a copy from 65,536 bytes back that is not counted as output.
 module copy_planner #(
   parameter int RING_ROWS = 4,
-  parameter int QUEUE_DEPTH = 6
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -21,21 +22,22 @@ module copy_planner #(
   input  logic [1:0][15:0]  cmd_offset,
   input  logic [1:0]        cmd_last,
   output logic [1:0]        cmd_pop,
+  output logic [5:0]        lit_pop,
 
   output logic              plan_valid,
   output logic              plan_fill,
   output logic [17:0]       plan_pos,
-  output logic [17:0]       plan_prev_pos,
-  output logic [12:0]       plan_written_rows,
+  output logic [12:0]       plan_prev_row,
   output logic [5:0]        plan_size,
   output logic [5:0]        plan_lit_a,
   output logic [5:0]        plan_match_a,
   output logic [5:0]        plan_lit_b,
-  output logic [16:0]       plan_offset_a,
-  output logic [15:0]       plan_offset_b,
+  output logic [4:0]        plan_period,
+  output logic [1:0][17:0]  plan_start,
+  output logic [1:0][5:0]   plan_sram_end,
+  output logic [1:0][5:0]   plan_forward_end,
   output logic [12:0]       plan_row_a,
   output logic [12:0]       plan_row_b,
-  output logic              plan_repeat,
   output logic              plan_complete,
 
   output logic [1:0]        win_rd_en,
@@ -59,32 +61,38 @@ module copy_planner #(
 
   assign clear = rst | dec_abort | dec_start;
 
+  // a command after A, with its positions and the planner's tests prepared
+  typedef struct packed {
+    logic [6:0]      lit;
+    logic [15:0]     match;
+    logic [15:0]     offset;
+    logic [16:0]     length;
+    logic [17:0]     source;
+    logic            offset_small;
+    logic [5:0]      gap;
+    logic            single;
+    logic            lit_full;
+    logic            length_small;
+    logic            match_small;
+    logic [1:0][7:0] banks;
+  } command_t;
+
   // inbox of raw commands
   logic [1:0]        inbox_valid;
   logic [1:0][6:0]   inbox_lit;
   logic [1:0][15:0]  inbox_match;
   logic [1:0][15:0]  inbox_offset;
-  logic [1:0]        inbox_last;
-  logic [1:0][16:0]  inbox_length;
-  logic [1:0][17:0]  inbox_reach;
 
   // command queue, entry 0 is the command after A
-  logic [COUNT_BITS-1:0]         queue_count;
-  logic [QUEUE_DEPTH-1:0][6:0]   queue_lit;
-  logic [QUEUE_DEPTH-1:0][15:0]  queue_match;
-  logic [QUEUE_DEPTH-1:0][15:0]  queue_offset;
-  logic [QUEUE_DEPTH-1:0]        queue_last;
-  logic [QUEUE_DEPTH-1:0][16:0]  queue_length;
-  logic [QUEUE_DEPTH-1:0][17:0]  queue_source;
-  logic [QUEUE_DEPTH-1:0]        queue_near;
-  logic [QUEUE_DEPTH-1:0][5:0]   queue_gap;
-  logic [QUEUE_DEPTH-1:0]        queue_single;
-  logic [QUEUE_DEPTH-1:0]        queue_lit_full;
-  logic [QUEUE_DEPTH-1:0]        queue_short;
-  logic [QUEUE_DEPTH-1:0]        queue_match_short;
-  logic [QUEUE_DEPTH-1:0][17:0]  queue_skip;
-  logic [QUEUE_DEPTH-1:0][1:0][7:0] queue_banks;
-  logic [17:0]                   intake_pos;
+  logic [COUNT_BITS-1:0]          queue_count;
+  command_t [QUEUE_DEPTH-1:0]     queue;
+
+  // The queue room for the inbox is registered, so that cmd_pop depends on
+  // flip-flops and cmd_count alone.
+  logic                           room_one;
+  logic                           room_two;
+
+  logic [17:0]                    intake_pos;
 
   // head command A
   logic        a_valid;
@@ -110,6 +118,18 @@ module copy_planner #(
     pair_banks = (8'd1 << bank) | (8'd1 << 3'(bank + 3'd1));
   endfunction
 
+  function automatic logic [5:0] clamp_window(input logic [17:0] distance);
+    if (distance[17]) begin
+      clamp_window = 6'd0;
+    end
+    else if (distance >= 18'd32) begin
+      clamp_window = 6'd32;
+    end
+    else begin
+      clamp_window = distance[5:0];
+    end
+  endfunction
+
   function automatic logic before_written(input logic [12:0] row, input logic [12:0] written);
     before_written = (13'(row - written) >= 13'h1000);
   endfunction
@@ -117,10 +137,12 @@ module copy_planner #(
   // intake
   logic        inbox_move;
   logic        inbox_empty;
+  logic [1:0]  inbox_size;
   logic [1:0]  take;
 
   assign inbox_empty = (inbox_valid == 2'b00);
-  assign inbox_move  = !inbox_empty && (COUNT_BITS'(QUEUE_DEPTH) - queue_count >= COUNT_BITS'(inbox_valid[0] + inbox_valid[1]));
+  assign inbox_size  = 2'(inbox_valid[0]) + 2'(inbox_valid[1]);
+  assign inbox_move  = inbox_valid[1] ? room_two : (inbox_valid[0] && room_one);
 
   always_comb begin
     take = 2'd0;
@@ -142,45 +164,44 @@ module copy_planner #(
 
   always_ff @(posedge clk) begin
     if (inbox_empty || inbox_move) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        inbox_lit[slot]    <= cmd_lit_len[slot];
-        inbox_match[slot]  <= cmd_match_len[slot];
-        inbox_offset[slot] <= cmd_offset[slot];
-        inbox_last[slot]   <= cmd_last[slot];
-        inbox_length[slot] <= 17'(cmd_lit_len[slot]) + 17'(cmd_match_len[slot]);
-        inbox_reach[slot]  <= 18'(cmd_lit_len[slot]) - 18'(cmd_offset[slot]);
-      end
+      inbox_lit    <= cmd_lit_len;
+      inbox_match  <= cmd_match_len;
+      inbox_offset <= cmd_offset;
     end
   end
 
-  // positions of the inbox commands
-  logic [1:0][17:0] inbox_source;
+  // positions and tests of the inbox commands
+  command_t [1:0]   inbox_command;
+  logic [1:0][17:0] inbox_start;
   logic [17:0]      inbox_end;
-
-  assign inbox_source[0] = intake_pos + inbox_reach[0];
-  assign inbox_source[1] = intake_pos + 18'(inbox_length[0]) + inbox_reach[1];
-  assign inbox_end       = intake_pos + 18'(inbox_length[0]) + (inbox_valid[1] ? 18'(inbox_length[1]) : 18'd0);
-
-  // B's same-chunk test and bank options, prepared for the queue
-  logic [1:0]       inbox_near;
-  logic [1:0][5:0]  inbox_gap;
-  logic [1:0]       inbox_single;
-  logic [1:0][1:0][7:0] inbox_banks;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
+      inbox_command[slot].lit    = inbox_lit[slot];
+      inbox_command[slot].match  = inbox_match[slot];
+      inbox_command[slot].offset = inbox_offset[slot];
+      inbox_command[slot].length = 17'(inbox_lit[slot]) + 17'(inbox_match[slot]);
+    end
+    inbox_start[0] = intake_pos;
+    inbox_start[1] = intake_pos + 18'(inbox_command[0].length);
+    inbox_end      = inbox_start[1] + (inbox_valid[1] ? 18'(inbox_command[1].length) : 18'd0);
+    for (int slot = 0; slot < 2; slot++) begin
       logic [5:0] match_cap;
-      inbox_near[slot] = (inbox_offset[slot] < 16'd32);
-      if (inbox_length[slot] >= 17'(inbox_offset[slot])) begin
-        inbox_gap[slot] = 6'd0;
+      inbox_command[slot].source = inbox_start[slot] + 18'(inbox_lit[slot]) - 18'(inbox_offset[slot]);
+      inbox_command[slot].offset_small = (inbox_offset[slot] < 16'd32);
+      if (inbox_command[slot].length >= 17'(inbox_offset[slot])) begin
+        inbox_command[slot].gap = 6'd0;
       end
       else begin
-        inbox_gap[slot] = 6'(inbox_offset[slot][5:0] - inbox_length[slot][5:0] + 6'd1);
+        inbox_command[slot].gap = 6'(inbox_offset[slot][5:0] - inbox_command[slot].length[5:0] + 6'd1);
       end
       match_cap = (inbox_match[slot] > 16'd32) ? 6'd32 : inbox_match[slot][5:0];
-      inbox_single[slot]   = (7'(inbox_source[slot][4:0]) + 7'(match_cap) <= 7'd32);
-      inbox_banks[slot][0] = pair_banks(inbox_source[slot][7:5]);
-      inbox_banks[slot][1] = pair_banks(inbox_source[slot][7:5] - 3'd1);
+      inbox_command[slot].single       = (7'(inbox_command[slot].source[4:0]) + 7'(match_cap) <= 7'd32);
+      inbox_command[slot].lit_full     = (inbox_lit[slot] >= 7'd32);
+      inbox_command[slot].length_small = (inbox_command[slot].length <= 17'd32);
+      inbox_command[slot].match_small  = (inbox_match[slot] <= 16'd32);
+      inbox_command[slot].banks[0]     = pair_banks(inbox_command[slot].source[7:5]);
+      inbox_command[slot].banks[1]     = pair_banks(inbox_command[slot].source[7:5] - 3'd1);
     end
   end
 
@@ -190,6 +211,28 @@ module copy_planner #(
     end
     else if (inbox_move) begin
       intake_pos <= inbox_end;
+    end
+  end
+
+  // Commands after A in order: the queue, then the inbox when it moves. A
+  // takes its next command from them, so a command can reach A straight from
+  // the inbox when the queue is empty.
+  logic [COUNT_BITS:0] waiting;
+  command_t            first;
+  command_t            second;
+
+  assign waiting = (COUNT_BITS + 1)'(queue_count) + (inbox_move ? (COUNT_BITS + 1)'(inbox_size) : '0);
+  assign first   = (queue_count != '0) ? queue[0] : inbox_command[0];
+
+  always_comb begin
+    if (queue_count >= COUNT_BITS'(2)) begin
+      second = queue[1];
+    end
+    else if (queue_count == COUNT_BITS'(1)) begin
+      second = inbox_command[0];
+    end
+    else begin
+      second = inbox_command[1];
     end
   end
 
@@ -239,18 +282,17 @@ module copy_planner #(
   logic        b_read;
   logic        b_want;
   logic        b_match_ok;
-  logic [5:0]  b_match_here;
   logic        b_done;
 
   assign b_valid      = a_valid && a_done && (queue_count != '0);
   assign room         = 6'd32 - a_rest_size;
-  assign b_lit        = queue_lit[0];
-  assign b_match      = queue_match[0];
+  assign b_lit        = queue[0].lit;
+  assign b_match      = queue[0].match;
   assign b_lit_here   = (7'(room) < b_lit) ? room : b_lit[5:0];
   assign b_match_room = room - b_lit_here;
   assign b_match_fit  = (b_match < 16'(b_match_room)) ? b_match[5:0] : b_match_room;
-  assign b_same_chunk = queue_near[0] && (a_rest_size >= queue_gap[0]);
-  assign b_read       = before_written(queue_source[0][17:5], written_rows);
+  assign b_same_chunk = queue[0].offset_small && (a_rest_size >= queue[0].gap);
+  assign b_read       = before_written(queue[0].source[17:5], written_rows);
   assign b_want       = b_valid && (b_lit < 7'(room)) && (b_match != 16'd0) && !b_same_chunk;
 
   // Bank choice. A read whose bytes lie in one row may take that row as the
@@ -267,7 +309,7 @@ module copy_planner #(
 
   assign a_need   = a_repeat ? a_offset[5:0] : a_match_count;
   assign a_single = (7'(a_source[4:0]) + 7'(a_need) <= 7'd32);
-  assign b_single = queue_single[0];
+  assign b_single = queue[0].single;
 
   assign a_option[0]       = 1'b1;
   assign a_option[1]       = a_read && a_single;
@@ -275,8 +317,8 @@ module copy_planner #(
   assign a_option_banks[1] = pair_banks(a_source[7:5] - 3'd1);
   assign b_option[0]       = 1'b1;
   assign b_option[1]       = b_read && b_single;
-  assign b_option_banks[0] = b_read ? queue_banks[0][0] : 8'd0;
-  assign b_option_banks[1] = queue_banks[0][1];
+  assign b_option_banks[0] = b_read ? queue[0].banks[0] : 8'd0;
+  assign b_option_banks[1] = queue[0].banks[1];
   assign write_mask        = write_ready ? (8'd1 << write_bank) : 8'd0;
 
   logic [1:0]      a_with_write;
@@ -337,34 +379,41 @@ module copy_planner #(
   logic [12:0] b_pair_row;
 
   assign a_pair_row   = a_source[17:5] - 13'(a_pick);
-  assign b_pair_row   = queue_source[0][17:5] - 13'(b_pick);
-  assign b_match_here = b_match_ok ? b_match_fit : 6'd0;
-  assign b_done       = b_valid && (queue_length[0] <= 17'(room)) && ((b_match == 16'd0) || b_match_ok);
+  assign b_pair_row   = queue[0].source[17:5] - 13'(b_pick);
+  assign b_done       = b_valid && (queue[0].length <= 17'(room)) && ((b_match == 16'd0) || b_match_ok);
 
   // chunk size and row completion
   logic        write_go;
+  logic [5:0]  size_base;
+  logic [5:0]  size_full;
   logic [5:0]  size;
-  logic [6:0]  row_fill;
+  logic [17:0] pos_base;
+  logic [17:0] pos_full;
   logic        completes;
   logic        stall_ring;
   logic        plan;
 
   assign write_go = write_base;
 
+  // Sizes and positions with and without the match of B are formed side by
+  // side, so that the B decision only drives the final selects.
   always_comb begin
     if (a_split) begin
-      size = a_lit[5:0];
+      size_base = a_lit[5:0];
     end
     else if (a_lit_full || !a_rest_small) begin
-      size = 6'd32;
+      size_base = 6'd32;
     end
     else begin
-      size = a_rest_size + (b_valid ? (b_lit_here + b_match_here) : 6'd0);
+      size_base = a_rest_size + (b_valid ? b_lit_here : 6'd0);
     end
   end
 
-  assign row_fill   = 7'(pos[4:0]) + 7'(size);
-  assign completes  = (row_fill >= 7'd32);
+  assign size_full = size_base + b_match_fit;
+  assign pos_base  = pos + 18'(size_base);
+  assign pos_full  = pos + 18'(size_full);
+  assign size      = b_match_ok ? size_full : size_base;
+  assign completes = b_match_ok ? (pos_full[17:5] != pos[17:5]) : (pos_base[17:5] != pos[17:5]);
 
   // A completed row reuses the ring slot of the row RING_ROWS before it. That
   // row must be written by the next cycle, so it is forced then when needed.
@@ -381,25 +430,32 @@ module copy_planner #(
   assign stall_ring    = (pending_after > 4'(RING_ROWS)) || (pending_after == 4'(RING_ROWS) && !ready_next);
   assign plan       = running && a_valid && !stall_conflict && !stall_ring;
 
-  // next head command
-  logic        load_queue;
-  logic [1:0]  queue_pop;
-  logic        fill_load;
+  // commands taken from the queue and inbox
+  logic       load_first;
+  logic       load_second;
+  logic [1:0] used;
+  logic       fill_load;
 
   always_comb begin
-    queue_pop  = 2'd0;
-    load_queue = 1'b0;
+    load_first  = 1'b0;
+    load_second = 1'b0;
+    used        = 2'd0;
     if (plan && a_done) begin
-      if (b_valid && b_done) begin
-        queue_pop = (queue_count >= COUNT_BITS'(2)) ? 2'd2 : 2'd1;
+      if (b_valid && b_done && waiting >= (COUNT_BITS + 1)'(2)) begin
+        load_second = 1'b1;
+        used        = 2'd2;
       end
       else if (b_valid) begin
-        queue_pop = 2'd1;
+        used = 2'd1;
+      end
+      else if (waiting != '0) begin
+        load_first = 1'b1;
+        used       = 2'd1;
       end
     end
-    else if (running && !a_valid && queue_count != '0) begin
-      queue_pop  = 2'd1;
-      load_queue = 1'b1;
+    else if (running && !a_valid && waiting != '0) begin
+      load_first = 1'b1;
+      used       = 2'd1;
     end
   end
 
@@ -418,8 +474,8 @@ module copy_planner #(
   assign a_rest_less_32  = a_rest - 18'd32;
   assign a_rest_less_lit = a_rest - 18'(a_lit);
   assign a_source_on     = a_source + 18'(6'd32 - a_lit[5:0]);
-  assign b_total         = 18'(queue_length[0]) + 18'(a_rest_size);
-  assign b_source_on     = queue_skip[0] - 18'(a_rest_size);
+  assign b_total         = 18'(queue[0].length) + 18'(a_rest_size);
+  assign b_source_on     = queue[0].source + 18'(b_match_room);
   assign b_lit_total     = b_lit + 7'(a_rest_size);
   assign b_lit_over      = (b_lit > 7'(room));
 
@@ -449,29 +505,38 @@ module copy_planner #(
         a_rest_small <= (a_rest <= 18'd64);
       end
       else if (b_valid && !b_done) begin
-        a_offset <= 17'(queue_offset[0]);
+        a_offset <= 17'(queue[0].offset);
         a_fill   <= 1'b0;
         if (b_lit_over || b_match_ok) begin
           a_lit        <= b_lit_over ? b_lit_total - 7'd32 : 7'd0;
           a_rest       <= b_total - 18'd32;
           a_lit_full   <= (b_lit_total >= 7'd64);
-          a_rest_small <= (queue_length[0] <= 17'(room) + 17'd32);
+          a_rest_small <= (queue[0].length <= 17'(room) + 17'd32);
         end
         else begin
           a_lit        <= 7'd0;
-          a_rest       <= 18'(queue_match[0]);
+          a_rest       <= 18'(queue[0].match);
           a_lit_full   <= 1'b0;
-          a_rest_small <= queue_match_short[0];
+          a_rest_small <= queue[0].match_small;
         end
-        a_source <= b_match_ok ? b_source_on : queue_source[0];
+        a_source <= b_match_ok ? b_source_on : queue[0].source;
       end
-      else if (b_valid && queue_count >= COUNT_BITS'(2)) begin
-        a_lit        <= queue_lit[1];
-        a_rest       <= 18'(queue_length[1]);
-        a_offset     <= 17'(queue_offset[1]);
-        a_source     <= queue_source[1];
-        a_lit_full   <= queue_lit_full[1];
-        a_rest_small <= queue_short[1];
+      else if (load_second) begin
+        a_lit        <= second.lit;
+        a_rest       <= 18'(second.length);
+        a_offset     <= 17'(second.offset);
+        a_source     <= second.source;
+        a_lit_full   <= second.lit_full;
+        a_rest_small <= second.length_small;
+        a_fill       <= 1'b0;
+      end
+      else if (load_first) begin
+        a_lit        <= first.lit;
+        a_rest       <= 18'(first.length);
+        a_offset     <= 17'(first.offset);
+        a_source     <= first.source;
+        a_lit_full   <= first.lit_full;
+        a_rest_small <= first.length_small;
         a_fill       <= 1'b0;
       end
       else begin
@@ -479,14 +544,14 @@ module copy_planner #(
         a_fill  <= 1'b0;
       end
     end
-    else if (load_queue) begin
+    else if (load_first) begin
       a_valid      <= 1'b1;
-      a_lit        <= queue_lit[0];
-      a_rest       <= 18'(queue_length[0]);
-      a_offset     <= 17'(queue_offset[0]);
-      a_source     <= queue_source[0];
-      a_lit_full   <= queue_lit_full[0];
-      a_rest_small <= queue_short[0];
+      a_lit        <= first.lit;
+      a_rest       <= 18'(first.length);
+      a_offset     <= 17'(first.offset);
+      a_source     <= first.source;
+      a_lit_full   <= first.lit_full;
+      a_rest_small <= first.length_small;
       a_fill       <= 1'b0;
     end
     else if (fill_load && pos[4:0] != 5'd0) begin
@@ -501,59 +566,44 @@ module copy_planner #(
     end
   end
 
-  // queue update: shift out what the planner took, append the inbox
+  // queue update: shift out what A took, append the inbox
+  logic [COUNT_BITS-1:0] count_next;
+
+  assign count_next = COUNT_BITS'(waiting - (COUNT_BITS + 1)'(used));
+
   always_ff @(posedge clk) begin
     if (clear) begin
       queue_count <= '0;
+      room_one    <= 1'b1;
+      room_two    <= 1'b1;
     end
     else begin
-      queue_count <= queue_count - COUNT_BITS'(queue_pop) + (inbox_move ? COUNT_BITS'(inbox_valid[0] + inbox_valid[1]) : '0);
-    end
-  end
-
-  localparam int ENTRY_BITS = 7 + 16 + 16 + 1 + 17 + 18 + 1 + 6 + 1 + 1 + 1 + 1 + 18 + 16;
-
-  logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_entry;
-  logic [1:0][ENTRY_BITS-1:0]             inbox_entry;
-
-  always_comb begin
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      queue_entry[entry] = {queue_lit[entry], queue_match[entry], queue_offset[entry], queue_last[entry],
-                            queue_length[entry], queue_source[entry], queue_near[entry], queue_gap[entry],
-                            queue_single[entry], queue_lit_full[entry], queue_short[entry],
-                            queue_match_short[entry], queue_skip[entry], queue_banks[entry]};
-    end
-    for (int slot = 0; slot < 2; slot++) begin
-      inbox_entry[slot] = {inbox_lit[slot], inbox_match[slot], inbox_offset[slot], inbox_last[slot],
-                           inbox_length[slot], inbox_source[slot], inbox_near[slot], inbox_gap[slot],
-                           inbox_single[slot], inbox_lit[slot] >= 7'd32, inbox_length[slot] <= 17'd32,
-                           inbox_match[slot] <= 16'd32, inbox_source[slot] - 18'(inbox_lit[slot]) + 18'd32,
-                           inbox_banks[slot]};
+      queue_count <= count_next;
+      room_one    <= (count_next <= COUNT_BITS'(QUEUE_DEPTH - 1));
+      room_two    <= (count_next <= COUNT_BITS'(QUEUE_DEPTH - 2));
     end
   end
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic [ENTRY_BITS-1:0] next_entry;
-    logic                  load;
-    int                    remaining;
+    command_t next_entry;
+    logic     load;
 
     always_comb begin
-      remaining  = int'(queue_count) - int'(queue_pop);
       load       = 1'b1;
-      next_entry = queue_entry[entry];
-      if (entry + int'(queue_pop) < int'(queue_count)) begin
-        if (queue_pop == 2'd1) begin
-          next_entry = queue_entry[(entry + 1 < QUEUE_DEPTH) ? entry + 1 : entry];
+      next_entry = queue[entry];
+      if (entry + int'(used) < int'(queue_count)) begin
+        if (used == 2'd1) begin
+          next_entry = queue[(entry + 1 < QUEUE_DEPTH) ? entry + 1 : entry];
         end
-        else if (queue_pop == 2'd2) begin
-          next_entry = queue_entry[(entry + 2 < QUEUE_DEPTH) ? entry + 2 : entry];
+        else if (used == 2'd2) begin
+          next_entry = queue[(entry + 2 < QUEUE_DEPTH) ? entry + 2 : entry];
         end
       end
-      else if (inbox_move && entry == remaining) begin
-        next_entry = inbox_entry[0];
+      else if (inbox_move && entry + int'(used) == int'(queue_count)) begin
+        next_entry = inbox_command[0];
       end
-      else if (inbox_move && entry == remaining + 1) begin
-        next_entry = inbox_entry[1];
+      else if (inbox_move && entry + int'(used) == int'(queue_count) + 1) begin
+        next_entry = inbox_command[1];
       end
       else begin
         load = 1'b0;
@@ -562,10 +612,7 @@ module copy_planner #(
 
     always_ff @(posedge clk) begin
       if (load) begin
-        {queue_lit[entry], queue_match[entry], queue_offset[entry], queue_last[entry],
-         queue_length[entry], queue_source[entry], queue_near[entry], queue_gap[entry],
-         queue_single[entry], queue_lit_full[entry], queue_short[entry],
-         queue_match_short[entry], queue_skip[entry], queue_banks[entry]} <= next_entry;
+        queue[entry] <= next_entry;
       end
     end
   end
@@ -613,7 +660,7 @@ module copy_planner #(
     end
     else begin
       if (plan) begin
-        pos <= pos + 18'(size);
+        pos <= b_match_ok ? pos_full : pos_base;
       end
       last_plan_valid <= plan;
       last_plan_pos   <= pos;
@@ -627,15 +674,47 @@ module copy_planner #(
     end
   end
 
+  // Each match reads a 32-byte window that starts at the chunk position
+  // minus its offset. Its bytes below sram_end are in the SRAM and those
+  // below forward_end in rows not yet written; the rest come from the
+  // previous chunk. Both bounds are formed here from registers alone.
+  logic [1:0][16:0] window_offset;
+  logic [1:0][17:0] window_start;
+  logic [1:0][5:0]  sram_end;
+  logic [1:0][5:0]  forward_end;
+  logic [17:0]      visible_lead;
+  logic [17:0]      previous_lead;
+
+  assign window_offset[0] = a_offset;
+  assign window_offset[1] = 17'(queue[0].offset);
+  assign visible_lead     = {written_rows, 5'd0} - pos;
+  assign previous_lead    = last_plan_valid ? last_plan_pos - pos : 18'd0;
+
+  always_comb begin
+    for (int window = 0; window < 2; window++) begin
+      window_start[window] = pos - 18'(window_offset[window]);
+      sram_end[window]     = clamp_window(visible_lead + 18'(window_offset[window]));
+      forward_end[window]  = clamp_window(previous_lead + 18'(window_offset[window]));
+    end
+  end
+
   // plan register and window requests
+  // The literals of a chunk are popped in the cycle after its plan, so that
+  // they leave the parser's queue before the chunk is assembled.
+  logic [5:0] chunk_literals;
+
+  assign chunk_literals = a_lit_here + (b_valid ? b_lit_here : 6'd0);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       plan_valid <= 1'b0;
+      lit_pop    <= 6'd0;
       win_rd_en  <= 2'b00;
       win_wr_en  <= 1'b0;
     end
     else begin
       plan_valid <= plan;
+      lit_pop    <= plan ? chunk_literals : 6'd0;
       win_rd_en  <= {plan && b_match_ok && b_read, plan && a_read};
       win_wr_en  <= write_go;
     end
@@ -644,17 +723,17 @@ module copy_planner #(
   always_ff @(posedge clk) begin
     plan_fill         <= a_fill;
     plan_pos          <= pos;
-    plan_prev_pos     <= last_plan_valid ? last_plan_pos : pos;
-    plan_written_rows <= written_rows;
+    plan_prev_row     <= last_plan_valid ? last_plan_pos[17:5] : pos[17:5];
     plan_size         <= size;
     plan_lit_a        <= a_lit_here;
     plan_match_a      <= a_match_count;
     plan_lit_b        <= b_valid ? b_lit_here : 6'd0;
-    plan_offset_a     <= a_offset;
-    plan_offset_b     <= queue_offset[0];
+    plan_period       <= a_repeat ? a_offset[4:0] : 5'd0;
+    plan_start        <= window_start;
+    plan_sram_end     <= sram_end;
+    plan_forward_end  <= forward_end;
     plan_row_a        <= a_pair_row;
     plan_row_b        <= b_pair_row;
-    plan_repeat       <= a_repeat;
     plan_complete     <= completes;
     win_rd_row[0]     <= a_pair_row[10:0];
     win_rd_row[1]     <= b_pair_row[10:0];

@@ -1,5 +1,6 @@
-// Arrival register of one match window: each lane takes its byte from the
-// SRAM read pair, a ring row or the accumulator, as the lane control says.
+// Arrival register of one match window. Each lane decodes its source from
+// the window start and bounds: the SRAM read pair, a ring row, the
+// accumulator, or, marked for the assembly stage, the previous chunk.
 module copy_source_select #(
   parameter int RING_ROWS = 4
 ) (
@@ -9,29 +10,78 @@ module copy_source_select #(
   input  logic [255:0]                     acc_row,
   input  logic [RING_ROWS-1:0][255:0]      ring_row,
 
-  input  logic [31:0]                      select_low,
-  input  logic [31:0]                      select_high,
-  input  logic [31:0]                      select_acc,
-  input  logic [RING_ROWS-1:0][31:0]       select_ring,
+  input  logic [4:0]                       rotate,
+  input  logic [5:0]                       sram_end,
+  input  logic [5:0]                       forward_end,
+  input  logic [1:0]                       first_half,
+  input  logic [1:0]                       second_half,
+  input  logic [RING_ROWS:0]               first_slot,
+  input  logic [RING_ROWS:0]               second_slot,
 
-  output logic [31:0][7:0]                 window
+  output logic [31:0][7:0]                 window,
+  output logic [31:0]                      previous
 );
 
+  // Lane masks: the lanes from the window start on, as a thermometer of each
+  // bound rotated to the start, and the lanes of the window's second row.
+  function automatic logic [31:0] rotate_mask(input logic [31:0] value, input logic [4:0] amount);
+    logic [31:0] result;
+    result = value;
+    for (int level = 0; level < 5; level++) begin
+      if (amount[level]) begin
+        logic [31:0] moved;
+        for (int index = 0; index < 32; index++) begin
+          moved[index] = result[(index + 32 - (1 << level)) % 32];
+        end
+        result = moved;
+      end
+    end
+    return result;
+  endfunction
+
+  logic [31:0] sram_bound;
+  logic [31:0] forward_bound;
+  logic [31:0] sram_lanes;
+  logic [31:0] forward_lanes;
+  logic [31:0] second_lanes;
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      sram_bound[index]    = (6'(index) < sram_end);
+      forward_bound[index] = (6'(index) < forward_end);
+      second_lanes[index]  = (5'(index) < rotate);
+    end
+  end
+
+  assign sram_lanes    = rotate_mask(sram_bound, rotate);
+  assign forward_lanes = rotate_mask(forward_bound, rotate);
+
   logic [31:0][7:0] window_next;
+  logic [31:0]      previous_next;
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      window_next[lane] = ({8{select_low[lane]}} & read_data[8 * lane +: 8])
-                        | ({8{select_high[lane]}} & read_data[256 + 8 * lane +: 8])
-                        | ({8{select_acc[lane]}} & acc_row[8 * lane +: 8]);
+      logic               in_sram;
+      logic               in_forward;
+      logic [1:0]         half;
+      logic [RING_ROWS:0] slot;
+      in_sram    = sram_lanes[lane];
+      in_forward = !in_sram && forward_lanes[lane];
+      half       = second_lanes[lane] ? second_half : first_half;
+      slot       = second_lanes[lane] ? second_slot : first_slot;
+      window_next[lane] = ({8{in_sram && half[0]}} & read_data[8 * lane +: 8])
+                        | ({8{in_sram && half[1]}} & read_data[256 + 8 * lane +: 8])
+                        | ({8{in_forward && slot[RING_ROWS]}} & acc_row[8 * lane +: 8]);
       for (int row = 0; row < RING_ROWS; row++) begin
-        window_next[lane] = window_next[lane] | ({8{select_ring[row][lane]}} & ring_row[row][8 * lane +: 8]);
+        window_next[lane] = window_next[lane] | ({8{in_forward && slot[row]}} & ring_row[row][8 * lane +: 8]);
       end
+      previous_next[lane] = !in_sram && !forward_lanes[lane];
     end
   end
 
   always_ff @(posedge clk) begin
-    window <= window_next;
+    window   <= window_next;
+    previous <= previous_next;
   end
 
 endmodule

@@ -235,6 +235,7 @@ module lz4_append_engine #(
   copy_engine u_copy (
     .clk          (core_clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .dec_start    (dec_start),
     .dec_abort    (dec_abort),
     .cmd_count    (cmd_count),

@@ -57,6 +57,7 @@ module tb_copy_engine;
   copy_engine u_copy (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .dec_start     (dec_start),
     .dec_abort     (dec_abort),
     .cmd_count     (cmd_count),
@@ -239,10 +240,10 @@ module tb_copy_engine;
   // plan trace for debugging
   always @(posedge clk) begin
     if ($test$plusargs("trace") && u_copy.u_planner.plan_valid) begin
-      $display("%0d plan pos %0d size %0d litA %0d mA %0d litB %0d offA %0d offB %0d rep %0d rd %b rowA %0d rowB %0d wrows %0d prev %0d fill %0d",
+      $display("%0d plan pos %0d size %0d litA %0d mA %0d litB %0d startA %0d startB %0d period %0d rd %b rowA %0d rowB %0d prev row %0d fill %0d",
                cycle, u_copy.plan_pos, u_copy.plan_size, u_copy.plan_lit_a, u_copy.plan_match_a, u_copy.plan_lit_b,
-               u_copy.plan_offset_a, u_copy.plan_offset_b, u_copy.plan_repeat, win_rd_en,
-               u_copy.plan_row_a, u_copy.plan_row_b, u_copy.plan_written_rows, u_copy.plan_prev_pos, u_copy.plan_fill);
+               u_copy.plan_start[0], u_copy.plan_start[1], u_copy.plan_period, win_rd_en,
+               u_copy.plan_row_a, u_copy.plan_row_b, u_copy.plan_prev_row, u_copy.plan_fill);
     end
   end
 
