@@ -41,7 +41,8 @@ module match_record_queue (
   logic [2:0]       count_q;
 
   logic             head_valid_q;
-  logic [55:0]      head_data_q;
+  logic [1:0]       head_flags_q;
+  logic [53:0]      head_data_q;
   logic [4:0]       head_age_q;
   logic             head_fresh_q;
 
@@ -107,18 +108,30 @@ module match_record_queue (
     end
   end
 
+  // The last and found bits are reset so that cand_data carries no unknown
+  // flags while cand_valid is low. The rest of the head needs no reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_flags_q <= '0;
+    end else if (load_store) begin
+      head_flags_q <= store_record[55:54];
+    end else if (load_push) begin
+      head_flags_q <= push_record[55:54];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_store) begin
-      head_data_q <= store_record;
+      head_data_q <= store_record[53:0];
       head_age_q  <= age_step(store_age_q[read_q]);
     end else if (load_push) begin
-      head_data_q <= push_record;
+      head_data_q <= push_record[53:0];
       head_age_q  <= age_step(push_age);
     end
   end
 
   assign cand_valid    = head_valid_q;
-  assign cand_data     = {8'b0, head_data_q};
+  assign cand_data     = {8'b0, head_flags_q, head_data_q};
   assign latency_valid = head_fresh_q;
   assign latency       = head_age_q;
 

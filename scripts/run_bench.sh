@@ -15,7 +15,7 @@ for file in tb/models/*.sv tb/*.sv; do
   fi
 done
 
-verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal \
+verilator --binary --timing -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal -Werror-PINMISSING -Werror-PINNOTFOUND \
   --top-module lz4_append_engine_tb -Mdir "$build/obj" -o lz4_bench \
   "${sources[@]}" > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then

@@ -7,7 +7,7 @@ module tb_hash;
   localparam int FULL_LIMIT = (HASH_LANES == 4) ? 20000 : 18000;
 
   logic clk = 1'b0;
-  logic rst = 1'b1;
+  logic rst = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -193,6 +193,29 @@ module tb_hash;
       next_cycle();
     end
     lk_valid = 1'b0;
+  endtask
+
+  // Random start: the flops begin with the values the simulator gives them
+  // and the reset has lasted one cycle. Nothing may be active, and the reset
+  // alone must leave the table empty.
+  task automatic random_start_check();
+    errors = 0;
+    repeat (20) begin
+      @(negedge clk);
+      if (rh_done || rh_stall || win_rd_en || (|rh_ins_valid) || lk_result_valid || !lk_ready) begin
+        fail("output active after the reset from a random start");
+      end
+      next_cycle();
+    end
+    model_clear();
+    check_table("random start");
+    $display("%-24s %s", "random start", errors == 0 ? "ok" : "FAILED");
+    if (errors == 0) begin
+      passes++;
+    end
+    else begin
+      failures++;
+    end
   endtask
 
   // expected insert stream of a rehash, one entry a cycle
@@ -503,11 +526,17 @@ module tb_hash;
   initial begin
     int full_cycles;
 
+    // random start, reset after four cycles for one cycle, assertions off
+    // until the reset has acted
+    $assertoff;
     repeat (4) begin
       next_cycle();
     end
-    rst = 1'b0;
+    rst = 1'b1;
     next_cycle();
+    $asserton;
+    rst = 1'b0;
+    random_start_check();
 
     fill_window(0);
 

@@ -235,6 +235,7 @@ module tb_match_finder;
   bit     accepted;
   bit     after_last;
   bit     reset_check;
+  bit     monitor_on;
   longint take_cycle [$];
   int     ins_count;
   int     record_count;
@@ -291,7 +292,7 @@ module tb_match_finder;
     if (rst) begin
       held = 1'b0;
     end
-    if (!rst) begin
+    if (!rst && monitor_on) begin
       if (new_tready && !in_run && !in_drain) begin
         fail("new_tready high outside the match phase and drain");
       end
@@ -675,6 +676,37 @@ module tb_match_finder;
     $display("%-24s %s", $sformatf("reset_after_%0d", cycles_before), (case_errors == 0) ? "ok" : "FAILED");
   endtask
 
+  // Random start: the flops begin with the values the simulator gives them,
+  // and the reset comes a few cycles later and stays for one cycle only.
+  // Assertions are off until the reset has acted, as in the top-level bench.
+  task automatic random_start_case();
+    case_errors = 0;
+    $assertoff;
+    rst = 1'b0;
+    repeat (4) @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    $asserton;
+    rst                 = 1'b0;
+    monitor_on          = 1'b1;
+    u_window.conflicts  = 0;
+    u_table.slot_errors = 0;
+    repeat (20) begin
+      if (new_tready || cand_valid || lk_valid || win_rd_en || win_wr_en || (ins_valid != 2'b00) || mf_done || drain_busy) begin
+        fail("output active after the reset from a random start");
+      end
+      if (cand_data[55:54] != 2'b00) begin
+        fail($sformatf("cand_data last %b found %b after the reset", cand_data[55], cand_data[54]));
+      end
+      @(negedge clk);
+    end
+    case_count++;
+    if (case_errors != 0) begin
+      failed_cases++;
+    end
+    $display("%-24s %s", "random_start", (case_errors == 0) ? "ok" : "FAILED");
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("trace=%s", trace_case)) begin
@@ -692,7 +724,8 @@ module tb_match_finder;
     in_drain     = 1'b0;
     after_last   = 1'b0;
     reset_check  = 1'b0;
-    rst          = 1'b1;
+    monitor_on   = 1'b0;
+    rst          = 1'b0;
     new_tvalid   = 1'b0;
     new_tdata    = '0;
     new_tkeep    = '0;
@@ -701,9 +734,14 @@ module tb_match_finder;
     mf_start_pos = '0;
     drain_start  = 1'b0;
     ready_percent = 100;
-    repeat (5) @(negedge clk);
-    rst = 1'b0;
-    repeat (3) @(negedge clk);
+
+    // random start with a one-cycle reset, then a first run
+    random_start_case();
+    hist_len = 2000;
+    new_len = 300;
+    make_random(hist_len + new_len);
+    make_repeat(50);
+    run_case("after_random_start", 2000, 16'd3001, 300, 70, 90, 1, 1, 0);
 
     // basic random data
     hist_len = 3000;
