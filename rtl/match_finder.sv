@@ -202,10 +202,16 @@ module match_finder (
     end
   end
 
+  // byte lanes written one by one: the synthesis front end misread an indexed
+  // part-select that overrides the whole-word assignment
   always_ff @(posedge clk) begin
-    word_q <= word_kept;
-    if (load) begin
-      word_q[8*word_kept_count[1:0] +: 8] <= buffer[load_index];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (load && word_kept_count[1:0] == 2'(lane)) begin
+        word_q[8*lane +: 8] <= buffer[load_index];
+      end
+      else begin
+        word_q[8*lane +: 8] <= word_kept[8*lane +: 8];
+      end
     end
   end
 
