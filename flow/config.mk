@@ -1,0 +1,58 @@
+# Layout settings for lz4_append_engine, by stage of the flow
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TECH_DIR ?= $(abspath $(FLOW_DIR)/../build/flow/tech)
+include $(TECH_DIR)/tech.mk
+
+# design
+export DESIGN_NAME = lz4_append_engine
+export DESIGN_NICKNAME = lz4_append_engine
+export PLATFORM = asap7
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
+export VERILOG_FILES = $(sort $(wildcard $(FLOW_DIR)/../rtl/*.sv))
+
+# libraries and corners
+# Setup at SS, hold at SS and FF. The SRAM views are typical only, so both corners read them.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(TECH_SLOW_LIB_FILES)
+export FAST_LIB_FILES = $(TECH_FAST_LIB_FILES)
+export ADDITIONAL_LIBS = $(TECH_MACRO_LIBS)
+export ADDITIONAL_LEFS = $(filter %fakeram7_256x256.lef %fakeregfile_128x64.lef,$(TECH_ADDITIONAL_LEFS))
+export TIEHI_CELL_AND_PORT = $(TECH_TIEHI)
+export TIELO_CELL_AND_PORT = $(TECH_TIELO)
+export FILL_CELLS = $(TECH_FILL_CELLS)
+export TAP_CELL_NAME = $(TECH_TAP_CELL)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# Bounding box 345 x 230 um (3:2), upper-right quarter removed. The core corners lie on the
+# site and row grid from (1.08, 1.08), 1.1 to 1.3 um inside every edge of the L.
+export DIE_AREA = 0 0 345 0 345 115 172.5 115 172.5 230 0 230
+export CORE_AREA = 1.08 1.08 343.872 1.08 343.872 113.67 171.396 113.67 171.396 228.69 1.08 228.69
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# clock tree
+# Port budgets follow the tree, so the constraints are read again once it is built, ahead
+# of the flow's own timing repair.
+export CTS_BUF_LIST = $(TECH_CLOCK_CELLS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export CONSTRAINTS_FOR_TREE = $(SDC_FILE)
