@@ -1,0 +1,134 @@
+# lz4_append_engine: testbench, synthesis to placement, and the checks that CI runs
+# Each stage keeps its database under build/flow and runs again only when the content of one of
+# its inputs changes: a stage's stamp holds the hashes of its inputs and is rewritten only when
+# they differ.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= /usr/bin/python3
+
+BUILD := build/flow
+TECH_DIR := $(BUILD)/tech
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+STAMPS := $(BUILD)/stamps
+RESULTS := $(LAYOUT_DIR)/results/asap7/lz4_append_engine/base
+REPORTS := $(LAYOUT_DIR)/reports/asap7/lz4_append_engine/base
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+NETLIST := $(SYNTH_DIR)/lz4_append_engine.v
+PLACED_DEF := $(BUILD)/lz4_append_engine_placed.def
+PLACED_NETLIST := $(BUILD)/lz4_append_engine_placed.v
+PICTURE := doc/images/placement.png
+
+include tools/flow.mk
+-include $(TECH_DIR)/tech.mk
+
+.PHONY: all tech synth floorplan place check-floorplan bench xcheck equiv early function ci clean FORCE
+all: place check-floorplan
+
+# $(call stamp,files,words): hashes of the files and the words, rewritten only on a change
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | sed 's/ .*\// /'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# technology set-up
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_FILES := $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_*LVT_[SF][SF]_nldm_2*.lib*) \
+  $(KIT)/lib/NLDM/fakeram7_256x256.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib \
+  $(wildcard $(KIT)/lef/asap7_tech_1x_*.lef $(KIT)/lef/asap7sc7p5t_28_*L_1x_*.lef) \
+  $(KIT)/lef/fakeram7_256x256.lef $(KIT)/lef/fakeregfile_128x64.lef)
+
+$(STAMPS)/tech: FORCE
+	$(call stamp,flow/platform/make_tech.py $(KIT_FILES),)
+
+$(TECH_DIR)/tech.mk $(TECH_DIR)/tech.tcl &: $(STAMPS)/tech
+	$(PYTHON) flow/platform/make_tech.py --platform $(KIT) --out $(TECH_DIR)
+
+tech: $(TECH_DIR)/tech.mk
+
+# synthesis
+CONSTRAINTS := $(sort $(wildcard flow/constraints/*.sdc))
+
+$(STAMPS)/synth: $(TECH_DIR)/tech.tcl FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(TECH_DIR)/tech.tcl,$(RTL_FILES))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(TECH_DIR)/tech.tcl,flow/constraints/func.sdc,$(SYNTH_DIR),$(RTL_FILES))
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synthesis.log
+
+synth: $(NETLIST)
+
+# floorplan: outline, scan flops, macros, pins, taps, power grid
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl)
+
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(TECH_DIR)/tech.mk,$(NUM_CORES))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	rm -rf $(LAYOUT_DIR)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/flow/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) do-1_synth do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# placement: first placement and scan chains, global and detailed placement
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb flow/config.mk $(PLACE_SCRIPTS),$(NUM_CORES))
+
+$(RESULTS)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place
+	rm -f $(RESULTS)/3_*
+	$(LAYOUT_MAKE) do-place
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
+	  RUN_LOG_NAME_STEM=3_report PLACED_DEF=$(CURDIR)/$(PLACED_DEF) PLACED_NETLIST=$(CURDIR)/$(PLACED_NETLIST)
+
+$(STAMPS)/picture: $(PLACED_DEF) FORCE
+	$(call stamp,$(PLACED_DEF) flow/scripts/save_image.tcl,)
+
+$(PICTURE): $(STAMPS)/picture
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ LEFS="$(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)" \
+	  openroad -no_init -no_splash -exit flow/scripts/save_image.tcl > $(BUILD)/save_image.log 2>&1
+
+place: $(RESULTS)/3_place.odb $(PICTURE)
+
+# floorplan and scan targets on the placed layout
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)
+
+# testbench and the four-state reset check
+bench:
+	scripts/run_bench.sh
+
+xcheck:
+	tools/xcheck.sh
+
+# the placed netlist against the RTL
+equiv: $(PLACED_NETLIST)
+	$(call equivalence,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(TECH_DIR)/tech.tcl,build/equiv)
+
+# sign-off: the function group, and the constraints and taps on the placed layout
+SIGNOFF_CONFIG := signoff/lz4_append_engine.toml
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j 8
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j 4
+
+# continuous integration
+ci: function place check-floorplan equiv early xcheck
+
+clean:
+	rm -rf $(BUILD) build/equiv build/signoff
