@@ -123,6 +123,13 @@ code  name                             condition
 Code 2 is checked against the count of bytes decoded in this run, which
 saturates at 65,536, so the largest legal offset is 65,535.
 
+The fields of a block are checked in stream order, and the first error found
+is reported. A field that would reach past the block's end gives code 3 even
+when the packet also ends there, and an offset is checked as soon as its two
+bytes are read, before any extended match length that follows. A block whose
+last sequence carries an offset is a block overrun (code 3), because the
+token that must follow lies past the block's end.
+
 New-data stream (``new_``)
 --------------------------
 
@@ -223,8 +230,10 @@ Order on shared resources
 
 Two reads, or a read and a write, on one window bank
    Each bank serves one access a cycle. The engine never issues two in one
-   cycle: a read that would meet the row write or an earlier read on a bank
-   waits a cycle, in the order write, read port 0, read port 1. Data results do
+   cycle. In the decode, read port 0 goes first, then read port 1, and a row
+   write waits for a cycle in which its bank is free unless the write queue is
+   full, when the write goes first and the reads that meet it wait. In the
+   match phase a verification read goes before a row write. Data results do
    not depend on this order.
 
 An insert and a lookup on one hash bucket
@@ -305,21 +314,25 @@ bits   name                meaning
 10     ``IGNORED``         a command was written while busy; cleared by a taken command
 =====  ==================  =========================================================
 
-Counters are 32 bits, wrap, and are cleared when a run starts. They count
-during the run and keep their values after it.
+Counters are 32 bits, wrap, and are cleared when a run starts. Each counts
+only in its own phase of the run and keeps its value after it, so beats
+discarded by a drain are not counted. After a decode error the decode counters
+hold what was counted before the error.
 
 ``DEC_CYCLES`` counts from the cycle in which the first output byte of the run
 is produced to the cycle in which the last one is, both included, so
 ``DEC_BYTES`` / ``DEC_CYCLES`` is the decode throughput in bytes a cycle.
 
 ``REHASH_CYCLES`` counts from the first cycle of the rehash phase to the cycle
-in which its last insert is written, both included (1 if there is nothing to
-insert).
+in which its last insert is presented to the hash table, both included (1 if
+there is nothing to insert).
 
 ``LOOKUP_LATENCY`` is the largest number of cycles, over the run's records that
 come from a bucket read, from the cycle in which the bucket read is issued to
 the cycle in which the record is first presented on ``cand_data`` with
-``cand_valid`` high. With ``cand_ready`` held high it is at most 12.
+``cand_valid`` high. Each latency is counted to at most 31, so the register
+reads 31 when back-pressure has held a record that long. With ``cand_ready``
+held high it is at most 12.
 
 Scan
 ----

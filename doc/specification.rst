@@ -217,12 +217,14 @@ insert, or one cycle after ``rh_start`` when there is none.
 
 The hash table takes up to two inserts a cycle, slot *k* for bank *k*
 (``ins_valid[k]``, ``ins_bucket[k]`` with bit 0 equal to *k*,
-``ins_pos[k]``), and one lookup (``lk_valid``, ``lk_bucket``). ``lk_ready`` is
-low while an insert to the same bucket is presented or not yet written, and
-a lookup is taken when ``lk_valid`` and ``lk_ready`` are both high. Its result
-(``lk_result_valid``, four ways and four valid bits) comes two cycles later and
-holds every insert presented before the lookup was taken. ``ht_clear`` clears
-every valid bit and pointer.
+``ins_pos[k]``), and one lookup (``lk_valid``, ``lk_bucket``). An insert updates the valid bits and pointer in the cycle it is presented
+and is written to the SRAM in the next, so ``lk_ready`` is low while an insert
+to the same bucket is presented in this cycle or was presented in the last.
+A lookup is taken when ``lk_valid`` and ``lk_ready`` are both high. Its result
+(``lk_result_valid``, four ways and four valid bits, with 0 in the position of
+an empty way) comes two cycles later and holds every insert presented before
+the lookup was taken. ``ht_clear`` and the core reset clear every valid bit
+and pointer.
 
 Match finder
 ~~~~~~~~~~~~

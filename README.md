@@ -1,0 +1,88 @@
+# lz4_append_engine
+
+An LZ4 append-resume engine for a backup storage controller, in ASAP7 at
+1.1 GHz. To append to an existing LZ4 stream, the engine decodes the stream's
+last blocks into a 64 KB history window held in eight SRAMs, rehashes that
+history into a hash table in two register-file macros, and then looks up every
+position of new data in the table, verifies the candidates against the window
+and sends them to the sequence encoder that sits in the notch of the block's
+L-shaped outline. Configuration and counters are on APB at 100 MHz.
+
+![placed layout](doc/images/placement.png)
+
+The picture is the placed layout of the trial netlist (345 x 230 um bounding
+box, notch at the upper right; even window banks in the left leg, odd banks in
+the bottom band, hash macros by the notch). The block is not routed and not
+signed off yet.
+
+## Targets and results
+
+Figures come from `make ci` on commit 2215b20 (synthesis, placement, the
+floorplan check and the function sign-off of that run), unless the row says
+otherwise. Timing at placement uses ideal clocks and placement wire estimates
+at the slow corner, and rests on typical-only SRAM views, so it is an estimate.
+
+| target | required | measured | state |
+|---|---|---|---|
+| decode throughput (`bench_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 20.28 (bench `test=workload`) | met |
+| full rehash, random 64 KB (`bench_rehash_cycles`) | at most 18,000 cycles | 14,979 with 4 lanes (bench `test=rehash_random`) | met |
+| lookup latency (`bench_lookup_latency_cycles`) | at most 12 cycles | 11 (bench `test=workload`) | met |
+| core clock | 0.909 ns at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | placed setup WNS +20.1 ps, TNS 0 | met at placement |
+| hold | 8 ps uncertainty, SS and FF | -15.5 ps at placement, before the clock tree | open (tree and hold repair not run) |
+| placed cells | about 50,000 | 99,109 (89,535 after synthesis, 15,914 registers) | missed, about twice the plan |
+| cell ceiling (locked) | 100,000 | 89,535 after synthesis | met |
+| utilization over the L | 52% at RTL freeze | 64.0% in the provisional 345 x 230 um outline | open until the outline is fixed at freeze |
+| SLVT share | at most 25% of cells | 21.7% placed | met |
+| signal layers | M1 to M7, M8 and M9 power only | placement and grid only | open (not routed) |
+| static IR drop | at most 3% per rail | not run | open |
+| equivalence | placed netlist equal to the RTL | proved (functional mode, scan held off) | met |
+| floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass (`make check-floorplan`) | met |
+| mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 17 of 20 caught; 5 survivors (see below) | met, survivors open |
+
+The five survivors of the mutation run are the saturation of the lookup
+latency count at 31 (three draws), the phase qualifier of the decode counters
+in the control, and the copy engine's forced row write. The first needs a
+longer back-pressure case; the other two change no value that the interface
+defines, as far as has been worked out, and are listed until a test or a proof
+settles them.
+
+What is not done yet: the clock trees, routing, GDS, the full sign-off run,
+coverage, the scan shift simulation, the RTL freeze and the final outline.
+`signoff/pending` lists the open sign-off items with their figures.
+
+## Using the repository
+
+The test command is `make ci` (also run by `.ci/run`). It runs:
+
+- `signoff run signoff/lz4_append_engine.toml --only lock,design,bench,mutants`,
+- synthesis, floorplan and placement (`make place`), with the floorplan and
+  scan target check (`make check-floorplan`),
+- equivalence of the placed netlist with the RTL (`make equiv`),
+- `signoff run --early` on the placed DEF (`make early`),
+- the four-state reset check (`make xcheck`).
+
+Other targets: `make bench` runs the twelve testbench runs in Verilator, and
+`make synth`, `make floorplan` and `make place` run the flow stage by stage.
+Each stage reruns only when the content of its inputs changes. `build/` holds
+every result and is never committed.
+
+Tools needed: the installed `signoff` command (the project's sign-off; only
+SIGNOFF PASS is signed off), Verilator, OpenROAD, OpenROAD-flow-scripts with
+the ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), Python 3, and the
+team's synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the design, one module per file |
+| `tb/` | the top-level testbench and the simulation models of the macros and the clock gate |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `tests/` | generated test vectors (`cases/`) and the unit benches (`unit/`) |
+| `flow/` | constraints by mode, technology set-up, floorplan, power grid, scan and placement scripts |
+| `scripts/` | the bench runner and the floorplan and scan target check |
+| `tools/` | everything that names the team's own tools |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | the specification, the interface, integration notes and the design review |
+| `runs/` | the table of runs and the records of runs that decided something |
