@@ -36,6 +36,8 @@ LOOKUPS = 0x030
 RECORDS = 0x034
 LOOKUP_LATENCY = 0x038
 ID_VALUE = 0x4C5A4101
+COUNTERS = (DEC_BYTES, DEC_CYCLES, DEC_BLOCKS, DEC_SEQUENCES, REHASH_INSERTS, REHASH_CYCLES, REHASH_STALLS,
+            NEW_BYTES, LOOKUPS, RECORDS, LOOKUP_LATENCY)
 
 START = 1
 DRAIN_CMP = 2
@@ -79,6 +81,8 @@ OP_HOLD = 0x12
 OP_STEP = 0x13
 OP_COUNTS = 0x14
 OP_WAIT_STATUS = 0x15
+OP_SAVE = 0x16
+OP_SAME = 0x17
 
 # access outcome flags
 EXPECT_OK = 0
@@ -138,6 +142,14 @@ class Case:
 
     def read_range(self, address, low, high):
         self.op(OP_READ_RANGE, address, low, high)
+
+    def save(self, *addresses):
+        for address in addresses:
+            self.op(OP_SAVE, address)
+
+    def same(self, *addresses):
+        for address in addresses:
+            self.op(OP_SAME, address)
 
     def wait_ps(self, time_ps):
         self.op(OP_WAIT_PS, time_ps)
@@ -336,6 +348,7 @@ class Case:
         self.credit(1 if which == CMP else 0, 1 if which == NEW else 0)
         bit = DRAIN_CMP if which == CMP else DRAIN_NEW
         status_bit = STATUS_DRAIN_CMP if which == CMP else STATUS_DRAIN_NEW
+        self.save(*COUNTERS)
         if hold_status:
             self.hold(which, True)
         self.write(CTRL, bit)
@@ -344,6 +357,7 @@ class Case:
             self.read(STATUS, BUSY | status_bit, BUSY | status_bit | PHASE_MASK)
             self.hold(which, False)
         self.wait_idle(mask=STATUS_ALL & ~(DONE | ERROR | CODE_MASK))
+        self.same(*COUNTERS)
         return start
 
     def write_files(self):
@@ -489,7 +503,7 @@ def case_rehash_random():
     return case
 
 
-def alternating_packet(rng, pattern, target):
+def alternating_packet(rng, pattern, target, near_write=False):
     builder = lz4.StreamBuilder(rng)
     index = 0
     while builder.decoded() < target:
@@ -497,7 +511,12 @@ def alternating_packet(rng, pattern, target):
         index += 1
         literals = random_bytes(rng, literal_length)
         available = builder.decoded() + literal_length
-        offset = rng.randrange(max(1, min(32, available)), min(available, 4096) + 1)
+        if near_write:
+            # 32 to 64 bytes back modulo eight rows, so the row-pair read meets
+            # the bank of the row just completed
+            offset = min(available, 256 * rng.randrange(1, 8) + rng.randrange(32, 65))
+        else:
+            offset = rng.randrange(max(1, min(32, available)), min(available, 4096) + 1)
         builder.add(literals, match_length, offset)
     builder.close_block(random_bytes(rng, 4))
     return builder
@@ -508,8 +527,8 @@ def case_alternating():
     rng = case.rng
     case.power_on(100000)
     case.ready(100)
-    for label, pattern in ((0, [(4, 4), (4, 20)]), (1, [(1, 4)] * 15 + [(1, 180)])):
-        builder = alternating_packet(rng, pattern, 24000)
+    for label, pattern in ((0, [(4, 4), (4, 20)]), (1, [(1, 4)] * 15 + [(1, 180)]), (2, [(4, 4), (4, 20)])):
+        builder = alternating_packet(rng, pattern, 24000, near_write=label == 2)
         new_data = repeating_new_data(rng, builder.output, 96)
 
         def figure(result, label=label):
@@ -1109,6 +1128,23 @@ def case_backpressure():
         new_data = repeating_new_data(rng, builder.output, new_length)
         case.run(builder.packet, new_data, cmp_shape=rng.choice(["random", "short"]) if target < 20000 else "random",
                  new_shape=rng.choice(["random", "short"]), ready_high=False)
+        case.read_range(LOOKUP_LATENCY, 0, 31)
+
+    # One lookup finds two ways, and the second record waits behind the first
+    # while cand_ready is low. The three holds differ by 8 cycles, so a count
+    # that wrapped at 32 instead of stopping at 31 would miss 31 in two of them.
+    for hold_cycles in (64, 72, 80):
+        case.ready(0)
+
+        def hold_ready(result, hold_cycles=hold_cycles):
+            case.op(OP_WAIT_STATUS, 200, BUSY | PHASE_MATCH, BUSY | PHASE_MASK)
+            case.wait_core(hold_cycles)
+            case.ready(100)
+
+        result = case.run(lz4.stored_block(b"A" * 8), b"AAAA", during=hold_ready, ready_high=False,
+                          note="records held %d cycles" % hold_cycles)
+        assert sum(lz4.record_fields(r)["found"] for r in result.records) == 2
+        case.read(LOOKUP_LATENCY, 31)
     return case
 
 

@@ -39,6 +39,8 @@ module lz4_append_engine_tb;
   localparam int OP_STEP        = 'h13;
   localparam int OP_COUNTS      = 'h14;
   localparam int OP_WAIT_STATUS = 'h15;
+  localparam int OP_SAVE        = 'h16;
+  localparam int OP_SAME        = 'h17;
 
   localparam int FIGURE_DECODE  = 0;
   localparam int FIGURE_REHASH  = 1;
@@ -405,6 +407,7 @@ module lz4_append_engine_tb;
   int mark_cmp = 0;
   int mark_new = 0;
   int mark_records = 0;
+  logic [31:0] saved_values [1024];
 
   task automatic watchdog();
     longint limit;
@@ -430,8 +433,11 @@ module lz4_append_engine_tb;
         end else if (label == 0) begin
           $display("decode of alternating (4,4) and (4,20): %0d bytes in %0d cycles, %0.2f bytes a cycle",
                    bytes, cycles, ratio);
-        end else begin
+        end else if (label == 1) begin
           $display("decode of fifteen (1,4) and one (1,180): %0d bytes in %0d cycles, %0.2f bytes a cycle",
+                   bytes, cycles, ratio);
+        end else begin
+          $display("decode of alternating (4,4) and (4,20) reading the banks being written: %0d bytes in %0d cycles, %0.2f bytes a cycle",
                    bytes, cycles, ratio);
         end
         if (ratio * 100.0 < real'(bound)) begin
@@ -551,6 +557,17 @@ module lz4_append_engine_tb;
         OP_READ: begin
           apb_access(1'b0, a[11:0], '0, 4'h0, 1'b0, rdata, slverr, done);
           check_outcome("read", a[11:0], flags, slverr, rdata, b, c, 1'b1);
+        end
+        OP_SAVE: begin
+          reg_read(a[11:0], rdata);
+          saved_values[a[11:2]] = rdata;
+        end
+        OP_SAME: begin
+          reg_read(a[11:0], rdata);
+          if (rdata != saved_values[a[11:2]]) begin
+            fail($sformatf("read %03h: %08h, expected %08h as read before", a[11:0], rdata,
+                           saved_values[a[11:2]]));
+          end
         end
         OP_READ_RANGE: begin
           reg_read(a[11:0], rdata);
