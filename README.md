@@ -37,14 +37,27 @@ at the slow corner, and rests on typical-only SRAM views, so it is an estimate.
 | static IR drop | at most 3% per rail | not run | open |
 | equivalence | placed netlist equal to the RTL | proved (functional mode, scan held off) | met |
 | floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass (`make check-floorplan`) | met |
-| mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 17 of 20 caught; 5 survivors (see below) | met, survivors open |
+| mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30 and 18 of 20 caught (function sign-off after commit 4dec53e) | met, 3 survivors open |
 
-The five survivors of the mutation run are the saturation of the lookup
-latency count at 31 (three draws), the phase qualifier of the decode counters
-in the control, and the copy engine's forced row write. The first needs a
-longer back-pressure case; the other two change no value that the interface
-defines, as far as has been worked out, and are listed until a test or a proof
-settles them.
+The three survivors of the mutation run are the stop of the lookup latency
+count at 31 in the match finder (two draws) and the phase qualifier of the
+decode counters in the control. No test at the ports has been found for
+them: a record can wait in the match finder only behind older records that
+also stop at 31, and the decode counters differ only in the cycle or two after
+a decode error, which the interface leaves open.
+
+Known weaknesses:
+
+- Decode falls below 16 bytes a cycle when offsets are chosen so that the
+  reads collide on the window banks. Fifteen (1, 4) sequences and one (1, 180)
+  sequence, which average 8 bytes a token, decoded at 14.5 bytes a cycle with
+  offsets of 256k + 32 to 64 and at 12.9 with a constant offset of 296, against
+  17.9 with offsets spread from 32 to 4,096 (probe runs outside the bench; the
+  bench's own alternating cases pass at 18.6 to 25.8).
+- Stored blocks decode at about 7 bytes a cycle, and sequences of 33 literals
+  at about 4.6; neither has a target.
+- The engine is about twice its planned size in cells, mostly in the parser
+  and the copy engine.
 
 What is not done yet: the clock trees, routing, GDS, the full sign-off run,
 coverage, the scan shift simulation, the RTL freeze and the final outline.
