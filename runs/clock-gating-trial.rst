@@ -4,12 +4,9 @@ Synthesis with inferred clock gates
 The placed netlist holds about 20,700 AO32 cells, most of them the hold
 multiplexers of registers with an enable, because the kit's flip-flops have no
 enable pin. A trial synthesis of commit 4dec53e's RTL let synthesis turn every
-enable of eight bits or more into a gate of the kit's ICG cell:
-
-::
-
-   SEQ-011 module lz4_append_engine: 865 clock gates for 6698 bits, of which 0 keep a multiplexer
-   FLOW-040 80960 cells, 15914 of them registers, area 34376.8; the clock of 909 ps is missed by 5 ps
+enable of eight bits or more into a gate of the kit's ICG cell. It built 865
+gates for 6,698 register bits and kept no multiplexer behind them (log lines in
+``tools/logs/synthesis-trials.txt``).
 
 ====================  ==========  ================
 synthesis             as built    inferred gates

@@ -2,12 +2,9 @@ Trial synthesis and the hash lane count
 =======================================
 
 The first synthesis of the whole RTL at 0.909 ns, with eight hash lanes, gave
-
-::
-
-   103313 cells, 17143 of them registers, area 37003.1; the clock of 909 ps is missed by 12 ps
-
-twice the planned 50,000 cells. By unit the parser (44,000 cells alone), the
+103,313 cells, 17,143 of them registers, and 37,003 um2 with the macros, and
+its layout estimate missed the clock by 12 ps (log lines in
+``tools/logs/synthesis-trials.txt``). That is twice the planned 50,000 cells. By unit the parser (44,000 cells alone), the
 copy engine and window (34,000) and the match finder (18,400) carried most of
 it, and the rehash unit took 6,160 with eight lanes and 3,608 with four.
 ``HASH_LANES`` moves size the most of the settings the plan allows, and four
