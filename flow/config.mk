@@ -53,6 +53,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 # Port budgets follow the tree, so the constraints are read again once it is built, ahead
 # of the flow's own timing repair.
 export CTS_BUF_LIST = $(TECH_CLOCK_CELLS)
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export CONSTRAINTS_FOR_TREE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# The routing layers are set with the floorplan, so that M8 and M9 carry power only.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_opens.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_setup.tcl

@@ -1,0 +1,78 @@
+# Timing, clock tree, cells and wiring of a saved stage (STAGE: 4_cts, 5_route or 6_final)
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] slvt_share.tcl]
+set stage $::env(STAGE)
+load_design $stage.odb $stage.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics
+# Placement estimates after the tree, the final extraction once routed. The extraction has
+# one model, so both corners read the same file.
+if {$stage eq "4_cts"} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  if {![file exists $spef]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$stage.spef
+    write_spef $spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# timing at each corner
+set lines {}
+foreach corner {slow fast} {
+  foreach {check side} {setup -max hold -min} {
+    lappend lines "$check $corner wns [format %.1f [worst_slack $side -scene $corner]] ps,\
+      tns [format %.1f [total_negative_slack $side -scene $corner]] ps"
+  }
+}
+
+# cells
+lassign [slvt_count] slvt cells
+lappend lines "cells $cells, slvt $slvt, slvt share [format %.1f [expr {100.0 * $slvt / $cells}]] %"
+set hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+lappend lines "hold buffers $hold_cells"
+
+# SRAM clock arrival against the registers' spread
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin is_clock]} {
+        lappend lines "sram clock [get_full_name $pin] arrival\
+          [format %.1f [get_property $pin arrival_max_rise]] ps on [[$iterm getNet] getName]"
+      }
+    }
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/${stage}_report.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+set base $::env(REPORTS_DIR)/${stage}_report
+report_clock_latency > ${base}_latency.txt
+report_clock_skew -setup > ${base}_skew.txt
+report_clock_skew -hold >> ${base}_skew.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > ${base}_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end >> ${base}_ends.txt
+report_checks -path_delay max -scenes slow -fields {capacitance slew fanout} > ${base}_worst.txt
+report_checks -path_delay min -fields {capacitance slew fanout} >> ${base}_worst.txt
+if {$stage ne "4_cts"} {
+  report_wire_length -summary > ${base}_wires.txt
+}
