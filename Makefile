@@ -1,4 +1,4 @@
-# lz4_append_engine: testbench, synthesis to placement, and the checks that CI runs
+# lz4_append_engine: testbench, synthesis to GDS, and the checks that CI runs
 # Each stage keeps its database under build/flow and runs again only when the content of one of
 # its inputs changes: a stage's stamp holds the hashes of its inputs and is rewritten only when
 # they differ.
@@ -21,12 +21,15 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 NETLIST := $(SYNTH_DIR)/lz4_append_engine.v
 PLACED_DEF := $(BUILD)/lz4_append_engine_placed.def
 PLACED_NETLIST := $(BUILD)/lz4_append_engine_placed.v
+FINAL_DEF := $(BUILD)/lz4_append_engine_final.def
+FINAL_GDS := $(BUILD)/lz4_append_engine_final.gds
+FINAL_NETLIST := $(BUILD)/lz4_append_engine_final.v
 PICTURE := doc/images/placement.png
 
 include tools/flow.mk
 -include $(TECH_DIR)/tech.mk
 
-.PHONY: all tech synth floorplan place check-floorplan bench xcheck equiv early function ci clean FORCE
+.PHONY: all tech synth floorplan place cts route final check-floorplan bench xcheck equiv early function scan-shift ci clean FORCE
 all: place check-floorplan
 
 # $(call stamp,files,words): hashes of the files and the words, rewritten only on a change
@@ -61,7 +64,7 @@ $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(call synthesize,$(TECH_DIR)/tech.tcl,flow/constraints/func.sdc,$(SYNTH_DIR),$(RTL_FILES))
-	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synthesis.log
+	$(call synthesis_summary,$(SYNTH_DIR))
 
 synth: $(NETLIST)
 
@@ -102,6 +105,49 @@ $(PICTURE): $(STAMPS)/picture
 
 place: $(RESULTS)/3_place.odb $(PICTURE)
 
+# clock tree: SRAM clock pins on the register tree, constraints again, setup and hold repair
+CTS_SCRIPTS := $(addprefix flow/scripts/,cts_setup.tcl post_cts.tcl slvt_share.tcl stage_report.tcl)
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk $(CTS_SCRIPTS) $(CONSTRAINTS),$(NUM_CORES))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	rm -f $(RESULTS)/4_*
+	$(LAYOUT_MAKE) do-cts
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=4_report STAGE=4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# routing: global route and its repair, antennas, detailed route, filler cells
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,grt_setup.tcl post_grt.tcl route_opens.tcl slvt_share.tcl stage_report.tcl)
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(ROUTE_SCRIPTS),$(NUM_CORES))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	rm -f $(RESULTS)/5_*
+	$(LAYOUT_MAKE) do-route
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=5_report STAGE=5_route
+
+route: $(RESULTS)/5_route.odb
+
+# final: extraction and reports, the DEF and netlist, and the GDS merged from the routed database
+FINAL_SCRIPTS := $(addprefix flow/scripts/,final_setup.tcl slvt_share.tcl stage_report.tcl)
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(FINAL_SCRIPTS),)
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(STAMPS)/final
+	rm -f $(RESULTS)/6_*
+	$(LAYOUT_MAKE) do-finish
+	$(LAYOUT_MAKE) do-gds
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=6_report_stage STAGE=6_final
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(RESULTS)/6_final.v $(FINAL_NETLIST)
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
@@ -126,6 +172,10 @@ function:
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j 4
+
+# scan shift simulation of the placed netlist
+scan-shift: $(PLACED_NETLIST) $(PLACED_DEF)
+	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST) --def $(PLACED_DEF)
 
 # continuous integration
 ci: function place check-floorplan equiv early xcheck
