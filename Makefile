@@ -178,7 +178,7 @@ scan-shift: $(PLACED_NETLIST) $(PLACED_DEF)
 	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST) --def $(PLACED_DEF)
 
 # continuous integration
-ci: function place check-floorplan equiv early xcheck
+ci: function place check-floorplan equiv early xcheck scan-shift
 
 clean:
 	rm -rf $(BUILD) build/equiv build/signoff
