@@ -12,12 +12,12 @@ L-shaped outline. Configuration and counters are on APB at 100 MHz.
 
 The picture is the placed layout of the trial netlist (345 x 230 um bounding
 box, notch at the upper right; even window banks in the left leg, odd banks in
-the bottom band, hash macros by the notch). The block is not routed and not
-signed off yet.
+the bottom band, hash macros by the notch). The block does not route clean yet
+and is not signed off.
 
 ## Targets and results
 
-Figures come from `make ci` on commit 2215b20 (synthesis, placement, the
+Figures come from `make ci` on commit ab5679b (synthesis, placement, the
 floorplan check and the function sign-off of that run), unless the row says
 otherwise. Timing at placement uses ideal clocks and placement wire estimates
 at the slow corner, and rests on typical-only SRAM views, so it is an estimate.
@@ -28,16 +28,16 @@ at the slow corner, and rests on typical-only SRAM views, so it is an estimate.
 | full rehash, random 64 KB (`bench_rehash_cycles`) | at most 18,000 cycles | 14,979 with 4 lanes (bench `test=rehash_random`) | met |
 | lookup latency (`bench_lookup_latency_cycles`) | at most 12 cycles | 11 (bench `test=workload`) | met |
 | core clock | 0.909 ns at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | placed setup WNS +20.1 ps, TNS 0 | met at placement |
-| hold | 8 ps uncertainty, SS and FF | -15.5 ps at placement, before the clock tree | open (tree and hold repair not run) |
+| hold | 8 ps uncertainty, SS and FF | +10.0 ps at FF after the clock tree and hold repair (run record cts-sram-clocks) | met at the tree, open after routing |
 | placed cells | about 50,000 | 99,109 (89,535 after synthesis, 15,914 registers) | missed, about twice the plan |
 | cell ceiling (locked) | 100,000 | 89,535 after synthesis | met |
 | utilization over the L | 52% at RTL freeze | 64.0% in the provisional 345 x 230 um outline | open until the outline is fixed at freeze |
 | SLVT share | at most 25% of cells | 21.7% placed | met |
-| signal layers | M1 to M7, M8 and M9 power only | placement and grid only | open (not routed) |
+| signal layers | M1 to M7, M8 and M9 power only | trial route: signals on M1 to M7 only, but 4,607 violations and 1 open left (run record route-detailed-corner) | open |
 | static IR drop | at most 3% per rail | not run | open |
 | equivalence | placed netlist equal to the RTL | proved (functional mode, scan held off) | met |
 | floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass (`make check-floorplan`) | met |
-| mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30 and 18 of 20 caught (function sign-off after commit 4dec53e) | met, 3 survivors open |
+| mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30 and 18 of 20 caught | met, 3 survivors open |
 
 The three survivors of the mutation run are the stop of the lookup latency
 count at 31 in the match finder (two draws) and the phase qualifier of the
@@ -59,8 +59,11 @@ Known weaknesses:
 - The engine is about twice its planned size in cells, mostly in the parser
   and the copy engine.
 
-What is not done yet: the clock trees, routing, GDS, the full sign-off run,
-coverage, the scan shift simulation, the RTL freeze and the final outline.
+What is not done yet: a clean detailed route (the channel mouth below the
+notch corner is short of tracks at the present cell count), GDS from a clean
+route, the full sign-off run, the RTL freeze and the final outline. The
+coverage check has been run once (98.3% of lines and 97.3% of branches) and is
+not in CI before the freeze.
 `signoff/pending` lists the open sign-off items with their figures.
 
 ## Using the repository
@@ -72,10 +75,13 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
   scan target check (`make check-floorplan`),
 - equivalence of the placed netlist with the RTL (`make equiv`),
 - `signoff run --early` on the placed DEF (`make early`),
-- the four-state reset check (`make xcheck`).
+- the four-state reset check (`make xcheck`),
+- the scan shift simulation of the placed netlist through all eight chains
+  (`make scan-shift`).
 
 Other targets: `make bench` runs the twelve testbench runs in Verilator, and
-`make synth`, `make floorplan` and `make place` run the flow stage by stage.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
+`make final` run the flow stage by stage; `make route` does not close yet.
 Each stage reruns only when the content of its inputs changes. `build/` holds
 every result and is never committed.
 
