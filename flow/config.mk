@@ -26,10 +26,12 @@ export TAP_CELL_NAME = $(TECH_TAP_CELL)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# Bounding box 345 x 230 um (3:2), upper-right quarter removed. The core corners lie on the
-# site and row grid from (1.08, 1.08), 1.1 to 1.3 um inside every edge of the L.
-export DIE_AREA = 0 0 345 0 345 115 172.5 115 172.5 230 0 230
-export CORE_AREA = 1.08 1.08 343.872 1.08 343.872 113.67 171.396 113.67 171.396 228.69 1.08 228.69
+# Bounding box 382.8 x 255.2 um (3:2), upper-right quarter removed: the outline fixed at RTL
+# freeze, where cell, tap and macro area over the L-shaped core comes to 52% (see the
+# specification, Floorplan). The core corners lie on the site and row grid from (1.08, 1.08),
+# 1.1 to 1.3 um inside every edge of the L.
+export DIE_AREA = 0 0 382.8 0 382.8 127.6 191.4 127.6 191.4 255.2 0 255.2
+export CORE_AREA = 1.08 1.08 381.672 1.08 381.672 126.36 190.296 126.36 190.296 254.07 1.08 254.07
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
@@ -43,7 +45,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

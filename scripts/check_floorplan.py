@@ -17,6 +17,8 @@ WINDOW_MACRO = "fakeram7_256x256"
 HASH_MACRO = "fakeregfile_128x64"
 FIRST_STAGE = re.compile(r"(^|\.)stage(\$|$)")
 EPSILON = 0.002
+# pins on the notch's edges may stand this far inside them (the line-end keep-out)
+NOTCH_SETBACK_UM = 0.15
 
 
 def read_config(path):
@@ -273,9 +275,9 @@ def main():
             return "west"
         if box[1] <= y0 + EPSILON:
             return "south"
-        if abs(box[2] - notch_x) <= EPSILON and box[1] >= notch_y:
+        if notch_x - NOTCH_SETBACK_UM - EPSILON <= box[2] <= notch_x + EPSILON and box[1] >= notch_y:
             return "notch west"
-        if abs(box[3] - notch_y) <= EPSILON and box[0] >= notch_x:
+        if notch_y - NOTCH_SETBACK_UM - EPSILON <= box[3] <= notch_y + EPSILON and box[0] >= notch_x:
             return "notch south"
         return "other"
 

@@ -105,6 +105,21 @@ def main():
     for path in macro_lefs:
         lef_macros(path)
 
+    # The register file's M4 obstruction starts 0.1 um inside its pin edge, and its M4 supply
+    # rails start 0.024 um beyond the pins, so the router puts wire ends and via landings in that
+    # gap, where no M4 line end keeps its spacing. The copy obstructs M4 from the edge, as the
+    # SRAM's view does, and wires then reach the pins on M4 from outside only.
+    regfile = macro_lefs[MACROS.index("fakeregfile_128x64")]
+    text = regfile.read_text()
+    obstruction = re.search(r"(OBS.*?LAYER M4 ;\s*RECT )0\.1 (0 [\d.]+ [\d.]+ ;)", text, re.S)
+    if not obstruction:
+        sys.exit(f"make_tech: no M4 obstruction from 0.1 um in {regfile}")
+    copy = out / regfile.name
+    copy.write_text(f"# written by flow/platform/make_tech.py from {regfile}, M4 obstruction from the pin edge\n"
+                    + text[:obstruction.start()] + obstruction.group(1) + "0 " + obstruction.group(2)
+                    + text[obstruction.end():])
+    macro_lefs[MACROS.index("fakeregfile_128x64")] = copy
+
     # every named cell must exist
     for name in HOLD_CELLS + CLOCK_CELLS + [TAP_CELL] + [cell for cell, _ in TIE_CELLS.values()]:
         if name not in cells and name not in lef_cells:

@@ -9,6 +9,11 @@ set track_pitch 0.048
 set site_pitch 0.054
 set channel 40.0
 
+# Macros side by side or stacked keep a gap, so that a wire on a pin next to the shared edge
+# keeps the wide-metal spacing (0.072 um) from the neighbour's obstruction. A multiple of the
+# M4 pitch keeps the stacked macros' pins on their tracks.
+set macro_gap 0.48
+
 set window [instances_of fakeram7_256x256]
 set hash [instances_of fakeregfile_128x64]
 if {[llength $window] != 8 || [llength $hash] != 2} {
@@ -30,7 +35,7 @@ proc put {inst x y orientation} {
 set west_x [snap $x0 $site_pitch $x0]
 set east_x [snap [expr {$west_x + $ram_width + $channel + $site_pitch}] $site_pitch $x0]
 set top_y [snap [expr {$y1 - $ram_height}] $track_pitch]
-set low_y [expr {$top_y - $ram_height}]
+set low_y [expr {$top_y - $ram_height - $macro_gap}]
 put [lindex $window 0] $west_x $top_y MY
 put [lindex $window 2] $east_x $top_y R0
 put [lindex $window 4] $west_x $low_y MY
@@ -38,7 +43,7 @@ put [lindex $window 6] $east_x $low_y R0
 
 # odd banks 1 3 5 7
 # Bottom band, flush south and east: two pairs, each facing its own channel. The west pair
-# reaches about 40 um into the left leg, below the datapath at the inner corner.
+# reaches about 23 um into the left leg, below the datapath at the inner corner.
 set odd_y [snap [expr {$y0 + $track_pitch - 1e-6}] $track_pitch]
 set pair_east $x1
 foreach banks {{5 7} {1 3}} {
@@ -47,7 +52,7 @@ foreach banks {{5 7} {1 3}} {
   set facing_east_x [snap [expr {$facing_west_x - $channel - $ram_width}] $site_pitch $x0]
   put [lindex $window $facing_west] $facing_west_x $odd_y R0
   put [lindex $window $facing_east] $facing_east_x $odd_y MY
-  set pair_east $facing_east_x
+  set pair_east [expr {$facing_east_x - $macro_gap}]
 }
 
 # hash banks
@@ -59,4 +64,4 @@ set hash_height [ord::dbu_to_microns [$hash_master getHeight]]
 set hash_x [snap [expr {$notch_x - $hash_width}] $site_pitch $x0]
 set hash_top [snap [expr {$y1 - $hash_height}] $track_pitch]
 put [lindex $hash 1] $hash_x $hash_top R0
-put [lindex $hash 0] $hash_x [expr {$hash_top - $hash_height}] R0
+put [lindex $hash 0] $hash_x [expr {$hash_top - $hash_height - $macro_gap}] R0

@@ -75,10 +75,18 @@ foreach name [ports_named {cand_*}] {
     lappend west_cand $name
   }
 }
-line_pins $west_cand $horizontal [expr {$notch_x - $pin_depth / 2}] [expr {$notch_y + 3.0}] 0 $pitch \
-  [list $pin_depth $pin_width]
-line_pins $south_cand $vertical [expr {$notch_x + 3.0}] [expr {$notch_y - $pin_depth / 2}] $pitch 0 \
-  [list $pin_width $pin_depth]
+# The router counts the notch as an obstruction of wide metal, which needs 0.072 um of space, so
+# these pins stand 0.1 um inside the notch's edges. Their centres lie on the M4 and M5 tracks.
+set notch_setback 0.1
+proc on_track {value} {
+  set offset 0.012
+  set track_pitch 0.048
+  return [expr {$offset + ceil(($value - $offset) / $track_pitch - 1e-6) * $track_pitch}]
+}
+line_pins $west_cand $horizontal [expr {$notch_x - $notch_setback - $pin_depth / 2}] [on_track [expr {$notch_y + 3.0}]] \
+  0 $pitch [list $pin_depth $pin_width]
+line_pins $south_cand $vertical [on_track [expr {$notch_x + 3.0}]] [expr {$notch_y - $notch_setback - $pin_depth / 2}] \
+  $pitch 0 [list $pin_width $pin_depth]
 
 # every port placed
 foreach port [get_ports *] {
