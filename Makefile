@@ -6,7 +6,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PYTHON ?= /usr/bin/python3
 
 BUILD := build/flow
@@ -24,12 +24,13 @@ PLACED_NETLIST := $(BUILD)/lz4_append_engine_placed.v
 FINAL_DEF := $(BUILD)/lz4_append_engine_final.def
 FINAL_GDS := $(BUILD)/lz4_append_engine_final.gds
 FINAL_NETLIST := $(BUILD)/lz4_append_engine_final.v
+FINAL_ODB := $(BUILD)/lz4_append_engine_final.odb
 PICTURE := doc/images/placement.png
 
 include tools/flow.mk
 -include $(TECH_DIR)/tech.mk
 
-.PHONY: all tech synth floorplan place cts route final check-floorplan bench xcheck equiv early function scan-shift ci clean FORCE
+.PHONY: all tech synth floorplan place cts route final check-floorplan bench xcheck equiv early function scan-shift ci signoff clean FORCE
 all: place check-floorplan
 
 # $(call stamp,files,words): hashes of the files and the words, rewritten only on a change
@@ -137,7 +138,7 @@ FINAL_SCRIPTS := $(addprefix flow/scripts/,final_setup.tcl slvt_share.tcl stage_
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(FINAL_SCRIPTS),)
 
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(STAMPS)/final
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) &: $(STAMPS)/final
 	rm -f $(RESULTS)/6_*
 	$(LAYOUT_MAKE) do-finish
 	$(LAYOUT_MAKE) do-gds
@@ -145,8 +146,9 @@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &: $(STAMPS)/final
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 	cp $(RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(RESULTS)/6_final.odb $(FINAL_ODB)
 
-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB)
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
@@ -168,7 +170,7 @@ equiv: $(PLACED_NETLIST)
 SIGNOFF_CONFIG := signoff/lz4_append_engine.toml
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j 4
@@ -176,6 +178,24 @@ early: $(PLACED_DEF)
 # scan shift simulation of the placed netlist
 scan-shift: $(PLACED_NETLIST) $(PLACED_DEF)
 	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST) --def $(PLACED_DEF)
+
+# sign-off of the routed block: the whole sign-off run in both modes at every corner, then the
+# project's own checks on the final layout. Every step runs; the target fails if one did.
+# The whole run needs about 36 GB: start nothing else beside it.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff/full
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) || status=1; \
+	tools/xcheck.sh || status=1; \
+	$(PYTHON) scripts/stage_drift.py --logs $(LAYOUT_DIR)/logs/asap7/lz4_append_engine/base \
+	  --reports $(REPORTS) --signoff $(SIGNOFF_OUT)/report.json --out $(BUILD)/stage_drift.txt || status=1; \
+	echo "make signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed)"; \
+	exit $$status
 
 # continuous integration
 ci: function place check-floorplan equiv early xcheck scan-shift

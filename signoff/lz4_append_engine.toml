@@ -4,13 +4,18 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/lz4_append_engine.v"
+odb = "build/flow/lz4_append_engine_final.odb"
+gds = "build/flow/lz4_append_engine_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# The layout uses a copy of the register file's view whose M4 obstruction starts at the pin
+# edge, written by flow/platform/make_tech.py.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/flow/tech/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[mode]]
