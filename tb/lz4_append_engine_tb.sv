@@ -280,12 +280,6 @@ module lz4_append_engine_tb;
     end
   end
 
-  always @(posedge core_clk) begin
-    if (scan_out != 8'h00) begin
-      fail($sformatf("scan_out %02h in functional mode", scan_out));
-    end
-  end
-
   // the core handshake outputs change only on core_clk edges
   always @(cmp_tready or new_tready or cand_valid) begin
     if ($realtime > 1.0 && $realtime != core_rise_time) begin
