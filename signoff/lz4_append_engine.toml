@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/lz4_append_engine.v"
-odb = "build/flow/lz4_append_engine_final.odb"
+def = "build/flow/lz4_append_engine_final.def"
 gds = "build/flow/lz4_append_engine_final.gds"
 
 [[macro]]
@@ -32,6 +32,35 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 reason = "asynchronous reset inputs, synchronized on both edges in their own domains"
 modes = ["func"]
+
+# The register handshake between the APB slave and the core: request and acknowledge pass
+# two-flop synchronizers, and each side holds its fields stable while its strobe is high.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.xfer_req", "u_apb_bridge.xfer_ack"]
+reason = "request and acknowledge of the four-phase handshake between the APB slave and the core's register bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.xfer_addr", "u_apb_slave.xfer_write", "u_apb_slave.xfer_wdata", "u_apb_slave.xfer_strb"]
+to = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_write", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_strb"]
+reason = "held stable while the request is high; the bridge loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.xfer_rdata"]
+to = ["u_apb_slave.prdata"]
+reason = "held stable while the acknowledge is high; the slave loads it on the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["cand_data[56]", "cand_data[57]", "cand_data[58]", "cand_data[59]", "cand_data[60]", "cand_data[61]", "cand_data[62]", "cand_data[63]"]
+reason = "bits 63:56 of the candidate record are reserved and always 0 (interface, Candidate link)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit and word aligned, so the byte offset is not decoded; the slave starts each transfer on its setup cycle and answers no earlier than the access cycle, so it needs no PENABLE"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
