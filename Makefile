@@ -30,7 +30,7 @@ PICTURE := doc/images/placement.png
 include tools/flow.mk
 -include $(TECH_DIR)/tech.mk
 
-.PHONY: all tech synth floorplan place cts route final check-floorplan bench xcheck equiv early function scan-shift ci signoff clean FORCE
+.PHONY: all tech synth floorplan place cts route final check-floorplan bench xcheck equiv early function scan-shift ci signoff rc-fit clean FORCE
 all: place check-floorplan
 
 # $(call stamp,files,words): hashes of the files and the words, rewritten only on a change
@@ -150,6 +150,13 @@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) &: $(STAMPS)/final
 
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB)
 
+# hand-off views: LEF abstract as an L, Liberty per corner, SPEF, netlist and SDC
+include flow/views.mk
+
+# RC fit: placement estimates against the routed extraction, by net and by path
+rc-fit: $(FINAL_ODB)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_fit.tcl RUN_LOG_NAME_STEM=rc_fit
+
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
@@ -187,6 +194,7 @@ SIGNOFF_OUT := build/signoff/full
 
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory rc-fit || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS) || status=1; \
