@@ -39,6 +39,14 @@ each lookup has its ``last`` bit set, so the encoder can count positions
 without a side channel. Records of one lookup arrive in way order. The
 largest offset sent is 65,472.
 
+The link's pins lie along the notch's two inner edges, starting 3 um from its
+corner at a pitch of 0.192 um: the low word, ``cand_valid`` and ``cand_ready``
+on M4 along the west edge, and the high word on M5 along the south edge. Each
+pin stands 0.1 um inside the outline, because a line end on M4 or M5 needs that
+much room from the notch's edge, so the encoder's wires reach 0.1 um into the
+block to meet them. The block keeps no other metal within 0.1 um of the
+notch.
+
 Test
 ----
 

@@ -302,15 +302,17 @@ Floorplan
 ---------
 
 The outline is a bounding box *W* by *H* at 3:2 with its upper-right quarter
-removed for the sequence encoder. Until the RTL freeze the box is 345 um by
-230 um, so the notch spans x from 172.5 to 345 um and y from 115 to 230 um, and
-the L covers 59,513 um2. With about 8,000 um2 of standard cells and 22,906
-um2 of macros (eight window macros of 33.25 by 84 um and two hash macros of
-8.36 by 33.6 um) this gives the planned 52% utilization over the L. Sign-off
-counts the bounding box for ``die_area_um2`` and ``utilisation_pct``, so our
-floorplan check measures utilization as standard-cell, tap and macro area over
-the L-shaped core. The die-area goal fixed at the RTL freeze is the bounding
-box's area.
+removed for the sequence encoder. It was fixed at the RTL freeze at 382.8 um by
+255.2 um, so the notch spans x from 191.4 to 382.8 um and y from 127.6 to
+255.2 um. The bounding box covers 97,691 um2, the L 73,268 um2, and the core
+inside the L (1.1 to 1.3 um in from every edge, on the site and row grid)
+71,845 um2. On the frozen netlist after placement, standard cells take
+14,120 um2, taps 213 um2 and the macros 22,906 um2 (eight window macros of
+33.25 by 84 um and two hash macros of 8.36 by 33.6 um), which is 51.8% of the
+L-shaped core, the planned 52%. Sign-off counts the bounding box for
+``die_area_um2`` and ``utilisation_pct``, so our floorplan check measures
+utilization as standard-cell, tap and macro area over the L-shaped core. The
+die-area goal fixed at the freeze is the bounding box's area, 97,691 um2.
 
 The notch is kept free of rows, cells and wires on every layer, either as a
 rectilinear die or as placement and routing blockages, and the hand-off LEF is
@@ -318,7 +320,12 @@ an L so that the encoder and the candidate wiring can use the notch.
 
 Each window macro has its pins on one long edge in M4 and blocks M1 to M4, so
 signals may cross it in M5 to M7. Orientations are R0 and MY only, so that the
-pin edges stay vertical.
+pin edges stay vertical. Macros that stand side by side or stacked keep a gap
+of 0.48 um, so that a wire on a pin next to the shared edge keeps its spacing
+from the neighbour. The hash macro's view leaves a 0.1 um strip along its pin
+edge unobstructed on M4, where its supply rails start 0.024 um from the pins, so
+the layout uses a copy of the view that obstructs M4 from the pin edge, as the
+window macro's view does.
 
 ==================  ============================  ===============================================
 region              place                         contents
@@ -349,6 +356,14 @@ on the lower layers over and between the macros, and an M8 and M9 mesh that
 carries power only and holds the block's supply pins. Signals use M1 to M7.
 The core clock enters on the south edge, and one balanced tree reaches the
 SRAMs and the flip-flops.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 27fca70, and the outline was fixed on the netlist
+of that RTL. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and the change is listed here with its reason and
+commit. No RTL change has been made since the freeze.
 
 Verification
 ------------
