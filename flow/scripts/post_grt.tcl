@@ -2,18 +2,40 @@
 
 # slew after the hold repair
 # The flow's hold repair runs after its design repair, so its delay cells can drive long nets
-# past the slew limit: on the first routed layout 25 of them, at the hash banks' write data,
-# reached 0.40 ns against 0.32 ns, a quarter above their estimate here. Each of them drives
-# the four way copies of a write-data bit (about 22 fF). A design repair with that margin
-# follows, then the hold repair for what the larger cells gave up. That round's new delay cells
-# drive the same pins, so design and hold repair run once more; the last hold repair puts its
-# cells ahead of the larger ones, on light loads.
+# past the slew limit: on the first routed layouts 16 to 25 of them reached 0.40 ns against
+# 0.32 ns, a quarter above their estimate here. Each drove the four way copies of a write-data
+# bit of a hash or window bank (about 22 fF). A design repair with that margin follows, then
+# the hold repair for what larger cells gave up, twice. A limit of 0.24 ns for all repairs
+# instead cost 970 buffers and 75 ps of setup.
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach round {1 2} {
   repair_design -slew_margin 25 -cap_margin 10
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+
+# The last hold repair still leaves delay cells on such macro pins, so each delay cell that
+# drives more than one macro input gets a buffer after it to carry that load.
+set heavy {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set macro_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      incr macro_loads
+    }
+  }
+  if {$macro_loads > 1} {
+    lappend heavy [$net getName]
+  }
+}
+foreach net_name $heavy {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net_name -buffer_name hold_load
+}
+puts "buffers after delay cells on macro inputs: [llength $heavy]"
 
 # port buffers
 # The repair may fold a port's buffer into the logic behind it (new_tvalid on the first routed

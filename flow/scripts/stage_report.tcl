@@ -13,7 +13,7 @@ if {$stage eq "4_cts"} {
   estimate_parasitics -placement
 } else {
   set spef $::env(RESULTS_DIR)/6_final.spef
-  if {![file exists $spef]} {
+  if {$stage ne "6_final" || ![file exists $spef]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/$stage.spef
