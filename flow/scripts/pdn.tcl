@@ -14,9 +14,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# The upper straps stand at 10.8 um. At 21.6 um the nearest M7 and M9 straps stood 7 to 15 um
+# west of the hash macros, with the notch to the east, and the drop reached 4.7% there.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,7 +32,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The SRAMs have their supply pins on M4 across their full width. M5 straps over each macro
 # reach them, and the core's M6 straps cross above.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram7_256x256 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_256x256} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The hash macros draw about twice a window macro's power on a quarter of its width, so their
+# M5 straps stand three times as close.
+define_pdn_grid -name regfile -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 1.0
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
