@@ -30,7 +30,7 @@ PICTURE := doc/images/placement.png
 include tools/flow.mk
 -include $(TECH_DIR)/tech.mk
 
-.PHONY: all tech synth floorplan place cts route final check-floorplan bench xcheck equiv early function scan-shift ci signoff rc-fit clean FORCE
+.PHONY: all tech synth floorplan place cts route final check-floorplan bench xcheck equiv early function scan-shift ci signoff rc-fit picture clean FORCE
 all: place check-floorplan
 
 # $(call stamp,files,words): hashes of the files and the words, rewritten only on a change
@@ -149,6 +149,15 @@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) &: $(STAMPS)/final
 	cp $(RESULTS)/6_final.odb $(FINAL_ODB)
 
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB)
+
+# picture of the routed layout
+LAYOUT_PICTURE := doc/images/layout.png
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ ROUTES=1 LEFS="$(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)" \
+	  openroad -no_init -no_splash -exit flow/scripts/save_image.tcl > $(BUILD)/save_layout_image.log 2>&1
+
+picture: $(LAYOUT_PICTURE)
 
 # hand-off views: LEF abstract as an L, Liberty per corner, SPEF, netlist and SDC
 include flow/views.mk
