@@ -59,6 +59,13 @@ foreach entry $::sram_clock_pins {
   $iterm connect $best
   puts "sram clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
     [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+
+  # An SRAM clock pin loads 25 fF, as much as the leaf's registers together, and a whole sign-off
+  # run found 103 register clock pins over the 60 ps slew limit on the leaves that carried one.
+  # A buffer of its own keeps that load off the leaf.
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+    -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -buffer_name sram_clock -net_name sram_clock
 }
 
 # constraints again
