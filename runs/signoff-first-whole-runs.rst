@@ -53,9 +53,15 @@ rounds of slew and hold repair), the run took 34 minutes:
    figures: ... die_area_um2=97691 core_area_um2=96286 cell_area_um2=14740 wire_length_um=1.3976e+06
    power_mw=122.95 period_ns=0.909 setup_slack_ns=0.040797 hold_slack_ns=0.007793 ...
 
+A rebuild of the layout with the new power grid (see below) rewrote the final
+DEF, GDS and netlist under ``build/`` during the run's last 25 minutes. The
+layout, timing, power and drop checks had read the run's own copy of the
+layout, made at its start; the DRC deck may have read the newer GDS, so its
+result is counted for neither layout.
+
 Every other check passed: slack in both modes at every corner (setup
 +40.8 ps, hold +7.8 ps), routing, antenna, DRC (on 203 of 1,014 windows, as
-the check draws them), LVS (a trace of metal and vias to the cells' pins, since
+the check draws them, see above), LVS (a trace of metal and vias to the cells' pins, since
 ASAP7 has no LVS deck), equivalence with the synthesized netlist and with the
 RTL, gate-level simulation of the synthesized and the final netlist, crossings,
 structure, power (122.95 mW on the workload) and the goals.
