@@ -198,13 +198,15 @@ scan-shift: $(PLACED_NETLIST) $(PLACED_DEF)
 # sign-off of the routed block: the whole sign-off run in both modes at every corner, then the
 # project's own checks on the final layout. Every step runs; the target fails if one did.
 # The whole run needs about 36 GB: start nothing else beside it.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff/full
 
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory rc-fit || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS) || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) || status=1; \
