@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-The block is delivered flat as ``lz4_append_engine``. These notes are for the
+The block is delivered flat as ``lz4_append_engine``, and its sign-off timing
+is the flat timing of that one level. These notes are for the
 controller's integration team and cover what the block expects of its
 neighbours.
 

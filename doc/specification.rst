@@ -9,7 +9,8 @@ sits in the notch of the block's L-shaped outline. One core clock runs the
 datapath at 1.1 GHz in ASAP7, and configuration and counters are reached over
 APB on a separate 100 MHz clock.
 
-The block is hardened flat as one level. Its ports, registers and the exact
+The block is hardened flat as one level, so its flat timing is its sign-off
+timing. Its ports, registers and the exact
 results of a run are given in the interface document, and this document
 describes how the engine produces them.
 

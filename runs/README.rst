@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow, at the slow corner with ideal clocks until
-the clock tree exists. Detailed routing has not closed yet, so no DRC count
-is final. Records of the runs that decided something are beside this
-file.
+the clock tree exists, and by the flow's own extraction once routed, unless
+the row names a sign-off run. DRC counts before the sign-off rows are the
+router's. Records of the runs that decided something are beside this file.
+``signoff.csv`` holds the figures of the recorded sign-off run; it is written
+by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +83,48 @@ file.
      - 4,607 and 1 open
      - same
      - route-detailed-corner, final-trial-open-route
+   * - first route on the 382.8 x 255.2 um outline, density 0.60
+     - detailed route, not closed
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 1,186
+     - 99,403 after the tree
+     - route-fixed-outline
+   * - density 0.45, candidate pins on tracks 0.1 um inside the notch, register-file view
+     - detailed route, not closed
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 7
+     - not kept
+     - route-fixed-outline
+   * - macro gaps of 0.48 um
+     - detailed route, closed
+     - +38.8 (flow's extraction)
+     - 0
+     - +8.6 (fast, flow's extraction)
+     - 0
+     - 0
+     - 103,048
+     - route-fixed-outline
+   * - second whole sign-off run (commit 1a71dca's layout)
+     - sign-off
+     - +40.8
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 (203 of 1,014 windows)
+     - 14,740 um2 of cells
+     - signoff-first-whole-runs
+   * - ``make signoff`` on commit 36f541d, recorded on 7f9f0b0: SIGNOFF PASS
+     - sign-off
+     - +43.0 (SS)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 (203 of 1,014 windows)
+     - 104,559 / 14,819 um2
+     - signoff-release

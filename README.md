@@ -8,46 +8,90 @@ position of new data in the table, verifies the candidates against the window
 and sends them to the sequence encoder that sits in the notch of the block's
 L-shaped outline. Configuration and counters are on APB at 100 MHz.
 
-![placed layout](doc/images/placement.png)
+![routed layout](doc/images/layout.png)
 
-The picture is the placed layout of the trial netlist (345 x 230 um bounding
-box, notch at the upper right; even window banks in the left leg, odd banks in
-the bottom band, hash macros by the notch). The block does not route clean yet
-and is not signed off.
+The picture is the routed layout of the sign-off run below: a 382.8 x 255.2 um
+bounding box with the notch at the upper right, the even window banks in the
+left leg, the odd banks in the bottom band and the hash macros beside the
+notch, with the signal wires on M2 to M7 (power hidden).
+[doc/images/placement.png](doc/images/placement.png) shows the placement alone.
+
+## Status
+
+The RTL is frozen at commit 27fca70 (see the specification, RTL freeze), and
+the outline was fixed on its netlist at 382.8 x 255.2 um: a bounding box of
+97,691 um2, of which the L covers 73,268 um2. `make signoff` from a clean
+checkout of commit 36f541d passed every sign-off check but `record`, which
+failed because `runs/signoff.csv` did not exist yet. The same build, run again
+with `SIGNOFF_ARGS=--record` on commit 7f9f0b0 (which changed only how the
+Makefile passes that option), gave **SIGNOFF PASS** (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable) and wrote
+`runs/signoff.csv`, and every own check of `make signoff` passed. The run
+record is [runs/signoff-release.rst](runs/signoff-release.rst).
 
 ## Targets and results
 
-Figures come from `make ci` on commit ab5679b (synthesis, placement, the
-floorplan check and the function sign-off of that run), unless the row says
-otherwise. Timing at placement uses ideal clocks and placement wire estimates
-at the slow corner, and rests on typical-only SRAM views, so it is an estimate.
+Figures come from those runs (the same layout and the same figures), unless the
+row says otherwise. Timing is sign-off's, on its own extraction of the routed
+layout, in both modes at the SS, TT and FF corners; the level is flat, so its
+flat timing is the block's sign-off timing. Paths through the SRAMs rest on
+their typical-only views with a 10% derate.
 
 | target | required | measured | state |
 |---|---|---|---|
 | decode throughput (`bench_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 20.28 (bench `test=workload`) | met |
 | full rehash, random 64 KB (`bench_rehash_cycles`) | at most 18,000 cycles | 14,979 with 4 lanes (bench `test=rehash_random`) | met |
 | lookup latency (`bench_lookup_latency_cycles`) | at most 12 cycles | 11 (bench `test=workload`) | met |
-| core clock | 0.909 ns at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | placed setup WNS +20.1 ps, TNS 0 | met at placement |
-| hold | 8 ps uncertainty, SS and FF | +10.0 ps at FF after the clock tree and hold repair (run record cts-sram-clocks) | met at the tree, open after routing |
-| placed cells | about 50,000 | 99,109 (89,535 after synthesis, 15,914 registers) | missed, about twice the plan |
-| cell ceiling (locked) | 100,000 | 89,535 after synthesis | met |
-| utilization over the L | 52% at RTL freeze | 64.0% in the provisional 345 x 230 um outline | open until the outline is fixed at freeze |
-| SLVT share | at most 25% of cells | 21.7% placed | met |
-| signal layers | M1 to M7, M8 and M9 power only | trial route: signals on M1 to M7 only, but 4,607 violations and 1 open left (run record route-detailed-corner) | open |
-| static IR drop | at most 3% per rail | not run | open |
-| equivalence | placed netlist equal to the RTL | proved (functional mode, scan held off) | met |
-| floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass (`make check-floorplan`) | met |
-| mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30 and 18 of 20 caught | met, 3 survivors open |
+| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +43.0 ps at SS, +152.0 ps at TT, +208.0 ps at FF | met |
+| hold, `func` | 8 ps uncertainty | +22.6 ps at SS, +13.3 ps at TT, +2.3 ps at FF | met, with little margin at FF |
+| `shift` mode | both clocks at 10 ns | setup +4.956 ns, hold +2.3 ps (FF) | met |
+| clocks | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival | latency 255 ps (SS), skew 34 ps, clock slew 35.9 ps at TT, port registers within 8.1 ps of their mean | met |
+| static IR drop | at most 3% per rail | 1.29% on VDD (9.06 mV), 0.94% on VSS, worst at the hash macros | met |
+| power | reported on the workload | 122.65 mW on the workload at TT (macros 81.8 mW, clock 8.9 mW, leakage 1.6 mW) | reported |
+| routing and DRC | no router or deck violation, signals on M1 to M7 | 0 router violations, 0 DRC violations on the sampled windows, 1,394,454 um of signal wire on M2 to M7 | met |
+| LVS | every pin on its net | met: ASAP7 has no LVS deck, so sign-off traces metal and vias to the cells' pins (the SRAMs are black boxes) | met as far as checked |
+| equivalence | final netlist equal to the synthesized one and to the RTL | proved, functional mode (scan held off) | met |
+| gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 runs pass (three random starts and all ones) | met |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches | met |
+| mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30 and 18 of 20 caught | met, 3 survivors (below) |
+| placed cells | about 50,000 | 104,559 in the final layout, 98,420 after placement, 89,525 after synthesis (15,914 registers) | missed, about twice the plan |
+| cell ceiling (locked) | 100,000 for the synthesized netlist | 89,525 | met |
+| utilization over the L | 52% at RTL freeze | 52.0% after placement, 52.8% in the final layout (`scripts/check_floorplan.py`) | met |
+| SLVT share | at most 25% of cells | 17.2% in the final layout | met |
+| floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass on the final DEF | met |
+| scan shift | a pattern through every chain of the routed netlist | 8 chains of up to 2,261 flip-flops, pass | met |
+| four-state reset | no unknown at the outputs after reset | pass | met |
+
+Closure measurements of the same run (`make signoff` writes both):
+
+| stage | flow's setup (ps) | drift to sign-off | flow's hold (ps) | drift to sign-off |
+|---|---|---|---|---|
+| placement (ideal clocks, worst corner) | +21.6 | +21.4 | -11.0 | +13.3 |
+| clock tree | +2.5 | +40.5 | +10.0 | -7.7 |
+| global route (after repair, worst corner) | +26.1 | +16.9 | +10.0 | -7.8 |
+| detailed route and final | +35.9 | +7.1 | +5.7 | -3.4 |
+
+Sign-off's `func` figures are setup +43.0 ps at SS and hold +2.3 ps at FF.
+
+The RC fit (`make rc-fit`) compares the placement estimates with the routed
+extraction on the final layout: 2,689 sampled nets carry 15.7% more wire capacitance extracted than estimated, and the setup slack of the 648 worst endpoints moves by -4.0 ps on average (-53.1 to +48.3 ps). The run record signoff-release has the details.
 
 The three survivors of the mutation run are the stop of the lookup latency
 count at 31 in the match finder (two draws) and the phase qualifier of the
-decode counters in the control. No test at the ports has been found for
-them: a record can wait in the match finder only behind older records that
-also stop at 31, and the decode counters differ only in the cycle or two after
-a decode error, which the interface leaves open.
+decode counters in the control. The first two cannot be seen at the ports: a
+record whose age the mutants change is always presented after an older record
+that reads 31 in both designs, so the latency register never differs (an
+argument over the issue order of the slot pipeline, confirmed by probe runs
+in which the register's history was the same with and without each mutant).
+The third changes the decode byte and cycle counts by one chunk and one cycle
+after a decode error, which the interface leaves open, so no test written from
+the specification can catch it.
 
 Known weaknesses:
 
+- Hold at FF has 2.3 ps of margin at sign-off, after about 5,800
+  delay cells, most of them on the write data of the SRAMs, whose views ask for
+  over 200 ps of hold at their pins.
 - Decode falls below 16 bytes a cycle when offsets are chosen so that the
   reads collide on the window banks. Fifteen (1, 4) sequences and one (1, 180)
   sequence, which average 8 bytes a token, decoded at 14.5 bytes a cycle with
@@ -57,20 +101,19 @@ Known weaknesses:
 - Stored blocks decode at about 7 bytes a cycle, and sequences of 33 literals
   at about 4.6; neither has a target.
 - The engine is about twice its planned size in cells, mostly in the parser
-  and the copy engine.
+  and the copy engine, and hold repair adds about 5,800 delay cells.
+- The DRC deck ran on 203 of the die's 1,014 windows, the sample that sign-off
+  draws; markers of 13 rules that stock blocks also break are not judged.
+- Power and drop rest on the SRAMs' Liberty power plus the specification's
+  5 mW and 2 mW a macro.
 
-What is not done yet: a clean detailed route (the channel mouth below the
-notch corner is short of tracks at the present cell count), GDS from a clean
-route, the full sign-off run, the RTL freeze and the final outline. The
-coverage check has been run once (98.3% of lines and 97.3% of branches) and is
-not in CI before the freeze.
-`signoff/pending` lists the open sign-off items with their figures.
+`signoff/pending` lists the open items with their figures.
 
 ## Using the repository
 
 The test command is `make ci` (also run by `.ci/run`). It runs:
 
-- `signoff run signoff/lz4_append_engine.toml --only lock,design,bench,mutants`,
+- `signoff run signoff/lz4_append_engine.toml --only lock,design,bench,coverage,mutants`,
 - synthesis, floorplan and placement (`make place`), with the floorplan and
   scan target check (`make check-floorplan`),
 - equivalence of the placed netlist with the RTL (`make equiv`),
@@ -79,11 +122,21 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
 - the scan shift simulation of the placed netlist through all eight chains
   (`make scan-shift`).
 
-Other targets: `make bench` runs the twelve testbench runs in Verilator, and
+`make signoff` rebuilds the block from a clean checkout to GDS and runs the
+whole sign-off (`signoff run signoff/lz4_append_engine.toml`, both modes, every
+corner; about 36 GB, so run it alone), then the project's own checks on the
+final layout: the floorplan and scan targets with utilization over the L, SLVT
+share and placed cells, the scan shift simulation of the routed netlist, the
+four-state reset check, the RC fit and the stage-margin drift table.
+`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+
+Other targets: `make bench` runs the twelve testbench runs in Verilator;
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
-`make final` run the flow stage by stage; `make route` does not close yet.
-Each stage reruns only when the content of its inputs changes. `build/` holds
-every result and is never committed.
+`make final` run the flow stage by stage; `make views` writes the hand-off
+views (LEF abstract as an L, Liberty for the slow and the fast corner each in
+a session of its own, SPEF, netlist and SDC); `make picture` draws the routed
+layout. Each stage reruns only when the content of its inputs changes.
+`build/` holds every result and is never committed.
 
 Tools needed: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Verilator, OpenROAD, OpenROAD-flow-scripts with
@@ -99,8 +152,8 @@ team's synthesis, layout, simulation and equivalence tools listed in
 | `tb/` | the top-level testbench and the simulation models of the macros and the clock gate |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated test vectors (`cases/`) and the unit benches (`unit/`) |
-| `flow/` | constraints by mode, technology set-up, floorplan, power grid, scan and placement scripts |
-| `scripts/` | the bench runner and the floorplan and scan target check |
+| `flow/` | constraints by mode, technology set-up, and the scripts of every layout stage and of the hand-off views |
+| `scripts/` | the bench runner, the floorplan and scan target check, the scan shift simulation, the stage-drift table and the LEF abstract's shaping and check |
 | `tools/` | everything that names the team's own tools |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, integration notes and the design review |
