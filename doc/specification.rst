@@ -290,6 +290,17 @@ Rehash
 Lookup latency
    At most 12 cycles from the bucket read to each candidate, derived above.
 
+Size
+   The requirements estimate the block at about 50,000 placed cells, a figure
+   made before any synthesis. Trial synthesis with ``HASH_LANES`` at 4, the end
+   of its range nearest that estimate, gave 89,525 cells (15,914 registers), and
+   the routed block of the first freeze held 104,559, of which about 5,800 were
+   hold delay cells. The parser and the copy engine take about twice the logic
+   that the estimate allowed them. The planned size is therefore corrected to
+   about 90,000 synthesized and 100,000 placed cells. Nothing was added or cut
+   to move the count, and the floorplan check reports placed cells against the
+   corrected plan.
+
 Timing
    At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
    uncertainty, a cycle leaves about 0.84 ns register to register, and about

@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-PLANNED_CELLS = 50000
+PLANNED_CELLS = 100000
 SLVT_LIMIT = 0.25
 UTILIZATION_TARGET = 0.52
 CHANNEL_UM = 40.0

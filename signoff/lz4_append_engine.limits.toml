@@ -74,3 +74,13 @@ max = 18000
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 12
+
+# Lowest decode figure over every bench run that prints it
+[[goal]]
+figure = "bench_min_decode_bytes_per_cycle"
+min = 16.0
+
+# Bounding box of the L outline fixed at RTL freeze (382.8 x 255.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 97691

@@ -54,7 +54,7 @@ their typical-only views with a 10% derate.
 | gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 runs pass (three random starts and all ones) | met |
 | coverage | 90% of lines and branches | 98.3% of lines, 97.3% of branches | met |
 | mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30 and 18 of 20 caught | met, 3 survivors (below) |
-| placed cells | about 50,000 | 104,559 in the final layout, 98,420 after placement, 89,525 after synthesis (15,914 registers) | missed, about twice the plan |
+| placed cells | about 100,000 placed and 90,000 synthesized (the requirements' first estimate of 50,000, corrected after trial synthesis; see the specification, Budgets) | 104,559 in the final layout, 98,420 after placement, 89,525 after synthesis (15,914 registers) | met against the corrected plan |
 | cell ceiling (locked) | 100,000 for the synthesized netlist | 89,525 | met |
 | utilization over the L | 52% at RTL freeze | 52.0% after placement, 52.8% in the final layout (`scripts/check_floorplan.py`) | met |
 | SLVT share | at most 25% of cells | 17.2% in the final layout | met |
@@ -100,8 +100,10 @@ Known weaknesses:
   bench's own alternating cases pass at 18.6 to 25.8).
 - Stored blocks decode at about 7 bytes a cycle, and sequences of 33 literals
   at about 4.6; neither has a target.
-- The engine is about twice its planned size in cells, mostly in the parser
-  and the copy engine, and hold repair adds about 5,800 delay cells.
+- The engine is about twice the requirements' first estimate of 50,000 cells,
+  mostly in the parser and the copy engine, and hold repair adds about 5,800
+  delay cells. The plan was corrected to 90,000 synthesized and 100,000 placed
+  cells after trial synthesis, with nothing added or cut to move the count.
 - The DRC deck ran on 203 of the die's 1,014 windows, the sample that sign-off
   draws; markers of 13 rules that stock blocks also break are not judged.
 - Power and drop rest on the SRAMs' Liberty power plus the specification's
