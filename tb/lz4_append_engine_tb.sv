@@ -5,7 +5,7 @@ module lz4_append_engine_tb;
 
   import lz4_bench_pkg::*;
 
-  localparam int CMP_DEPTH    = 16384;
+  localparam int CMP_DEPTH    = 32768;
   localparam int NEW_DEPTH    = 8192;
   localparam int RECORD_DEPTH = 32768;
   localparam int OP_DEPTH     = 8192;
@@ -41,11 +41,16 @@ module lz4_append_engine_tb;
   localparam int OP_WAIT_STATUS = 'h15;
   localparam int OP_SAVE        = 'h16;
   localparam int OP_SAME        = 'h17;
+  localparam int OP_LABEL       = 'h18;
+  localparam int OP_SECTION     = 'h19;
 
-  localparam int FIGURE_DECODE  = 0;
   localparam int FIGURE_REHASH  = 1;
   localparam int FIGURE_LATENCY = 2;
-  localparam int FIGURE_RATIO   = 3;
+
+  // decode section checks
+  localparam int SECTION_HELD  = 0;
+  localparam int SECTION_INPUT = 1;
+  localparam int SECTION_BANKS = 2;
 
   localparam int EXPECT_OK     = 0;
   localparam int EXPECT_SLVERR = 1;
@@ -280,6 +285,34 @@ module lz4_append_engine_tb;
     end
   end
 
+  // Input-rate monitor, from the first cmp beat taken after a mark to cmp_tlast.
+  // The cycles before the first beat is taken are the start of the run and are
+  // not counted as bubbles.
+  bit rate_armed = 1'b0;
+  bit rate_open = 1'b0;
+  bit rate_closed = 1'b0;
+  int rate_bubbles = 0;
+  int rate_gaps = 0;
+
+  always @(posedge core_clk) begin
+    if (rate_open && cmp_tvalid && !cmp_tready) begin
+      rate_bubbles++;
+    end
+    if (rate_open && !cmp_tvalid) begin
+      rate_gaps++;
+    end
+    if (cmp_tvalid && cmp_tready && core_rst_n) begin
+      if (rate_armed) begin
+        rate_armed = 1'b0;
+        rate_open = 1'b1;
+      end
+      if (cmp_tlast && rate_open) begin
+        rate_open = 1'b0;
+        rate_closed = 1'b1;
+      end
+    end
+  end
+
   // the core handshake outputs change only on core_clk edges
   always @(cmp_tready or new_tready or cand_valid) begin
     if ($realtime > 1.0 && $realtime != core_rise_time) begin
@@ -412,32 +445,9 @@ module lz4_append_engine_tb;
     $fatal(1, "watchdog");
   endtask
 
-  task automatic figure(input int kind, input int bound, input int label);
-    logic [31:0] bytes;
-    logic [31:0] cycles;
+  task automatic figure(input int kind, input int bound);
     logic [31:0] value;
-    real ratio;
     case (kind)
-      FIGURE_DECODE, FIGURE_RATIO: begin
-        reg_read(ADDR_DEC_BYTES, bytes);
-        reg_read(ADDR_DEC_CYCLES, cycles);
-        ratio = (cycles == 0) ? 0.0 : real'(bytes) / real'(cycles);
-        if (kind == FIGURE_DECODE) begin
-          $display("FIGURE decode_bytes_per_cycle %0.2f", ratio);
-        end else if (label == 0) begin
-          $display("decode of alternating (4,4) and (4,20): %0d bytes in %0d cycles, %0.2f bytes a cycle",
-                   bytes, cycles, ratio);
-        end else if (label == 1) begin
-          $display("decode of fifteen (1,4) and one (1,180): %0d bytes in %0d cycles, %0.2f bytes a cycle",
-                   bytes, cycles, ratio);
-        end else begin
-          $display("decode of alternating (4,4) and (4,20) reading the banks being written: %0d bytes in %0d cycles, %0.2f bytes a cycle",
-                   bytes, cycles, ratio);
-        end
-        if (ratio * 100.0 < real'(bound)) begin
-          fail($sformatf("decode throughput %0.3f bytes a cycle is below %0.2f", ratio, real'(bound) / 100.0));
-        end
-      end
       FIGURE_REHASH: begin
         reg_read(ADDR_REHASH_CYCLES, value);
         $display("FIGURE rehash_cycles %0d", value);
@@ -456,6 +466,94 @@ module lz4_append_engine_tb;
         fail($sformatf("unknown figure %0d", kind));
       end
     endcase
+  endtask
+
+  // decode sections, one run each
+  string section_label = "";
+  string section_misses [$];
+  int    held_sections = 0;
+  real   held_lowest = 0.0;
+
+  function automatic void add_label(logic [95:0] text);
+    for (int k = 11; k >= 0; k--) begin
+      if (text[8 * k +: 8] != 8'h00) begin
+        section_label = $sformatf("%s%c", section_label, text[8 * k +: 8]);
+      end
+    end
+  endfunction
+
+  // A section that misses its check is listed and failed only at the end of
+  // the run, so that one run prints the figure of every section.
+  task automatic decode_section(input int kind, input int compressed, input int bound_milli, input int extra);
+    logic [31:0] bytes;
+    logic [31:0] cycles;
+    real ratio;
+    real bound;
+    real floor;
+    string line;
+    reg_read(ADDR_DEC_BYTES, bytes);
+    reg_read(ADDR_DEC_CYCLES, cycles);
+    ratio = (cycles == 0) ? 0.0 : real'(bytes) / real'(cycles);
+    bound = real'(bound_milli) / 1000.0;
+    line = $sformatf("section %s: %0d bytes in %0d cycles, %0.3f bytes a cycle, %0d compressed bytes, r %0.4f",
+                     section_label, bytes, cycles, ratio, compressed, real'(bytes) / real'(compressed));
+    case (kind)
+      SECTION_HELD: begin
+        $display("%s, held to %0.2f", line, bound);
+        if (held_sections == 0 || ratio < held_lowest) begin
+          held_lowest = ratio;
+        end
+        held_sections++;
+        if (ratio < bound) begin
+          section_misses.push_back($sformatf("section %s: %0.3f bytes a cycle, below %0.2f", section_label, ratio,
+                                             bound));
+        end
+      end
+      SECTION_INPUT: begin
+        $display("%s, input rate, 16r %0.3f, floor %0.3f, %0d input bubbles, %0d allowed", line,
+                 16.0 * real'(bytes) / real'(compressed), bound, rate_bubbles, extra);
+        if (!rate_closed) begin
+          fail($sformatf("section %s: the input monitor never saw cmp_tlast", section_label));
+        end else if (rate_gaps != 0) begin
+          fail($sformatf("section %s: the source left %0d cycles without a beat", section_label, rate_gaps));
+        end
+        if (ratio < bound) begin
+          section_misses.push_back($sformatf("section %s: %0.3f bytes a cycle, below its input-rate floor %0.3f",
+                                             section_label, ratio, bound));
+        end
+        if (rate_bubbles > extra) begin
+          section_misses.push_back($sformatf("section %s: %0d input bubbles, %0d allowed", section_label,
+                                             rate_bubbles, extra));
+        end
+      end
+      SECTION_BANKS: begin
+        floor = real'(extra) / 1000.0;
+        $display("%s, bound %0.3f, floor %0.2f", line, bound, floor);
+        if (ratio > bound) begin
+          section_misses.push_back($sformatf(
+              "section %s: %0.3f bytes a cycle, above its bound %0.3f, so the stream or the bound is wrong",
+              section_label, ratio, bound));
+        end
+        if (ratio < floor) begin
+          section_misses.push_back($sformatf("section %s: %0.3f bytes a cycle, below %0.2f", section_label, ratio,
+                                             floor));
+        end
+      end
+      default: begin
+        fail($sformatf("unknown section check %0d", kind));
+      end
+    endcase
+    section_label = "";
+  endtask
+
+  // The figure is rounded down, so that a run just below 16 never prints 16.00.
+  task automatic decode_summary();
+    if (held_sections > 0) begin
+      $display("FIGURE decode_bytes_per_cycle %0.2f", $floor(held_lowest * 100.0) / 100.0);
+    end
+    foreach (section_misses[k]) begin
+      fail(section_misses[k]);
+    end
   endtask
 
   // one core-register read with a reset asserted part way through it
@@ -610,6 +708,11 @@ module lz4_append_engine_tb;
           mark_cmp = u_cmp.accepted;
           mark_new = u_new.accepted;
           mark_records = records_taken;
+          rate_armed = 1'b1;
+          rate_open = 1'b0;
+          rate_closed = 1'b0;
+          rate_bubbles = 0;
+          rate_gaps = 0;
         end
         OP_WAIT_COUNT: begin
           start = 0;
@@ -657,7 +760,13 @@ module lz4_append_engine_tb;
           ready_state = (b == 0) ? 32'h1234_5678 : b;
         end
         OP_FIGURE: begin
-          figure(int'(a), int'(b), int'(c));
+          figure(int'(a), int'(b));
+        end
+        OP_LABEL: begin
+          add_label({a, b, c});
+        end
+        OP_SECTION: begin
+          decode_section(flags & 255, int'(a), int'(b), int'(c));
         end
         OP_RECORDS_EQ: begin
           if (record_index != int'(a)) begin
@@ -695,6 +804,7 @@ module lz4_append_engine_tb;
     $display("test %s, core clock %0.3f ns", case_dir, period_ns);
     $readmemh({case_dir, "/ops.hex"}, ops);
     run_ops();
+    decode_summary();
     if (u_cmp.count == 0 && u_new.count == 0 && record_count == 0) begin
       fail($sformatf("no vectors read from %s", case_dir));
     end
