@@ -217,7 +217,7 @@ signoff: final
 	exit $$status
 
 # continuous integration
-ci: function place check-floorplan equiv early xcheck scan-shift
+ci: function bench place check-floorplan equiv early xcheck scan-shift
 
 clean:
 	rm -rf $(BUILD) build/equiv build/signoff

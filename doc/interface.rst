@@ -316,12 +316,36 @@ bits   name                meaning
 
 Counters are 32 bits, wrap, and are cleared when a run starts. Each counts
 only in its own phase of the run and keeps its value after it, so beats
-discarded by a drain are not counted. After a decode error the decode counters
-hold what was counted before the error.
+discarded by a drain are not counted. After a decode error ``DEC_BLOCKS`` and
+``DEC_SEQUENCES`` hold what was counted before the error.
 
 ``DEC_CYCLES`` counts from the cycle in which the first output byte of the run
 is produced to the cycle in which the last one is, both included, so
 ``DEC_BYTES`` / ``DEC_CYCLES`` is the decode throughput in bytes a cycle.
+
+After a decode error, ``DEC_BYTES`` holds the output bytes that the engine had
+produced when its decode phase ended, and ``DEC_CYCLES`` the cycles from the
+first of them to the last, both included. Both read 0 when no byte was
+produced. The phase ends as soon as the error is found, and bytes still on
+their way through the copy path are then dropped without being counted. The
+copy path trails the parser by a varying number of cycles, so the count is not
+fixed by the packet. It lies between 0 and the number of bytes that the packet
+defines before its error, which are:
+
+- the output of every block and sequence before the failed field,
+- the literals of the failed sequence, as far as the packet holds them up to
+  the block's end,
+- the bytes of a stored block that the packet holds when it ends inside that
+  block (code 4).
+
+The last two can be counted because long literal runs and stored blocks go
+out in pieces before they end.
+
+For example, a packet with a 70-byte stored block, then a sequence of 20
+literals and a 6-byte match, then a sequence of 3 literals with offset 0,
+defines 99 bytes before its error, so ``DEC_BYTES`` reads at most 99 after it.
+Software must not take ``DEC_BYTES`` after an error as a point from which to
+resume, and decodes the packet again instead.
 
 ``REHASH_CYCLES`` counts from the first cycle of the rehash phase to the cycle
 in which its last insert is presented to the hash table, both included (1 if

@@ -37,6 +37,14 @@ class DecodeResult:
         self.sequences = 0
         self.error = ERROR_NONE
         self.error_position = None
+        self.partial = 0
+
+    def byte_limit(self):
+        """The most output bytes that DEC_BYTES may count: all of the output
+        of a clean packet, or after an error the bytes that the packet defines
+        before it, with the part of a failed literal run or stored block that
+        the packet holds up to the block's end."""
+        return len(self.output) + self.partial
 
 
 class _Stop(Exception):
@@ -99,6 +107,7 @@ class _Decoder:
             self.block_end = self.pos + length
             if size & STORED_FLAG:
                 if self.block_end > len(packet):
+                    result.partial = len(packet) - self.pos
                     self.pos = len(packet)
                     self.fail(ERROR_PACKET_END)
                 result.output += packet[self.pos:self.block_end]
@@ -116,6 +125,8 @@ class _Decoder:
             if literal_length == 15:
                 literal_length = self.extended(15)
             literal_end = self.pos + literal_length
+            if self.early and literal_end > min(self.block_end, len(self.packet)):
+                self.result.partial = min(self.block_end, len(self.packet)) - self.pos
             if self.early and literal_end > self.block_end:
                 self.fail(ERROR_BLOCK_OVERRUN)
             if self.early or literal_end <= self.block_end:
@@ -204,6 +215,7 @@ class RunResult:
     def __init__(self):
         self.error = ERROR_NONE
         self.decoded = 0
+        self.decoded_limit = 0
         self.blocks = 0
         self.sequences = 0
         self.end_position = 0
@@ -282,6 +294,7 @@ def run(packet, new_data):
     result.error = decode.error
     result.blocks = decode.blocks
     result.sequences = decode.sequences
+    result.decoded_limit = decode.byte_limit()
     if decode.error:
         return result
     decoded = len(decode.output)
@@ -444,6 +457,13 @@ def _check_errors():
     # offset zero after four literals
     body = encode_sequence(Sequence(b"abcd", 4, 1), raw_offset=0) + encode_sequence(Sequence(b"x"))
     assert decode_packet(block(body)).error == ERROR_ZERO_OFFSET
+    assert decode_packet(block(body)).byte_limit() == 4
+    # a stored block cut after six of its ten bytes, and a literal run cut after five
+    result = decode_packet(stored_block(b"abcdefghij")[:10])
+    assert result.error == ERROR_PACKET_END and result.byte_limit() == 6
+    body = encode_sequence(Sequence(b"abcd", 4, 4)) + encode_sequence(Sequence(b"0123456789"))
+    result = decode_packet(block(body)[:-5])
+    assert result.error == ERROR_PACKET_END and result.byte_limit() == 13
     # offset one beyond the decoded bytes, and exactly at them
     body = encode_sequence(Sequence(b"abcd", 4, 5)) + encode_sequence(Sequence(b"x"))
     assert decode_packet(block(body)).error == ERROR_BEYOND_HISTORY

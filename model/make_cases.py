@@ -86,6 +86,7 @@ OP_SAVE = 0x16
 OP_SAME = 0x17
 OP_LABEL = 0x18
 OP_SECTION = 0x19
+OP_DECODE_SPAN = 0x1A
 
 # access outcome flags
 EXPECT_OK = 0
@@ -892,11 +893,17 @@ def case_errors():
     case.power_on(100000)
     case.ready(100)
 
+    # How far the copy path got before the error is not visible at the ports,
+    # so the byte count is held to the model's limit and to its cycle count.
+    def decode_counts(result):
+        case.op(OP_DECODE_SPAN, 0, result.decoded_limit)
+
     # each code mid-block, the rest of the packet drained, then a clean run
     for code, packet in error_packets(rng):
         shape = rng.choice(["full", "random"])
         result = case.run(packet, b"", cmp_shape=shape, note="mid-block error")
         assert result.error == code
+        decode_counts(result)
         case.run(*clean_small(rng), cmp_shape=shape)
 
     # offset 65,535 one byte short of the history
@@ -905,7 +912,7 @@ def case_errors():
     body = lz4.encode_sequence(lz4.Sequence(random_bytes(rng, 3), 4, 65535)) + lz4.encode_sequence(lz4.Sequence(b"ab"))
     packet = bytes(builder.packet) + lz4.block(body)
     assert lz4.decode_packet(packet).error == 2
-    case.run(packet, b"", note="offset 65,535 after 65,533 bytes")
+    decode_counts(case.run(packet, b"", note="offset 65,535 after 65,533 bytes"))
     case.run(*clean_small(rng))
 
     # a clean packet cut at every byte of a sequence, each cut followed at once by the next packet
@@ -922,18 +929,34 @@ def case_errors():
         result = case.run(whole[:cut], b"", cmp_shape=rng.choice(["full", "random", "short"]),
                           counters="none", note="packet cut after %d of %d bytes" % (cut, len(whole)))
         assert result.error == 4, (cut, result.error)
+        decode_counts(result)
         case.run(*clean_small(rng, rng.randrange(20, 60), rng.randrange(4, 20)), counters="light")
 
     # a decode error with a new packet queued, which DRAIN_NEW then discards
     case.run(*clean_small(rng, 100, 40))
     bad = error_packets(rng)[0][1]
-    case.run(bad, b"", queue_new=random_bytes(rng, 53), note="error with a new packet queued")
+    decode_counts(case.run(bad, b"", queue_new=random_bytes(rng, 53), note="error with a new packet queued"))
     case.step("DRAIN_NEW of the new packet queued behind the failed run")
     case.credit(0, 1)
     case.write(CTRL, DRAIN_NEW)
     case.ignored = False
     case.wait_idle(mask=STATUS_ALL & ~(DONE | ERROR | CODE_MASK))
     case.run(*clean_small(rng, 100, 40))
+
+    # long literal runs go out before they end, so an error inside or after one
+    # leaves some of its bytes counted
+    lead = lz4.stored_block(random_bytes(rng, 70))
+    last_run = lz4.encode_sequence(lz4.Sequence(random_bytes(rng, 10), 6, 5)) \
+        + lz4.encode_sequence(lz4.Sequence(random_bytes(rng, 2500)))
+    inner_run = lz4.encode_sequence(lz4.Sequence(random_bytes(rng, 2500), 6, 5)) \
+        + lz4.encode_sequence(lz4.Sequence(random_bytes(rng, 30)))
+    zero_after_run = lz4.encode_sequence(lz4.Sequence(random_bytes(rng, 2000), 6, 1), 0) \
+        + lz4.encode_sequence(lz4.Sequence(random_bytes(rng, 30)))
+    for packet, note in ((lead + lz4.block(last_run)[:-700], "packet cut in a long last literal run"),
+                         (lead + lz4.block(inner_run)[:-700], "packet cut in a long literal run"),
+                         (lead + lz4.block(zero_after_run), "offset 0 after a long literal run")):
+        decode_counts(case.run(packet, b"", cmp_shape=rng.choice(["full", "random"]), note=note))
+        case.run(*clean_small(rng))
     return case
 
 

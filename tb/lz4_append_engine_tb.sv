@@ -43,6 +43,7 @@ module lz4_append_engine_tb;
   localparam int OP_SAME        = 'h17;
   localparam int OP_LABEL       = 'h18;
   localparam int OP_SECTION     = 'h19;
+  localparam int OP_DECODE_SPAN = 'h1A;
 
   localparam int FIGURE_REHASH  = 1;
   localparam int FIGURE_LATENCY = 2;
@@ -607,6 +608,7 @@ module lz4_append_engine_tb;
     logic [31:0] b;
     logic [31:0] c;
     logic [31:0] rdata;
+    logic [31:0] cycles;
     bit slverr;
     bit done;
     int polls;
@@ -665,6 +667,17 @@ module lz4_append_engine_tb;
           reg_read(a[11:0], rdata);
           if (rdata < b || rdata > c) begin
             fail($sformatf("read %03h: %0d outside %0d to %0d", a[11:0], rdata, b, c));
+          end
+        end
+        OP_DECODE_SPAN: begin
+          reg_read(ADDR_DEC_BYTES, rdata);
+          reg_read(ADDR_DEC_CYCLES, cycles);
+          if (rdata < a || rdata > b) begin
+            fail($sformatf("DEC_BYTES %0d outside %0d to %0d", rdata, a, b));
+          end else if ((rdata == 0) != (cycles == 0)) begin
+            fail($sformatf("DEC_BYTES %0d with DEC_CYCLES %0d", rdata, cycles));
+          end else if (64'(rdata) > 64'(cycles) * 32) begin
+            fail($sformatf("DEC_BYTES %0d in %0d cycles is over 32 bytes a cycle", rdata, cycles));
           end
         end
         OP_WAIT_IDLE: begin

@@ -83,9 +83,17 @@ record whose age the mutants change is always presented after an older record
 that reads 31 in both designs, so the latency register never differs (an
 argument over the issue order of the slot pipeline, confirmed by probe runs
 in which the register's history was the same with and without each mutant).
-The third changes the decode byte and cycle counts by one chunk and one cycle
-after a decode error, which the interface leaves open, so no test written from
-the specification can catch it.
+`tb/match_age_check.sv` checks the invariant behind the argument in every run
+of `make bench`: while a lookup in the match finder has an age of 30 or more,
+an older record aged 30 or more still waits in the verify stage or the
+candidate queue, or the run has already presented a latency of 31. The check
+is bound into the match finder, so the sign-off bench leaves it out, because
+that bench must not reach inside the design and also runs on the flat
+netlists. The third survivor adds to the decode byte and cycle counts the
+chunk that leaves the copy path in the cycle after a decode error. The
+interface bounds those counts after an error but does not fix them, because
+how far the copy path trails the parser is not seen at the ports, and the
+added chunk stays within the bounds that the `errors` run checks.
 
 Known weaknesses:
 
@@ -116,6 +124,8 @@ Known weaknesses:
 The test command is `make ci` (also run by `.ci/run`). It runs:
 
 - `signoff run signoff/lz4_append_engine.toml --only lock,design,bench,coverage,mutants`,
+- the testbench runs again with the match finder's age check bound in
+  (`make bench`),
 - synthesis, floorplan and placement (`make place`), with the floorplan and
   scan target check (`make check-floorplan`),
 - equivalence of the placed netlist with the RTL (`make equiv`),
@@ -151,7 +161,7 @@ team's synthesis, layout, simulation and equivalence tools listed in
 | folder | contents |
 |---|---|
 | `rtl/` | the design, one module per file |
-| `tb/` | the top-level testbench and the simulation models of the macros and the clock gate |
+| `tb/` | the top-level testbench, the match finder's age check and the simulation models of the macros and the clock gate |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated test vectors (`cases/`) and the unit benches (`unit/`) |
 | `flow/` | constraints by mode, technology set-up, and the scripts of every layout stage and of the hand-off views |
