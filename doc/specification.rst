@@ -65,12 +65,12 @@ request and acknowledge pass synchronizers. The raw ``core_rst_n`` also passes a
 synchronizer into the APB domain, so that the APB slave can answer accesses
 with ``apb_pslverr`` while the core is in reset and withdraw a pending request.
 
-========  ==============  ============  ==============================
-mode      ``scan_mode``   ``scan_en``   clocks
-========  ==============  ============  ==============================
-``func``  0               0             as above
-``shift`` 1               1             both at 10 ns
-========  ==============  ============  ==============================
+==========  ==============  ============  ==============================
+mode        ``scan_mode``   ``scan_en``   clocks
+==========  ==============  ============  ==============================
+``func``    0               0             as above
+``shift``   1               1             both at 10 ns
+==========  ==============  ============  ==============================
 
 Scan is full scan with eight chains, and chains do not mix clock domains. Clock
 gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with the test
@@ -111,10 +111,11 @@ module                    job
 ``lz4_append_engine``     top: reset synchronizers, window port ownership by phase, reset
                           gating of the stream and link handshakes
 ``token_parser``          block size words, tokens, extended lengths, literals and offsets,
-                          up to two sequences a cycle; format errors and drains of ``cmp_``
+                          up to two sequences and 32 literal bytes a cycle; format errors and
+                          drains of ``cmp_``
 ``copy_engine``           literal and match copies, up to two sequences and 32 output bytes a
-                          cycle, forwarding of bytes not yet in the SRAMs, row writes, and the
-                          final partial-row merge
+                          cycle, shared and read-ahead row pairs, forwarding of bytes not yet
+                          in the SRAMs, the ring of row writes, and the final partial-row merge
 ``history_window``        the eight ``window_bank`` instances, two row-pair read ports and one
                           row write port, the per-group read muxes and read registers
 ``rehash_unit``           ``HASH_LANES`` ``hash_lane`` instances, the bank-conflict grant and
@@ -156,6 +157,114 @@ engine owns all three ports, in the rehash phase the rehash unit owns read
 port 0, and in the match phase the match finder owns read port 0 and the
 write port. The top selects the owner by phase.
 
+Token parser
+~~~~~~~~~~~~
+
+The parser turns the ``cmp_`` stream into copy commands and literal bytes.
+Beats pass a two-beat input buffer into a 64-byte ring of compressed bytes. A
+scan walks the ring one step a cycle, an extractor packs the step's literal
+bytes and command fields from a 42-byte window copied at the scan's head, and
+a commit stage checks offsets against the decoded byte count before the
+literal and command queues take them. The ring takes a beat while it holds 47
+bytes or fewer, judged on its fill at the start of the cycle, and
+``cmp_tready`` is registered and high while the input buffer has room for one
+more beat.
+
+Every ring position *p* is decoded as if a token stood there (the predecode),
+and the results are registered and used one cycle later. This is safe because
+the bytes between head and tail never change and the tail only advances.
+
+=============  ==============================================================
+field          meaning for the sequence whose token is at *p*
+=============  ==============================================================
+*h*\ (*p*)     header length: 1, or 2 with one literal extension byte
+*L*\ (*p*)     literal count, up to 269 with one extension byte
+whole(*p*)     at most 32 literals and at most one extension byte per length,
+               and the whole sequence lies in the ring (this cycle's beat
+               included) and in its block
+open(*p*)      token and extension byte lie in the ring and in the block, and
+               the extension byte is not 255
+take(*p*)      literal bytes in the ring after the header, at most
+               min(*L*\ (*p*), 32)
+=============  ==============================================================
+
+The block limit given to the predecode reaches at most 127 bytes past the
+head, so that a sequence lying more than 64 bytes past the previous cycle's
+head is still judged against its block. In the cycle that takes a size word
+the predecode is given the new block's limit, so the block's first token can
+be taken in the next cycle.
+
+The scan's literal budget in a cycle is *B* = min(32, free bytes of the
+literal queue). A step is built from these units, where *n* is the number of
+literals left in the run being taken and the held bytes are literal bytes
+already in the literal queue that wait for their command:
+
+=======  ================================  ====================================  ================
+unit     takes                             when                                  commands
+=======  ================================  ====================================  ================
+whole    one sequence                      whole(*p*), *L* within the budget,    one
+                                           match extension byte not 255
+open     the header and *k* = min(budget,  open(*p*) and not whole               none, the *k*
+         take(*p*)) literal bytes                                                bytes are held
+close    the *n* literals, the offset and  *n* <= 32, all of it in the ring and  one, with the
+         the match extension byte          before the block's end, the run does  held bytes
+                                           not end the block, extension byte
+                                           not 255
+chunk    min(*n*, 32, fill) literal bytes  no close is possible                  see below
+=======  ================================  ====================================  ================
+
+In the token mode a cycle takes a whole or open sequence at the head and,
+after a whole one, a second whole or open sequence. In the literal mode (*n*
+literals left) and the offset mode (*n* = 0, the run taken and held) a cycle
+takes a close and then a whole or open sequence, or else one chunk. The second
+unit's budget is *B* less the first unit's literals, so a cycle takes at most
+32 literal bytes and pushes at most two commands, and the second unit starts
+at most 37 bytes (after a close) or 42 bytes (after a whole sequence) past the
+head, inside the window.
+
+An open leaves the scan in the literal mode with *n* = *L* - *k*. A chunk that
+does not end its run is pushed at once as a literal-only command with the held
+bytes. The chunk that ends the run is held for the match, or, when the run ends
+the block, pushed as the block's last command. A held count is at most 32 and
+a chunk at most 32, so a command carries at most 64 literal bytes. An open at
+the head with *k* = *L* whose run ends exactly at the block's end also ends the
+block in that cycle. The last bytes of a block are taken only once the byte after them is in
+the ring or the packet has ended, because the packet's last command must carry
+``cmd_last``.
+
+For example, take sequences of 33 literals and an 8-byte match, 37 compressed
+bytes each. With enough bytes in the ring, one cycle opens a sequence (2-byte
+header, 32 literals held). The next cycle closes it (1 literal and 2 offset
+bytes, command (33, 8)) and opens the next one (header and 31 literals). Each
+cycle thus takes 32 literal bytes and the fields of one sequence, about 37
+bytes, and in practice the scan waits for the input, which brings 16.
+
+A size word is read from the ring at the head, so it does not wait for the
+window copy. The size word of a stored block also takes min(size, 28, fill -
+4) data bytes in the same cycle, and each later cycle takes min(block bytes
+left, 32, fill) bytes as one literal-only command.
+
+Everything else takes the general path, one field a cycle: a literal length
+whose first extension byte is 255, a match extension that continues, a token
+or size word that does not fit its block, and every format error. Token and
+extension bytes are read from the ring at the head. An offset followed by a
+match extension byte of 255 waits one cycle for the window copy. Errors are
+found in stream order, as the interface document requires.
+
+The extractor finds the first unit's literal bytes 0 (close, chunk), 1 or 2
+(whole, open) bytes into the window, and the second unit's literal bytes 3 to
+7 bytes after the first unit's literals end (2 offset bytes, 0 or 1 match
+extension byte, 1 or 2 header bytes). The packing therefore needs a 3-way and
+a 5-way select for each byte.
+
+The literal queue holds 256 bytes, of which at most 255 are used so that
+``lit_count`` fits 8 bits. The scan counts a byte from its step until the copy
+engine's pop is applied. That loop is eight cycles (scan, extract, queue
+write, command shown, copy inbox, copy head, plan, pop), so at 16 bytes a
+cycle about 128 bytes are in flight and the rest stays free, far more than the
+32 that the general path needs before it steps. The command queue holds ten
+commands, and the scan steps while at most eight are held or in flight.
+
 Token parser to copy engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -171,15 +280,16 @@ signal                  direction   meaning
 ``cmd_last[k]``         to copy     command *k* is the last of the decode
 ``cmd_pop[1:0]``        from copy   commands taken this cycle, at most ``cmd_count``
 ``lit_data[255:0]``     to copy     the 32 oldest literal bytes, byte 0 first
-``lit_count[7:0]``      to copy     literal bytes held, 0 to 128
+``lit_count[7:0]``      to copy     literal bytes held, 0 to 255
 ``lit_pop[5:0]``        from copy   literal bytes taken this cycle, at most 32 and at most ``lit_count``
 ======================  ==========  =================================================================
 
 The parser pushes a command only after all its literal bytes are in the
 literal queue, so the copy engine never waits for literals of a command it
-has. A literal run longer than 64 bytes, and a stored block, are split into
-literal-only commands, and a match longer than 65,535 bytes into several
-commands with the same offset. The decode's last command has ``cmd_last`` set.
+has. A literal run is split into literal-only commands as the scan takes it,
+and a stored block into one literal-only command for each step, so where a
+run or block is cut depends on the ring's fill. A match longer than 65,535
+bytes is split into several commands with the same offset. The decode's last command has ``cmd_last`` set.
 If the packet ends with nothing left to copy, the parser pushes an empty last
 command. The parser checks every format error itself, because it sees all
 lengths and offsets and counts the decoded bytes, and on an error it pushes
@@ -191,19 +301,239 @@ Copy engine
 
 The copy engine keeps the output position *q*, starting at 0 when the decode
 starts. Each cycle it plans one output chunk of up to 32 bytes from the head
-commands: the rest of the current command and, where it fits, the next one.
-Literal bytes come from the literal queue. Match bytes at offset *d* come from
-the window through a row-pair read when the source bytes are already written
-to the SRAMs, and from a forwarding buffer of the most recent output bytes
-otherwise. An offset below 32 repeats the last *d* bytes. A second command
-whose match reads bytes produced in the same chunk, or whose row-pair read
-meets a bank already in use, waits a cycle. Full rows are written through a
-row accumulator, and at the end of the decode the last partial row is merged
-with the SRAM row (read, merge, write) before ``copy_done``.
+commands: the rest of the head command (A) and, where it fits, the next one
+(B). Literal bytes come from the literal queue. Match bytes come from the
+window through row-pair reads or a read-ahead buffer when the SRAM holds them,
+and otherwise from the ring of rows not yet written, the partial row and the
+previous chunk. An offset below 32 repeats the last *d* bytes. Full rows are
+written through the ring, and at the end of the decode the last partial row is
+merged with the SRAM row (read, merge, write) before ``copy_done``.
 
 The copy engine reports ``out_bytes`` (6 bits), the bytes produced in each
 cycle, and pulses ``copy_done`` once the last command is written. It ends
 decodes of any length, including none.
+
+==========  ===========  ==================================================================
+stage       cycle        work
+==========  ===========  ==================================================================
+plan        *P*          cut the chunk, choose row sources and banks, read ahead, write
+request     *P* + 1      row-pair reads and the row write reach the banks
+control     *P* + 2      rows of each window matched to the halves of their row pair
+arrival     *P* + 3      read data arrives; each window lane takes its byte from a row
+                         pair, the ring or the partial row; the read-ahead buffer loads
+assembly    *P* + 4      previous chunk forwarded, windows rotated, literals merged, partial
+                         row and ring updated, ``out_bytes``
+==========  ===========  ==================================================================
+
+=====================  ===================================  ==============================================
+structure              size                                 contents
+=====================  ===================================  ==============================================
+inbox                  2 commands                           commands taken from the parser this cycle
+command queue          4 commands                           commands after A, each with its first output
+                                                            position, source position and bank masks
+read-ahead buffer      one row pair (512 bits), a 13-bit    a row pair read for a later command
+                       row tag and a valid bit
+ring                   8 rows of 32 bytes                   completed rows from assembly until written
+partial row            32 bytes                             the row being filled
+=====================  ===================================  ==============================================
+
+Chunk cut
+^^^^^^^^^
+
+With A's literal bytes *l* and its remaining length *n* (literals and match),
+the planner cuts the chunk as follows.
+
+#. *l* >= 32: 32 literal bytes of A.
+#. A has literals, a match at an offset *d* below 32, and *n* > *d*: A's
+   literals alone, because the repeat would read them in the same chunk.
+#. *n* > 32: 32 bytes of A.
+#. Otherwise all *n* bytes of A, then B's literals as far as they fit. B's
+   match starts in this chunk when all its literals fit with room left, its
+   offset does not reach bytes of this chunk (an offset below 32 whose source
+   lies at or after *q*), and a row source for it is found under the bank rules
+   below. It then takes as many match bytes as fit. Otherwise B's match waits
+   and B becomes A in the next chunk.
+
+A chunk therefore holds at most two commands.
+
+Row sources
+^^^^^^^^^^^
+
+Each match of a chunk reads a 32-byte window that starts at *q* minus its
+offset, so chunk byte *j* of a match is window byte *j*. Window bytes in rows
+written before the plan come from a row pair, rows *r* and *r* + 1 (one even
+and one odd bank). Bytes of rows not yet written come from the ring or the
+partial row, and bytes of the previous chunk from its assembly lanes.
+
+The rows that a match needs in a chunk run from the row of its source *s* to
+the row of its last byte in the chunk. For A that byte is *s* + *k* - 1, with
+*k* its match bytes in the chunk (or *d* for a repeat). For B it is the lesser
+of *s* + min(*m*, 32) - 1 and *w* + 31, with *m* its match length and *w* its
+window start, so a long B that fills the chunk needs only the rows up to the
+window's last byte. A match needs one row or two adjacent rows.
+
+=====================  ========================  ===========================================  ================
+row source             row pair                  allowed when                                 banks used
+=====================  ========================  ===========================================  ================
+read-ahead buffer      tag *t*, *t* + 1          the buffer is valid and holds the rows       none
+A's read (B only)      A's chosen pair           A reads this cycle and holds B's rows        none
+own read, low          *s*, *s* + 1              always                                       two
+own read, high         *s* - 1, *s*              the match needs row *s* only                 two
+=====================  ========================  ===========================================  ================
+
+A reads on port 0 and B on port 1. When B takes A's pair, its window is built
+from port 0's read data at the arrival stage, and port 1 stays free.
+
+Bank rules
+^^^^^^^^^^
+
+The planner takes, for A and for B, the first row source in the order of the
+table that gives a combination in which no bank is used twice. A takes its low
+pair before its high pair, and B's choice is made for A's chosen pair.
+
+The ready row write is added when its bank stays free, and B's match goes
+before the write: when B fits only without the write, the write waits. When
+more than eight rows are pending the write is forced. It then goes, A takes a
+pair free of its bank or no chunk is planned in this cycle, and B's match
+joins only with a combination that also leaves the write's bank free. With no
+B match to place, the write goes when A can avoid its bank, and A then takes
+its high pair if it must.
+
+Read-ahead
+^^^^^^^^^^
+
+In a plan in which port 1 carries no read for B, the planner reads ahead the
+row pair *t*, *t* + 1 of the target. The target is the first queued command
+after those of the chunk: the command after B when A ends in the chunk, or B
+when A goes on. The read is made when all of the following hold.
+
+- The target has a match, and rows *t* (the row of its source) and *t* + 1
+  are both written.
+- The buffer does not already hold *t*.
+- Neither bank of the pair is used by A's low or high pair or by the ready
+  row write.
+- The chunk is not the final partial-row merge.
+
+The tag is set in the plan cycle and the data is loaded from port 1 at the
+arrival stage three cycles later, so every later plan finds the new pair and
+no earlier plan does. Because both rows were written when they were read, and
+an SRAM row changes only when the row 2,048 rows later is written, the buffer
+equals the SRAM until then. It is cleared by ``dec_start`` and ``dec_abort``,
+and when the write of row *t* + 2,048 is issued.
+
+Row writes and the ring
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Completed rows are written in row order. Row *n* is stored in ring slot *n*
+mod 8 at the assembly stage, and its write goes from the assembly lanes when
+no older row waits, or from its slot otherwise, in a cycle in which its bank is
+free of the plan's reads. A row is pending from the plan that completes it
+until its write. A plan forwards bytes of unwritten rows at its arrival stage,
+three cycles later, so at most eight rows planned two or more cycles earlier
+may be unwritten. The planner therefore forces the oldest write when more
+than eight rows are pending, and plans no chunk when, after this cycle's
+write, more than eight rows would be pending, or eight with none ready in the
+next cycle.
+
+We need eight slots for long matches. At 32 bytes a cycle four rows are on
+their way from plan to assembly and count as pending, so four slots left room
+for one waiting row. A long match reads a new pair every cycle, and when the
+pending write's bank is in that pair it stays there for two cycles. With four
+slots the write was forced and A waited, and the same phase returned for every
+row of the match. With eight slots the write waits the two cycles and the
+match goes on.
+
+Examples
+^^^^^^^^
+
+Fifteen (1, 4) sequences and one (1, 180) at a constant offset of 296. A chunk
+at *q* = 1,000 holds A = (1, 4) with its match at 1,001 to 1,004, read from 705
+to 708, and B = (1, 4) with its match at 1,006 to 1,009, read from 710 to 713.
+A reads rows 22 and 23, and B's rows (22) lie inside, so B takes A's pair. At
+any constant offset of 64 or more B's source starts 5 bytes after A's, and its
+bytes end at most 8 bytes after A's source, which always lies in A's low pair.
+With a (1, 180) as B the chunk takes window bytes 6 to 31, which also lie in
+A's low pair. So every pair of (1, 4) sequences shares one read at every byte
+alignment, and a group of 256 bytes takes 13 chunks, about 19.7 bytes a cycle.
+
+The same group with each offset drawn from 256*k* + 32 to 256*k* + 64 (*k* from
+1 to 7). All sources lie one or two rows behind *q* modulo eight rows, so about
+half of the pairs of (1, 4) sequences read different lines of one bank, and B's
+match waits. In such a chunk port 1 is free, and the read-ahead fetches the
+command after B when its banks differ from A's. That command then joins the
+next chunk from the buffer. In the cycles of the long match the read-ahead
+fetches the first (1, 4) of the next group. Simulation of these rules gives 16.1
+to 16.7 bytes a cycle over twelve random draws, against 15.3 without the
+read-ahead.
+
+Short chunks that remain
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+================================================  ==================================  =================================
+cause                                             effect                              typical stream
+================================================  ==================================  =================================
+two commands a chunk                              the chunk ends after B              sequences of under 16 bytes
+A's literals before a repeat that reads them      a chunk of A's literals             literals, then offsets 1 to 31
+B's offset reaches bytes of the same chunk        B's match moves to the next chunk   short offsets after short A
+B's rows on another line of a bank of A's pair,   B's match moves to the next chunk   sources clustered on one bank
+not in the buffer
+forced write meets both of A's pairs              no chunk in this cycle              eight rows pending
+eight rows pending and none ready next cycle      no chunk in this cycle              (not seen in the bench streams)
+================================================  ==================================  =================================
+
+Two commands a chunk means that a stream of sequences averaging *L* output
+bytes gets at most 2*L* bytes a cycle, 16 at *L* = 8, and only when every chunk
+holds two of them.
+
+Streams bound by one bank
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every window bank serves one read or one write a cycle. For a section of *N*
+output bytes, let *W*\ :sub:`b` be the number of rows of bank *b* that the
+section writes, and *R*\ :sub:`b` the number of distinct lines of bank *b*
+that hold match source bytes lying 512 bytes or more behind the byte they
+produce. Any design that keeps at most 512 bytes of output outside the SRAM
+must read each such line at least once and write each row once, so the
+section takes at least max\ :sub:`b` (*W*\ :sub:`b` + *R*\ :sub:`b`) cycles
+and decodes at most *N* / max\ :sub:`b` (*W*\ :sub:`b` + *R*\ :sub:`b`) bytes
+a cycle. A section is bank-bound when max\ :sub:`b` (*W*\ :sub:`b` +
+*R*\ :sub:`b`) > *N* / 16, that is when one bank needs more than one access
+for every 16 output bytes. A bank-bound section is held to this bound from
+above and to the design's own figure below. Every other stream of the
+testbench is held to 16.
+
+The stream built to defeat the banks repeats a group of 31 (1, 4) sequences
+whose sources lie on 31 distinct lines of bank 0, and one (1, 356). A group
+gives 512 output bytes from 130 compressed bytes (31 times 4, and 6 for the
+long sequence with its extension byte). It writes 16 rows, two of them in bank
+0, and reads 31 lines of bank 0, so it needs at least 33 cycles of bank 0 and
+decodes at most 512 / 33 = 15.5 bytes a cycle under any scheduler.
+
+This design takes 41 cycles a group when the (1, 356) repeats bytes at an
+offset of 1 to 16, as in the testbench:
+
+- one chunk with the last 4 bytes of the previous long match and the first
+  (1, 4), which was read ahead during the long match,
+- one chunk with the second and third (1, 4), the second read ahead in the
+  chunk before,
+- 28 chunks for the fourth to the 31st (1, 4), because each B reads another
+  line of bank 0 and waits (the last of them carries the long sequence's
+  literal, whose match reads the same chunk),
+- 11 chunks of 32 bytes of the long match.
+
+That is 12.5 bytes a cycle. Bank 0's two rows wait through the short part and
+are written during the long match, and with rows completing about every six
+cycles in the short part at most about six rows are pending, so no write is
+forced. If a read-ahead finds its banks busy a group takes 42 cycles, and each
+forced write adds one. The floor for the testbench is 44 cycles a group, 512 /
+44 = 11.6 bytes a cycle, counted over the groups. A (1, 356) that reads the
+SRAM instead adds at most one cycle a group.
+
+Note that a stream can stay below 16 in this design without being bank-bound.
+When most consecutive matches read different lines of one bank and the
+read-ahead rarely finds free banks, B waits in most chunks. The group above
+with each offset drawn from 256*k* + 32 to 256*k* + 40 gives about 15.2 bytes a
+cycle by simulation of these rules. The testbench does not hold such streams.
 
 Rehash unit and hash table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,7 +609,9 @@ Decode throughput
    to 32 bytes of one match a cycle, the first case gives 16 bytes a cycle, the
    second about 22 after bank conflicts, and the third about 18. The parser
    consumes about 11 compressed bytes a sequence (token, 8 literals, 2 offset
-   bytes), so the 16-byte input allows about 1.4 sequences a cycle.
+   bytes), so the 16-byte input allows about 1.4 sequences a cycle. Streams of
+   long literal runs and stored blocks are held by the input itself, as the
+   next section derives.
 
 Rehash
    A full 64 KB window holds 21,845 inserts. With two hash banks a round of
@@ -309,6 +641,53 @@ Timing
    view is typical only, so the window read is registered in the bank group.
    The parser's two-sequence loop and the 32-bit hash multiply are pipelined
    to 0.72 ns. Figures that rest on the SRAM views are estimates.
+
+Decode throughput
+-----------------
+
+The compressed input brings at most one full beat, 16 bytes, a cycle. For a
+stream or a section of one, let *r* be its output bytes over its compressed
+bytes, counting every compressed byte (size words, tokens, extension bytes,
+literals, offsets and stored bytes). It can then decode at most 16\ *r* output
+bytes a cycle, and the engine must decode min(16, 16\ *r*). Where 16\ *r* is
+16 or more, the output rate is measured against 16. Below that, the parser
+must take one beat in every cycle, and the measure is the number of input
+bubbles: cycles from the first beat taken to the beat with ``cmp_tlast``, both
+included, in which ``cmp_tvalid`` is high and ``cmp_tready`` is low.
+
+The parser's own limit is far above the input on these streams. A step takes
+32 literal bytes with the fields around them, so sequences of 15 or more
+literals go at 34 to 40 compressed bytes a step, stored blocks at 32, and the
+ring and input buffer soak up short stalls. A bubble therefore comes only from
+a step that takes few bytes while the ring and input buffer are full (63 bytes
+and two beats). That happens only at block boundaries.
+
+Input bubbles
+~~~~~~~~~~~~~
+
+=====================  ================  =====================================================
+cause                  bubbles at most   reason
+=====================  ================  =====================================================
+stored block           1 per block       the size word takes a step of its own, with at most
+                                         28 of the block's bytes
+compressed block       2 per block       the size word takes a step of its own, and the
+                                         block's last sequence, which has no offset, ends
+                                         the block in a step that takes nothing after it
+=====================  ================  =====================================================
+
+A packet adds none. The count starts at the first beat taken, and for the
+first few cycles the ring and the input buffer have room for every beat.
+
+A bubble of a block is seen only when the block is shorter than about two
+beats or follows such blocks, because a longer block lets the scan catch up at
+32 bytes a step. For example, a stored block of 5 to 28 bytes takes one step
+for 9 to 32 bytes, and a run of such blocks loses up to one cycle a block to
+the input. Blocks of a kilobyte or more show no bubbles.
+
+Literal runs of 270 or more literals (two extension bytes) and matches of 274
+or more bytes take the general path for their length bytes, one byte a step.
+The literal run behind the length bytes lets the scan catch up, and a long
+match gives *r* well above 1, so neither is listed.
 
 Floorplan
 ---------
@@ -375,7 +754,21 @@ RTL freeze
 The RTL was frozen at commit 27fca70, and the outline was fixed on the netlist
 of that RTL. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and the change is listed here with its reason and
-commit. No RTL change has been made since the freeze.
+commit.
+
+==========================================  ===================================================
+change                                      reason
+==========================================  ===================================================
+token parser: open and close steps, size    the decode-throughput run record: literal-heavy
+words read at the head, stored data with    and stored streams decoded at 8 to 9 bytes a cycle
+its size word, literal queue of 256 bytes,  (sequences of 33 literals and an 8-byte match at
+literal chunks pushed as they are taken     9.1, stored blocks at 8.0), below the 16-byte input
+copy engine: the second sequence takes its  the same record: fifteen (1, 4) and one (1, 180)
+bytes from the first one's row pair when    decoded at 12.2 to 15.0 bytes a cycle at constant
+they lie in it, a ring of eight unwritten   offsets and at 14.6 with offsets drawn from
+rows, and a read-ahead buffer of one row    256\ *k* + 32 to 256\ *k* + 64, against 16
+pair for a later command
+==========================================  ===================================================
 
 Verification
 ------------
