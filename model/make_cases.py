@@ -4,6 +4,7 @@
 import math
 import os
 import random
+import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -114,21 +115,35 @@ SECTION_INPUT = 1
 SECTION_BANKS = 2
 HELD_MILLI = 16000
 
-# Placeholder bubble budget until the specification lists the allowed input
-# bubbles with their causes.
-BUBBLES_PER_BLOCK = 1
-BUBBLES_PER_PACKET = 2
+# Input bubbles allowed by the specification (Decode throughput, Input
+# bubbles): one a stored block, two a compressed block, none a packet.
+BUBBLES_PER_STORED_BLOCK = 1
+BUBBLES_PER_COMPRESSED_BLOCK = 2
 
 # DEC_CYCLES can gain a cycle at the first and at the last beat of a packet,
 # so an input-rate section is held to out / (compressed / 16 + 2) rather than
 # to 16r exactly. On these sections that is within 0.4% of 16r.
 FILL_CYCLES = 2
 
-# Placeholder floor of the bank-defeat stream until the specification derives
-# the design's own figure for it.
-BANK_FLOOR_MILLI = 11000
+# Floor of the bank-defeat stream: the specification's 44 cycles a 512-byte
+# group (Copy engine, Streams bound by one bank), 11.6 bytes a cycle.
+BANK_FLOOR_MILLI = 11600
 
 MIN_RESET_PS = 40000
+
+
+def block_kinds(packet):
+    """Stored and compressed blocks of a clean packet."""
+    stored = plain = 0
+    position = 0
+    while position + 4 <= len(packet):
+        size = struct.unpack_from("<I", packet, position)[0]
+        position += 4 + (size & 0x7FFFFFFF)
+        if size & 0x80000000:
+            stored += 1
+        else:
+            plain += 1
+    return stored, plain
 
 
 class Case:
@@ -238,8 +253,9 @@ class Case:
             self.op(OP_SECTION, compressed, HELD_MILLI, 0, SECTION_HELD)
             check = "held to 16"
         else:
-            floor = 16000 * decoded // (compressed + 16 * FILL_CYCLES)
-            budget = BUBBLES_PER_BLOCK * result.blocks + BUBBLES_PER_PACKET
+            stored, plain = block_kinds(packet)
+            budget = BUBBLES_PER_STORED_BLOCK * stored + BUBBLES_PER_COMPRESSED_BLOCK * plain
+            floor = 16000 * decoded // (compressed + 16 * (FILL_CYCLES + budget))
             self.op(OP_SECTION, compressed, floor, budget, SECTION_INPUT)
             check = "input rate, 16r %.3f, floor %.3f, %d bubbles allowed for %d blocks" % (
                 16.0 * decoded / compressed, floor / 1000, budget, result.blocks)
