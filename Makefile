@@ -30,7 +30,8 @@ PICTURE := doc/images/placement.png
 include tools/flow.mk
 -include $(TECH_DIR)/tech.mk
 
-.PHONY: all tech synth floorplan place cts route final check-floorplan bench xcheck equiv early function scan-shift ci signoff rc-fit picture clean FORCE
+.PHONY: all tech synth floorplan place cts route final check-floorplan check-floorplan-final bench xcheck equiv early \
+  function scan-shift scan-shift-final ci signoff rc-fit picture pin-table clean FORCE
 all: place check-floorplan
 
 # $(call stamp,files,words): hashes of the files and the words, rewritten only on a change
@@ -159,6 +160,10 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/scripts/save_image.tcl
 
 picture: $(LAYOUT_PICTURE)
 
+# pin map of the final layout, included by the integration notes
+pin-table:
+	$(PYTHON) scripts/pin_table.py --def $(FINAL_DEF) --out doc/pin_map.rst
+
 # hand-off views: LEF abstract as an L, Liberty per corner, SPEF, netlist and SDC
 include flow/views.mk
 
@@ -169,6 +174,12 @@ rc-fit: $(FINAL_ODB)
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)
+
+# The checks of the final layout read what is built and rebuild nothing, so that each can run
+# on a copy of the build.
+check-floorplan-final:
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)
 
 # testbench and the four-state reset check
@@ -191,26 +202,28 @@ function:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j 4
 
-# scan shift simulation of the placed netlist
+# scan shift simulation of the placed and of the routed netlist
 scan-shift: $(PLACED_NETLIST) $(PLACED_DEF)
 	$(PYTHON) scripts/scan_shift.py --netlist $(PLACED_NETLIST) --def $(PLACED_DEF)
 
-# sign-off of the routed block: the whole sign-off run in both modes at every corner, then the
-# project's own checks on the final layout. Every step runs; the target fails if one did.
-# The whole run needs about 36 GB: start nothing else beside it.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+scan-shift-final:
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --jobs $(NUM_CORES)
+
+# sign-off of the routed block: the whole sign-off run in both modes at every corner, the
+# hand-off views, then the project's own checks on the final layout and the views. Every step
+# runs; the target fails if one did. The whole run needs about 36 GB: start nothing else
+# beside it. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff/full
+FINAL_CHECKS := check-floorplan-final scan-shift-final xcheck check-views
 
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory rc-fit || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
-	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS) || status=1; \
-	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) || status=1; \
-	tools/xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(PYTHON) scripts/stage_drift.py --logs $(LAYOUT_DIR)/logs/asap7/lz4_append_engine/base \
 	  --reports $(REPORTS) --signoff $(SIGNOFF_OUT)/report.json --out $(BUILD)/stage_drift.txt || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed)"; \

@@ -1,30 +1,150 @@
 Integration notes
 =================
 
-The block is delivered flat as ``lz4_append_engine``, and its sign-off timing
-is the flat timing of that one level. These notes are for the
-controller's integration team and cover what the block expects of its
-neighbours.
+``lz4_append_engine`` is delivered as one flat hard block with an L-shaped
+outline. The sequence encoder sits in the notch at the upper right and meets
+the candidate link on the notch's two inner edges. The DMA streams enter on the
+west edge, and APB, scan, clocks and resets are on the south edge. The block
+has its own clock tree, power grid up to M9 and scan chains, and its sign-off
+timing is the flat timing of this one level.
 
-Clocks and resets
------------------
+Unless a figure says otherwise, it comes from the sign-off run recorded in
+``runs/signoff-release.rst`` (``make signoff`` on commit 36f541d, recorded on
+commit 7f9f0b0) or from ``make views`` and ``make check-views`` on that same
+build, which ``runs/views-check.rst`` records. These figures will be taken
+again from the final run.
 
-``core_clk`` comes from the data fabric at 1.1 GHz and ``apb_clk`` from the
-management subsystem at 100 MHz. They are asynchronous, and the block
-synchronizes everything that crosses between them. Both clocks must run while
-either reset is asserted, because the reset synchronizers are plain
-flip-flops. Each reset must stay low for at least 40 ns.
+Outline and pins
+----------------
 
-The block's handshake outputs change only on ``core_clk`` edges, including at
-reset assertion, so the DMA and the encoder can sample them without a
-synchronizer.
+==========================  ==============================================
+item                        value
+==========================  ==============================================
+bounding box                382.8 x 255.2 um, origin at its lower left
+notch                       x from 191.4 to 382.8 um, y from 127.6 to 255.2 um
+area of the L               73,268 um2 (bounding box 97,691 um2)
+core                        1.1 to 1.3 um inside every edge of the L
+signal layers               M1 to M7, pins on M4 (vertical edges) and M5
+                            (horizontal edges)
+supply                      ``VDD`` and ``VSS`` as 35 M9 straps each
+==========================  ==============================================
 
-Streams
--------
+The notch is free of cells, rows and metal on every layer, and the LEF
+abstract is an L, so the encoder and its wiring can use all of it. The
+candidate pins stand 0.1 um inside the notch's edges, because a line end on M4
+or M5 needs that room from the edge, so the encoder's wires reach 0.1 um into
+the block to meet them. The block keeps no other metal within 0.1 um of the
+notch.
 
-The DMA sends each compressed packet as whole LZ4 blocks and ends it with
+The table below is generated from the final DEF by ``scripts/pin_table.py``
+(``make pin-table``). A pin's centre lies 0.042 um inside the outline on the
+west and south edges. Buses run from their lowest bit upwards, so on the west
+edge ``cmp_tdata[0]`` is the lowest pin.
+
+.. include:: pin_map.rst
+
+Clocks
+------
+
+=============  ===========  =========  ==========================================
+clock          func         shift      source
+=============  ===========  =========  ==========================================
+``core_clk``   0.909 ns     10 ns      data fabric
+``apb_clk``    10 ns        10 ns      management subsystem, asynchronous to
+                                       ``core_clk``
+=============  ===========  =========  ==========================================
+
+Each clock pin drives the block's own tree. The budgets at the ports count
+from the mean clock arrival at the registers, and the registers on port paths
+sit close to that mean.
+
+==============  ======  ========================  ============================
+clock           corner  mean arrival (ps)         port registers
+==============  ======  ========================  ============================
+``core_clk``    SS      255.1                     553, within 7.6 ps of the mean
+``core_clk``    FF      155.5                     553, within 8.1 ps of the mean
+``apb_clk``     SS      68.7                      83, within 1.2 ps of the mean
+``apb_clk``     FF      40.8                      83, within 0.8 ps of the mean
+==============  ======  ========================  ============================
+
+These are sign-off's figures, on its own extraction, with a ``BUFx2`` driving
+each clock pin. The timing models carry the tree as clock tree paths from the
+clock pin, from 225 to 413 ps at SS and from 138 to 245 ps at FF for
+``core_clk``. The latest sinks are the SRAM clock pins, which the tree reaches
+after the flip-flops.
+
+Resets
+------
+
+=================  ==============  =============================================
+reset              minimum low     what it clears
+=================  ==============  =============================================
+``core_rst_n``     40 ns           the core run, its streams, counters and status
+``apb_rst_n``      40 ns           the APB slave and ``SCRATCH``
+=================  ==============  =============================================
+
+Both resets are asynchronous to both clocks, active low, and pass two-stage
+synchronizers inside the block, so both clocks must run while either reset is
+low. A reset of one domain alone, and the first access after it, behave as the
+interface document describes (Clocks and resets). The reset pins carry no
+budget. Their wires are bounded to one core period.
+
+Port budgets
+------------
+
+The budgets below are the specification's. Each counts from the mean clock
+arrival at the registers, with a ``BUFx2`` driving every input and 4 fF on
+every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+   * - ``cmp_t*`` (compressed stream)
+     - ``core_clk``
+     - 480 and 0 ps
+     - 480 and 0 ps
+   * - ``new_t*`` (new-data stream)
+     - ``core_clk``
+     - 400 and 0 ps
+     - 400 and 0 ps
+   * - ``cand_*`` (candidate link)
+     - ``core_clk``
+     - 320 and 0 ps
+     - 320 and 0 ps
+   * - ``apb_p*``
+     - ``apb_clk``
+     - 4.5 and 0 ns
+     - 4.5 and 0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 40% of the core period and 0 (0.364 ns in func, 4 ns in shift)
+     - as the inputs
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``apb_clk``
+     - as the other chains
+     - as the inputs
+
+A candidate record reaches ``cand_data`` at most 12 cycles after its bucket
+read while ``cand_ready`` stays high, and the workload bench measured 11
+(``LOOKUP_LATENCY``, see the interface document). The scan ports serve only the
+shift mode, and ``scan_mode`` and ``scan_en`` must be tied low in functional
+operation.
+
+Streams and software
+--------------------
+
+The handshake outputs change only on ``core_clk`` edges, at reset assertion
+too, so the DMA and the encoder sample them without a synchronizer. The DMA
+sends each compressed packet as whole LZ4 blocks and ends it with
 ``cmp_tlast`` at a block end. ``tkeep`` must be a run of ones from bit 0 on
 every beat. Beats shorter than 16 bytes and null beats are accepted anywhere.
+Every new-data position produces at least one record, the last record of each
+lookup has its ``last`` bit set, and the records of one lookup arrive in way
+order. The largest offset sent is 65,472.
 
 After a run that ended with ``STATUS.ERROR``, software must issue
 ``DRAIN_NEW`` before the next ``START`` if the DMA has already offered the
@@ -32,25 +152,129 @@ failed run's new-data packet. After a core reset alone, the DMA channels must
 be restarted with the engine, or both drains issued, because a packet in
 progress is lost.
 
-Candidate link
+Timing at the boundary
+----------------------
+
+The Liberty models give the block's ports as the top sees them. Setup and hold
+are the requirements at the pin against the clock edge at the block's clock
+pin, without clock uncertainty, which the top adds. Clock to output is the
+arrival at the pin with the 5% derate that the top applies to the model's
+arcs. ``make check-views`` finds every port of these figures within 0.5 ps
+of the flat block on the unsafe side. On the safe side, six APB inputs ask up
+to 10.8 ps more setup in the model than in the flat block.
+
+=========  ======  ==========  =========  =====================  ======================
+ports      corner  setup (ps)  hold (ps)  clock to output, late  clock to output, early
+=========  ======  ==========  =========  =====================  ======================
+cmp_t*     SS      81.0        141.4      548.5                  434.9
+new_t*     SS      137.2       203.6      582.9                  467.9
+cand_*     SS      149.2       163.4      602.0                  343.8
+apb_p*     SS      461.4       -8.8       392.7                  151.9
+cmp_t*     FF      29.5        96.1       324.0                  248.4
+new_t*     FF      72.3        125.2      340.9                  268.6
+cand_*     FF      65.2        107.4      352.2                  201.1
+apb_p*     FF      243.5       1.6        220.7                  86.5
+=========  ======  ==========  =========  =====================  ======================
+
+With the budgets above and the flow's extraction, the worst port slack in
+``func`` is +52.3 ps for setup at SS (``cmp_t*``) and +19.5 ps for hold at FF
+(``apb_p*``). The block should keep at least 6 ps of hold at FF for the flat
+timing of the top. Its ports keep that, but an internal path has only +2.3 ps
+at FF at sign-off, so this margin is not met yet.
+
+Power and IR drop
+-----------------
+
+=============================  ============================================
+figure                         value
+=============================  ============================================
+power on the workload, TT      122.65 mW (estimate)
+of which SRAM macros           81.8 mW (estimate)
+registers and combinational    21.2 mW and 10.8 mW
+clock tree                     8.9 mW
+leakage                        1.6 mW
+static drop, VDD               1.29% (9.06 mV), at a hash macro (estimate)
+static drop, VSS               0.94% (6.57 mV) (estimate)
+=============================  ============================================
+
+The drop is measured with ideal supplies on the block's M9 straps. The
+specification allows 3% per rail in all, and drops of the levels add, so the
+top's grid, from its bumps to the block's straps, may drop at most 1.71% on
+VDD (about 12 mV) and 2.06% on VSS (about 14 mV) while this block draws the
+workload's power.
+
+Estimates
+---------
+
+The SRAM views are typical only. Every figure that rests on them is an
+estimate: paths into and out of the ten macros (timed with a 10% derate on the
+macros), the macros' power, which rests on their Liberty and the
+specification's 5 mW for each window SRAM and 2 mW for each hash SRAM, and the
+static drop, which uses that power.
+
+Hand-off views
 --------------
 
-Every new-data position produces at least one record, and the last record of
-each lookup has its ``last`` bit set, so the encoder can count positions
-without a side channel. Records of one lookup arrive in way order. The
-largest offset sent is 65,472.
+``make views`` builds every view from the final database of the flow
+(``build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb``) into
+``build/flow/views``, and ``make check-views`` reads them back against the
+block. No view is committed.
 
-The link's pins lie along the notch's two inner edges, starting 3 um from its
-corner at a pitch of 0.192 um: the low word, ``cand_valid`` and ``cand_ready``
-on M4 along the west edge, and the high word on M5 along the south edge. Each
-pin stands 0.1 um inside the outline, because a line end on M4 or M5 needs that
-much room from the notch's edge, so the encoder's wires reach 0.1 um into the
-block to meet them. The block keeps no other metal within 0.1 um of the
-notch.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - file
+     - contents
+   * - ``lz4_append_engine.gds``
+     - the layout as merged by the flow
+   * - ``lz4_append_engine.lef``
+     - abstract as an L: pins, obstructions and the ``OVERLAP`` outline cover
+       the L only
+   * - ``lz4_append_engine.v``
+     - the final netlist, without taps and fillers
+   * - ``lz4_append_engine_ss.lib``, ``lz4_append_engine_ff.lib``
+     - timing models at SS and FF, each written in a session of its own, from
+       constraints without driving cells
+   * - ``lz4_append_engine_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of each corner. ASAP7's extraction rules hold one model, so
+       the three are equal
+   * - ``lz4_append_engine_func_ss.sdc``, ``_func_ff.sdc``, ``_shift_ss.sdc``,
+       ``_shift_ff.sdc``
+     - stand-alone constraints of each mode at each model's corner
 
-``scan_mode`` and ``scan_en`` must be tied low in functional operation. In
-shift mode both clocks run at 10 ns, the SRAMs are disabled, and the eight
-chains each stay in one clock domain.
+The stand-alone SDCs source nothing. Their port budgets are plain numbers
+counted from the clock pins, for the clock arrival at that corner, because the
+tree's arrival differs by about 100 ps between SS and FF and no single number
+holds at both. Their header names the register and the arrivals used. Input
+budgets give the same slack as the mode's own constraints. Output budgets are
+up to 10.2 ps (SS) and 5.5 ps (FF) more pessimistic, since a number counted
+from the clock pin gets no credit for the clock path that the launching
+register shares with the reference register.
+
+Flow baseline
+-------------
+
+The technology set-up is written from the installed kit by
+``flow/platform/make_tech.py`` and only restricts it.
+
+===============  ==================================================================
+list             cells
+===============  ==================================================================
+dont-use         the kit's ``*xp*`` and ``*x1p*`` cells; flip-flops without a scan
+                 twin (``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``) and latches;
+                 scan flip-flops and clock gates in synthesis, which come from the
+                 scan step and the clock gate wrapper; clock gates in layout
+clock            ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` (LVT)
+hold-fix         ``HB1xp67`` to ``HB4xp67`` and ``BUFx2`` (LVT), freed from the
+                 ``*xp*`` bar for hold repair only
+tie              ``TIEHIx1``, ``TIELOx1`` (LVT)
+filler           ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to ``DECAPx10``, LVT and
+                 SLVT
+tap              ``TAPCELL_ASAP7_75t_L``
+Vt               LVT and SLVT, SLVT 17.2% of the placed cells
+===============  ==================================================================
+
+The per-layer resistance and capacitance for the estimates are in
+``flow/rc_table.tcl``, and the setup margins of placement, clock tree and
+global route are the stage margins in the stage scripts. Both belong to the
+baseline, and their figures and derivation stand with them.

@@ -128,3 +128,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (203 of 1,014 windows)
      - 104,559 / 14,819 um2
      - signoff-release
+   * - ``make views`` and ``make check-views`` on the signoff-release layout
+     - hand-off views, read back
+     - same layout
+     - same layout
+     - same layout
+     - same layout
+     - same layout
+     - same layout
+     - views-check

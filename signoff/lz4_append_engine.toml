@@ -123,3 +123,44 @@ load_ff = 4
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# Planted faults of the project's own checks on the final layout and the views. Each check
+# passes on a clean copy and must fail here with the message named by says.
+[[fault]]
+name = "signal_layer_m8"
+patch = "tests/faults/signal_layer_m8.patch"
+command = "make check-floorplan-final"
+says = "failed: routing layers"
+needs = ["build/flow/lz4_append_engine_final.def"]
+
+[[fault]]
+name = "swapped_scan_inputs"
+build = "python3 tests/faults/swap_scan_inputs.py build/flow/lz4_append_engine_final.v"
+command = "make scan-shift-final"
+says = "netlist chain differs from the layout's"
+needs = ["build/flow/lz4_append_engine_final.v", "build/flow/lz4_append_engine_final.def"]
+
+[[fault]]
+name = "unreset_candidate_flags"
+patch = "tests/faults/unreset_candidate_flags.patch"
+command = "make xcheck"
+says = "reset check failed"
+
+[[fault]]
+name = "abstract_over_notch"
+patch = "tests/faults/abstract_over_notch.patch"
+build = "make views-lef"
+command = "make check-abstract"
+says = "reach into the notch"
+needs = ["build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb"]
+
+[[fault]]
+name = "fast_model_at_slow_corner"
+patch = "tests/faults/fast_model_at_slow_corner.patch"
+build = "make views-lib"
+command = "make check-views"
+says = "on the unsafe side of the flat block"
+needs = ["build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb",
+  "build/flow/lz4_append_engine_final.def",
+  "build/flow/views/lz4_append_engine_ss.spef", "build/flow/views/lz4_append_engine_ff.spef",
+  "build/flow/views/lz4_append_engine_ss.lib", "build/flow/views/lz4_append_engine_ff.lib"]

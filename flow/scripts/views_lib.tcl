@@ -14,5 +14,4 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
-set corner $::env(CORNERS)
-write_timing_model -scene $corner -library_name lz4_append_engine_$corner $::env(VIEWS_LIB)
+write_timing_model -scene $::env(CORNERS) -library_name $::env(VIEWS_LIBRARY) $::env(VIEWS_LIB)

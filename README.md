@@ -136,18 +136,27 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off (`signoff run signoff/lz4_append_engine.toml`, both modes, every
-corner; about 36 GB, so run it alone), then the project's own checks on the
-final layout: the floorplan and scan targets with utilization over the L, SLVT
-share and placed cells, the scan shift simulation of the routed netlist, the
-four-state reset check, the RC fit and the stage-margin drift table.
+corner; about 36 GB, so run it alone), builds the hand-off views, then runs the
+project's own checks on the final layout: the floorplan and scan targets with
+utilization over the L, SLVT share and placed cells (`make
+check-floorplan-final`), the scan shift simulation of the routed netlist (`make
+scan-shift-final`), the four-state reset check (`make xcheck`), the abstract's
+L check and the views check (`make check-abstract`, `make check-views`), the RC
+fit and the stage-margin drift table. Each of these own checks has a planted
+fault in `signoff/lz4_append_engine.toml` (patches and scripts in
+`tests/faults/`), which `signoff run signoff/lz4_append_engine.toml --only
+faults` plants in a copy of the project and build.
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make bench` runs the twelve testbench runs in Verilator;
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
 `make final` run the flow stage by stage; `make views` writes the hand-off
-views (LEF abstract as an L, Liberty for the slow and the fast corner each in
-a session of its own, SPEF, netlist and SDC); `make picture` draws the routed
-layout. Each stage reruns only when the content of its inputs changes.
+views from the final database (GDS, LEF abstract as an L, netlist, Liberty at
+SS and FF each in a session of its own, SPEF at SS, TT and FF, and a
+stand-alone SDC for each mode at SS and FF), and `make check-views` reads them
+back against the flat block ([runs/views-check.rst](runs/views-check.rst));
+`make pin-table` writes the pin map of the integration notes from the final
+DEF; `make picture` draws the routed layout. Each stage reruns only when the content of its inputs changes.
 `build/` holds every result and is never committed.
 
 Tools needed: the installed `signoff` command (the project's sign-off; only
