@@ -113,7 +113,13 @@ FIGURE_LATENCY = 2
 SECTION_HELD = 0
 SECTION_INPUT = 1
 SECTION_BANKS = 2
+SECTION_SHOWN = 3
 HELD_MILLI = 16000
+
+# The requirement's 16 bytes a cycle applies when tokens average 8 bytes or
+# more, so a correctness section whose sequences average fewer than 16 output
+# bytes has its figure shown and not held.
+HELD_SEQUENCE_BYTES = 16
 
 # Input bubbles allowed by the specification (Decode throughput, Input
 # bubbles): one a stored block, two a compressed block, none a packet.
@@ -240,12 +246,15 @@ class Case:
             piece = data[start:start + 12].ljust(12, b"\0")
             self.op(OP_LABEL, *(int.from_bytes(piece[k:k + 4], "big") for k in (0, 4, 8)))
 
-    def decode_section(self, name, packet, result, bank_bound=None):
+    def decode_section(self, name, packet, result, bank_bound=None, correctness=False):
         """The throughput check of the run just made, chosen from its r."""
         decoded = result.decoded
         compressed = len(packet)
         self.label(name)
-        if bank_bound is not None:
+        if correctness and decoded < HELD_SEQUENCE_BYTES * result.sequences:
+            self.op(OP_SECTION, compressed, 0, 0, SECTION_SHOWN)
+            check = "not held, %.1f bytes a sequence" % (decoded / result.sequences)
+        elif bank_bound is not None:
             bound = math.ceil(bank_bound * 1000)
             self.op(OP_SECTION, compressed, bound, BANK_FLOOR_MILLI, SECTION_BANKS)
             check = "bank bound %.3f, floor %.3f" % (bound / 1000, BANK_FLOOR_MILLI / 1000)
@@ -614,9 +623,9 @@ def fixed_offset(target):
     return offset_of
 
 
-def near_write_offset(rng):
+def near_write_offset(rng, low=32, high=64):
     def offset_of(available):
-        return fixed_offset(256 * rng.randrange(1, 8) + rng.randrange(32, 65))(available)
+        return fixed_offset(256 * rng.randrange(1, 8) + rng.randrange(low, high + 1))(available)
     return offset_of
 
 
@@ -638,6 +647,46 @@ def pattern_packet(rng, pattern, target, offset_of, lead=0, block_bytes=16384):
             block_start = builder.decoded()
     builder.close_block()
     return builder
+
+
+def short_offset_packet(rng, pattern, offset, rounds):
+    """The pattern repeated at one offset, after a first run of offset
+    literals. Returns the builder and its sequences."""
+    builder = lz4.StreamBuilder(rng)
+    sequences = []
+    for index in range(rounds * len(pattern)):
+        literal_length, match_length = pattern[index % len(pattern)]
+        if index == 0:
+            literal_length = max(literal_length, offset)
+        sequences.append(lz4.Sequence(random_bytes(rng, literal_length), match_length, offset))
+        builder.add(sequences[-1].literals, match_length, offset)
+    builder.close_block()
+    return builder, sequences
+
+
+def misread_output(sequences, index, chunk=32):
+    """The output when the chunk that starts at sequences[index - 1] gets
+    wrong values for the match bytes of sequences[index] that copy bytes of
+    the same chunk. Later matches copy the wrong bytes on."""
+    correct = lz4.apply_sequences(bytearray(), sequences)
+    output = bytearray()
+    for number, sequence in enumerate(sequences):
+        if number == index - 1:
+            chunk_start = len(output)
+        output += sequence.literals
+        source = len(output) - sequence.offset
+        for k in range(sequence.match_length):
+            value = output[source + k]
+            if number == index and len(output) < chunk_start + chunk and source + k >= chunk_start:
+                value = correct[len(output)] ^ 0xFF
+            output.append(value)
+    return output
+
+
+def records_of(history, new_data):
+    table = lz4.HashTable()
+    lz4.rehash(table, history, len(history))
+    return lz4.match(table, bytes(history) + bytes(new_data), len(history), len(new_data))
 
 
 def bank_defeat_packet(rng, groups, lead=9216):
@@ -790,6 +839,19 @@ def case_lengths():
     while builder.decoded() < 16384:
         builder.close_block(random_bytes(rng, rng.randrange(1, 301)))
     sections.append(("literal-only blocks of 1 to 300 bytes", builder))
+    run_sections(case, sections)
+
+    # literal runs with many length extension bytes, at the input rate
+    sections = []
+    for literal_length in (4096, 16384, 65536):
+        builder = lz4.StreamBuilder(rng)
+        builder.close_block(random_bytes(rng, literal_length))
+        sections.append(("one block of %d literals" % literal_length, builder))
+    for name, literal_length, target, block_bytes in (("(300,4) in one 60 KB block", 300, 61440, 65536),
+                                                      ("(1000,4) in 16 KB blocks", 1000, 49152, 16384)):
+        builder = pattern_packet(rng, [(literal_length, 4)], target,
+                                 lambda available: spread_offset(rng, available), block_bytes=block_bytes)
+        sections.append((name, builder))
     run_sections(case, sections)
     return case
 
@@ -973,6 +1035,28 @@ def case_errors():
                          (lead + lz4.block(zero_after_run), "offset 0 after a long literal run")):
         decode_counts(case.run(packet, b"", cmp_shape=rng.choice(["full", "random"]), note=note))
         case.run(*clean_small(rng))
+
+    # A literal run declared longer than its block, whose block is followed
+    # at once by another. Nothing of the next block may be decoded. The stored
+    # lead keeps the copy path busy, so that DEC_BYTES comes close to its
+    # bound. A 20-byte run is cut by 20 rather than 50, because its block
+    # would otherwise end before its token.
+    for declared in (20, 200):
+        for short in (1, 10, min(50, declared)):
+            before = [lz4.Sequence(random_bytes(rng, rng.randrange(0, 20)), rng.randrange(4, 40),
+                                   rng.randrange(1, 2049)) for _ in range(rng.randrange(0, 3))]
+            body = lz4.encode_block_body(before + [lz4.Sequence(random_bytes(rng, declared))])
+            if short % 2:
+                after = lz4.compressed_block([lz4.Sequence(random_bytes(rng, 60), 8, 17),
+                                              lz4.Sequence(random_bytes(rng, 40))])
+            else:
+                after = lz4.stored_block(random_bytes(rng, 120))
+            packet = lz4.stored_block(random_bytes(rng, 2048)) + lz4.block(body[:-short]) + after
+            note = "run of %d literals declared, block %d bytes short" % (declared, short)
+            result = case.run(packet, b"", note=note)
+            assert result.error == lz4.ERROR_BLOCK_OVERRUN
+            decode_counts(result)
+            case.run(*clean_small(rng))
     return case
 
 
@@ -1241,6 +1325,35 @@ def case_offsets():
         builder.close_block()
         sections.append(("overlap at offset %d" % offset, builder))
     run_sections(case, sections)
+
+    # the R2-3 pattern at each offset below a row, and drawn near the row being written
+    sections = []
+    for offset in range(1, 32):
+        builder = pattern_packet(rng, pattern, 4096, fixed_offset(offset), lead=offset)
+        sections.append(("R2-3 at offset %d" % offset, builder))
+    builder = pattern_packet(rng, pattern, 16384, near_write_offset(rng, 32, 40), lead=64)
+    sections.append(("R2-3 at offsets 256k+32 to 256k+40", builder))
+    run_sections(case, sections)
+
+    # Matches that copy bytes of the chunk just before them. The new data
+    # repeats the history, so that one pair decoded wrong changes the records.
+    # The generator checks this for eight pairs spread over each section.
+    plans = [("(1,4) at offset %d" % offset, [(1, 4)], offset, 100, 400) for offset in (7, 8, 9)]
+    plans += [("(1,4) and (1,180) at offset %d" % offset, [(1, 4), (1, 180)], offset, 22, 200)
+              for offset in range(6, 32)]
+    for name, group, offset, rounds, new_length in plans:
+        builder, sequences = short_offset_packet(rng, group, offset, rounds)
+        new_data = repeating_new_data(rng, builder.output, new_length, repeat=0.95)
+        clean = records_of(builder.output, new_data)
+        exposed = [index for index in range(1, len(sequences))
+                   if misread_output(sequences, index) != builder.output]
+        for index in exposed[::max(1, len(exposed) // 8)][:8]:
+            assert records_of(misread_output(sequences, index), new_data) != clean, (name, index)
+
+        def figure(result, name=name, builder=builder):
+            case.decode_section(name, builder.packet, result, correctness=True)
+
+        case.run(builder.packet, new_data, figure=figure)
     return case
 
 

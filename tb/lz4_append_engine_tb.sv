@@ -52,6 +52,7 @@ module lz4_append_engine_tb;
   localparam int SECTION_HELD  = 0;
   localparam int SECTION_INPUT = 1;
   localparam int SECTION_BANKS = 2;
+  localparam int SECTION_SHOWN = 3;
 
   localparam int EXPECT_OK     = 0;
   localparam int EXPECT_SLVERR = 1;
@@ -539,6 +540,9 @@ module lz4_append_engine_tb;
           section_misses.push_back($sformatf("section %s: %0.3f bytes a cycle, below %0.2f", section_label, ratio,
                                              floor));
         end
+      end
+      SECTION_SHOWN: begin
+        $display("%s, not held", line);
       end
       default: begin
         fail($sformatf("unknown section check %0d", kind));
