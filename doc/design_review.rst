@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second reading of the plan and the
-requirements added cases R2-1 to R2-5. Each row gives the failing case, its
+requirements added cases R2-1 to R2-5. The decode changes after the RTL
+freeze were reviewed in the same way from the requirements and the changed
+specification, and the copy engine's cases are R3-2 to R3-10 (the parser's are
+listed with their own numbers). Each row gives the failing case, its
 severity, the fix that is now in the specification, and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -134,3 +137,64 @@ run that covers it. Bench runs are named by their plusargs (``test=...``).
      - Error code 4, and no drain when the ``cmp_tlast`` beat was already
        taken.
      - ``test=errors`` (truncation at every point of a sequence)
+   * - R3-2
+     - Fifteen (1, 4) and one (1, 180) with each offset drawn from 256k + 32 to
+       256k + 40 decode at about 15.2 bytes a cycle by the specification's own
+       rules. The stream is not bank-bound.
+     - serious
+     - Not fixed. The one-pair read-ahead lifts the 32 to 64 draw to 16.96 in
+       the testbench, but 32 to 40 needs a read-ahead of several rows fed by a
+       deeper command queue. Listed in the specification with its figure.
+     - ``test=offsets``, sections at 256k + 32 to 64 (16.96) and 256k + 32 to
+       40 (15.63, below 16).
+   * - R3-3
+     - The bank-defeating group takes 41 cycles against its bound of 33, with
+       bank 0 idle in 8 of the 11 cycles of its long match.
+     - serious
+     - Not fixed, same cause as R3-2. The floor stays the design's derivation
+       (44 cycles a group, 11.6 bytes a cycle) and the figure is reported
+       against the bound of 15.5.
+     - ``test=alternating``, bank defeat section.
+   * - R3-4
+     - The specification tested B's first source byte against the chunk, so
+       (1, 4) pairs at offset 7 to 9 and (1, 4) with (1, 180) at 7 to 31 would
+       read bytes of the chunk that no source supplies.
+     - serious
+     - The RTL already tests B's last source byte over its whole match. The
+       specification now states that test with a worked example.
+     - Copy engine unit bench, case ``short`` (offsets 6 to 31, byte by byte).
+   * - R3-6
+     - The group at a constant offset of 1 to 9 decodes at 12.15 to 12.18
+       (15.97 at 9), because each B that reads its own chunk waits.
+     - serious
+     - Not fixed. A repeat of B's source bytes from its own chunk would add a
+       32-way byte select to the assembly path, the copy engine's longest.
+       Listed in the specification with its figure.
+     - ``test=offsets``, R2-3 at offsets 1 to 31; copy engine unit bench, case
+       ``short`` (byte by byte).
+   * - R3-7
+     - Two commands a chunk give (1, 4) streams 10 bytes a cycle and (0, 4)
+       streams 8, against the rule that every stream not bank-bound reaches 16.
+     - serious
+     - The specification states the requirement's condition (sequences of 16
+       bytes or more on average) and the bound of 2L bytes a cycle for shorter
+       sequences, which are outside the requirement.
+     - Testbench sections hold only streams of 16-byte sequences or longer to
+       16.
+   * - R3-8
+     - Figures disagreed: about 18 in the budget against 19.7 for the group,
+       and one extension byte for the (1, 356) instead of two.
+     - minor
+     - Corrected.
+     - Not applicable.
+   * - R3-9
+     - The planner's one-cycle loop had no timing budget.
+     - minor
+     - The timing budget describes the loop and gives its placed slack, 17 to
+       19 ps at SS.
+     - Placement run in the decode-copy-offsets run record.
+   * - R3-10
+     - Size and utilization were not re-derived after the change.
+     - minor
+     - Measured on the placed layout: 107,527 cells and 53.7% over the L.
+     - Floorplan check on the placed layout.

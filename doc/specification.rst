@@ -35,7 +35,10 @@ bytes or more. A sequence then averages 16 bytes, so the engine must retire
 one sequence a cycle on average and more at peak, because long tokens take
 more than one cycle. The parser therefore retires two sequences a cycle where
 they fit in its byte window, and the copy engine assembles up to two sequences
-and 32 bytes into one output chunk a cycle.
+and 32 bytes into one output chunk a cycle. A stream whose sequences average
+*L* < 16 bytes is outside this requirement, and the engine gives it at most
+2\ *L* bytes a cycle, because the parser and the copy engine each take at most
+two sequences a cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -348,11 +351,21 @@ the planner cuts the chunk as follows.
    literals alone, because the repeat would read them in the same chunk.
 #. *n* > 32: 32 bytes of A.
 #. Otherwise all *n* bytes of A, then B's literals as far as they fit. B's
-   match starts in this chunk when all its literals fit with room left, its
-   offset does not reach bytes of this chunk (an offset below 32 whose source
-   lies at or after *q*), and a row source for it is found under the bank rules
-   below. It then takes as many match bytes as fit. Otherwise B's match waits
-   and B becomes A in the next chunk.
+   match starts in this chunk when all its literals fit with room left, it
+   reads no byte of this chunk, and a row source for it is found under the
+   bank rules below. It then takes as many match bytes as fit. Otherwise B's
+   match waits and B becomes A in the next chunk.
+
+B has *l*\ :sub:`B` literals and a match of *m*\ :sub:`B` bytes at offset
+*d*\ :sub:`B`. Its last match byte sits at *q* + *n* + *l*\ :sub:`B` +
+*m*\ :sub:`B` - 1 and reads from *d*\ :sub:`B` bytes before that, so B reads
+a byte of this chunk exactly when *d*\ :sub:`B` < 32 and *n* + *l*\ :sub:`B` +
+*m*\ :sub:`B` - 1 >= *d*\ :sub:`B`. The test takes B's whole match, also the
+part that falls in later chunks, so that it does not depend on how many match
+bytes fit. For example (1, 4) and (1, 4) at offset 7 give *n* = 5 and 5 + 1 +
+4 - 1 = 9 >= 7, so B's match waits, and a (1, 4) followed by a (1, 180) waits at
+every offset below 32. With an offset of 32 or more no byte of the chunk can be
+read.
 
 A chunk therefore holds at most two commands.
 
@@ -463,8 +476,8 @@ match waits. In such a chunk port 1 is free, and the read-ahead fetches the
 command after B when its banks differ from A's. That command then joins the
 next chunk from the buffer. In the cycles of the long match the read-ahead
 fetches the first (1, 4) of the next group. Simulation of these rules gives 16.1
-to 16.7 bytes a cycle over twelve random draws, against 15.3 without the
-read-ahead.
+to 16.7 bytes a cycle over twelve random draws and 17.0 on the testbench's
+draw, against 15.3 without the read-ahead.
 
 Short chunks that remain
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -485,6 +498,15 @@ Two commands a chunk means that a stream of sequences averaging *L* output
 bytes gets at most 2*L* bytes a cycle, 16 at *L* = 8, and only when every chunk
 holds two of them.
 
+The wait of a B that reads its own chunk keeps fifteen (1, 4) and one (1, 180)
+at a constant offset of 1 to 9 below 16. Each (1, 4) then shares a chunk only
+with the next literal, which gives 12.1 to 12.2 bytes a cycle at offsets 1 to
+8 and 15.97 at 9 by simulation of these rules (18.2 to 18.3 from 10 to 31). The
+cure is a repeat of the last *d*\ :sub:`B` bytes before B's match taken from
+the chunk itself, after A's merge. That is a 32-way byte select behind the
+merge on the assembly path, the copy engine's longest, and this design does
+not have it.
+
 Streams bound by one bank
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -499,15 +521,16 @@ and decodes at most *N* / max\ :sub:`b` (*W*\ :sub:`b` + *R*\ :sub:`b`) bytes
 a cycle. A section is bank-bound when max\ :sub:`b` (*W*\ :sub:`b` +
 *R*\ :sub:`b`) > *N* / 16, that is when one bank needs more than one access
 for every 16 output bytes. A bank-bound section is held to this bound from
-above and to the design's own figure below. Every other stream of the
-testbench is held to 16.
+above and to the design's own figure below. Every other stream whose
+sequences average 16 bytes or more is held to 16.
 
 The stream built to defeat the banks repeats a group of 31 (1, 4) sequences
 whose sources lie on 31 distinct lines of bank 0, and one (1, 356). A group
 gives 512 output bytes from 130 compressed bytes (31 times 4, and 6 for the
-long sequence with its extension byte). It writes 16 rows, two of them in bank
-0, and reads 31 lines of bank 0, so it needs at least 33 cycles of bank 0 and
-decodes at most 512 / 33 = 15.5 bytes a cycle under any scheduler.
+long sequence with its two extension bytes, 255 and 82). It writes 16 rows,
+two of them in bank 0, and reads 31 lines of bank 0, so it needs at least 33
+cycles of bank 0 and decodes at most 512 / 33 = 15.5 bytes a cycle under any
+scheduler.
 
 This design takes 41 cycles a group when the (1, 356) repeats bytes at an
 offset of 1 to 16, as in the testbench:
@@ -529,11 +552,15 @@ forced write adds one. The floor for the testbench is 44 cycles a group, 512 /
 44 = 11.6 bytes a cycle, counted over the groups. A (1, 356) that reads the
 SRAM instead adds at most one cycle a group.
 
-Note that a stream can stay below 16 in this design without being bank-bound.
-When most consecutive matches read different lines of one bank and the
-read-ahead rarely finds free banks, B waits in most chunks. The group above
-with each offset drawn from 256*k* + 32 to 256*k* + 40 gives about 15.2 bytes a
-cycle by simulation of these rules. The testbench does not hold such streams.
+A stream can stay below 16 in this design without being bank-bound. When
+most consecutive matches read different lines of one bank and the read-ahead
+rarely finds free banks, B waits in most chunks. The group above with each
+offset drawn from 256*k* + 32 to 256*k* + 40 gives 15.2 to 15.6 bytes a cycle
+by simulation of these rules, and the bank-defeating group leaves bank 0 idle in
+8 of the 11 cycles of its long match. A read-ahead of several rows, filled
+while a long match leaves banks idle and fed by a command queue that sees about
+ten commands, would lift both toward their bounds. This design reads ahead one
+row pair only.
 
 Rehash unit and hash table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,7 +634,8 @@ Decode throughput
    180-byte match give 13.5 even at two sequences a cycle if one match copies
    only 16 bytes a cycle. With two sequences a cycle, two window reads, and up
    to 32 bytes of one match a cycle, the first case gives 16 bytes a cycle, the
-   second about 22 after bank conflicts, and the third about 18. The parser
+   second about 22 after bank conflicts, and the third 19.7 when B shares A's
+   read or the read-ahead buffer (13 chunks for 256 bytes, see Copy engine). The parser
    consumes about 11 compressed bytes a sequence (token, 8 literals, 2 offset
    bytes), so the 16-byte input allows about 1.4 sequences a cycle. Streams of
    long literal runs and stored blocks are held by the input itself, as the
@@ -640,7 +668,14 @@ Timing
    94 ps) and setup. The SRAM's 218 ps access carries a 10% derate because its
    view is typical only, so the window read is registered in the bank group.
    The parser's two-sequence loop and the 32-bit hash multiply are pipelined
-   to 0.72 ns. Figures that rest on the SRAM views are estimates.
+   to 0.72 ns. The copy planner closes one loop a cycle: the chunk cut from
+   A's remaining length, the row sources and banks of A and B, the write, the
+   pending-row count and the read-ahead tag. Its inputs are registers, the
+   queued commands carry their source positions and bank masks from intake,
+   and the bank choice works on one-hot masks of eight banks, so the loop is a
+   few levels of compare and select behind the 18-bit position adders. After
+   placement at SS its longest paths arrive at about 0.83 ns and end 17 to 19 ps
+   inside the required time. Figures that rest on the SRAM views are estimates.
 
 Decode throughput
 -----------------
@@ -751,19 +786,19 @@ SRAMs and the flip-flops.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 27fca70, and the outline was fixed on the netlist
-of that RTL. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and the change is listed here with its reason and
-commit.
+The RTL was first frozen at commit 27fca70, and the outline was fixed on the
+netlist of that RTL. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and the change is listed here with its
+reason and commit.
 
 ==========================================  ===================================================
 change                                      reason
 ==========================================  ===================================================
-token parser: open and close steps, size    the decode-throughput run record: literal-heavy
+token parser: open and close steps, size    the decode sections of the testbench: literal-heavy
 words read at the head, stored data with    and stored streams decoded at 8 to 9 bytes a cycle
 its size word, literal queue of 256 bytes,  (sequences of 33 literals and an 8-byte match at
 literal chunks pushed as they are taken     9.1, stored blocks at 8.0), below the 16-byte input
-copy engine: the second sequence takes its  the same record: fifteen (1, 4) and one (1, 180)
+copy engine: the second sequence takes its  the same sections: fifteen (1, 4) and one (1, 180)
 bytes from the first one's row pair when    decoded at 12.2 to 15.0 bytes a cycle at constant
 they lie in it, a ring of eight unwritten   offsets and at 14.6 with offsets drawn from
 rows, and a read-ahead buffer of one row    256\ *k* + 32 to 256\ *k* + 64, against 16

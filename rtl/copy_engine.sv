@@ -1,9 +1,10 @@
 // Copy engine of the decode phase. A planner cuts the command stream into
 // chunks of up to 32 output bytes, at most two commands each, and reads the
-// match sources from the window. Bytes that the SRAM cannot serve yet are
-// forwarded from the ring of unwritten rows, the partial row and the chunk of
-// the cycle before. Whole rows are written, and the last partial row is
-// merged with its SRAM row before copy_done.
+// match sources from the window, sharing one read between both matches where
+// it can and reading ahead for a later command on an idle port. Bytes that the
+// SRAM cannot serve yet are forwarded from the ring of unwritten rows, the
+// partial row and the chunk of the cycle before. Whole rows are written, and
+// the last partial row is merged with its SRAM row before copy_done.
 module copy_engine (
   input  logic              clk,
   input  logic              rst,
@@ -34,7 +35,9 @@ module copy_engine (
   output logic              copy_done
 );
 
-  localparam int RING_ROWS = 4;
+  // Eight rows let a write wait two cycles behind a long match at 32 bytes a
+  // cycle, while four rows of the ring are still on their way to assembly.
+  localparam int RING_ROWS = 8;
   localparam int SLOT_BITS = $clog2(RING_ROWS);
 
   logic flush;
@@ -56,6 +59,9 @@ module copy_engine (
   logic [1:0][5:0]      plan_forward_end;
   logic [12:0]          plan_row_a;
   logic [12:0]          plan_row_b;
+  logic                 plan_share;
+  logic [1:0]           plan_ahead;
+  logic                 plan_read_ahead;
   logic                 plan_complete;
   logic [SLOT_BITS-1:0] write_slot;
   logic                 write_direct;
@@ -88,6 +94,9 @@ module copy_engine (
     .plan_forward_end (plan_forward_end),
     .plan_row_a       (plan_row_a),
     .plan_row_b       (plan_row_b),
+    .plan_share       (plan_share),
+    .plan_ahead       (plan_ahead),
+    .plan_read_ahead  (plan_read_ahead),
     .plan_complete    (plan_complete),
     .win_rd_en        (win_rd_en),
     .win_rd_row       (win_rd_row),
@@ -106,6 +115,9 @@ module copy_engine (
   logic [1:0][1:0]           source_second_half;
   logic [1:0][RING_ROWS:0]   source_first_slot;
   logic [1:0][RING_ROWS:0]   source_second_slot;
+  logic                      source_share;
+  logic [1:0]                source_ahead;
+  logic                      source_read_ahead;
   logic                      build_valid;
   logic                      build_fill;
   logic [5:0]                build_size;
@@ -138,6 +150,9 @@ module copy_engine (
     .plan_forward_end   (plan_forward_end),
     .plan_row_a         (plan_row_a),
     .plan_row_b         (plan_row_b),
+    .plan_share         (plan_share),
+    .plan_ahead         (plan_ahead),
+    .plan_read_ahead    (plan_read_ahead),
     .plan_complete      (plan_complete),
     .source_rotate      (source_rotate),
     .source_sram_end    (source_sram_end),
@@ -146,6 +161,9 @@ module copy_engine (
     .source_second_half (source_second_half),
     .source_first_slot  (source_first_slot),
     .source_second_slot (source_second_slot),
+    .source_share       (source_share),
+    .source_ahead       (source_ahead),
+    .source_read_ahead  (source_read_ahead),
     .build_valid        (build_valid),
     .build_fill         (build_fill),
     .build_size         (build_size),
@@ -166,12 +184,31 @@ module copy_engine (
   logic [1:0][31:0]            build_previous;
   logic [31:0][7:0]            literal;
 
+  // read-ahead buffer, loaded when its read arrives
+  logic [511:0] ahead_data;
+  logic         ahead_clock;
+
+  clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (source_read_ahead),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock) begin
+    ahead_data <= win_rd_data[1];
+  end
+
   for (genvar port = 0; port < 2; port++) begin : g_window
     copy_source_select #(
       .RING_ROWS (RING_ROWS)
     ) u_source (
       .clk         (clk),
       .read_data   (win_rd_data[port]),
+      .shared_data (win_rd_data[0]),
+      .share       (port == 1 && source_share),
+      .ahead_data  (ahead_data),
+      .ahead       (source_ahead[port]),
       .acc_row     (acc_row),
       .ring_row    (ring_row),
       .rotate      (source_rotate[port]),

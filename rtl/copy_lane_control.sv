@@ -1,10 +1,10 @@
 // Control pipeline from a chunk plan to the copy datapath. Each match reads
 // a 32-byte window that starts at the chunk position minus its offset. The
-// planner gives the window starts and the bounds of the bytes the SRAM and
-// the unwritten rows can serve. Here the rows of each window are matched to
-// the halves of its SRAM read pair and to the ring slots, and the compact
-// fields are carried to the arrival stage, where each lane decodes its own
-// source, and to the assembly stage.
+// planner gives the window starts, the row pair of each window with its
+// source (own read, A's read or the read-ahead buffer) and the bounds of the
+// bytes the SRAM and the unwritten rows can serve. Here the rows of each
+// window are matched to the halves of its row pair and to the ring slots, and
+// the compact fields are carried to the arrival and assembly stages.
 module copy_lane_control #(
   parameter int RING_ROWS = 4
 ) (
@@ -26,6 +26,9 @@ module copy_lane_control #(
   input  logic [1:0][5:0]   plan_forward_end,
   input  logic [12:0]       plan_row_a,
   input  logic [12:0]       plan_row_b,
+  input  logic              plan_share,
+  input  logic [1:0]        plan_ahead,
+  input  logic              plan_read_ahead,
   input  logic              plan_complete,
 
   // arrival stage: window byte sources
@@ -36,6 +39,9 @@ module copy_lane_control #(
   output logic [1:0][1:0]                  source_second_half,
   output logic [1:0][RING_ROWS:0]          source_first_slot,
   output logic [1:0][RING_ROWS:0]          source_second_slot,
+  output logic                             source_share,
+  output logic [1:0]                       source_ahead,
+  output logic                             source_read_ahead,
 
   // assembly stage
   output logic                             build_valid,
@@ -74,6 +80,9 @@ module copy_lane_control #(
   logic [1:0][1:0]  s1_second_half;
   logic [1:0][RING_ROWS:0] s1_first_slot;
   logic [1:0][RING_ROWS:0] s1_second_slot;
+  logic             s1_share;
+  logic [1:0]       s1_ahead;
+  logic             s1_read_ahead;
   logic [5:0]       s1_lit_end_a;
   logic [5:0]       s1_match_end_a;
   logic [5:0]       s1_lit_end_b;
@@ -98,10 +107,12 @@ module copy_lane_control #(
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      s1_valid <= 1'b0;
+      s1_valid       <= 1'b0;
+      s1_read_ahead  <= 1'b0;
     end
     else begin
-      s1_valid <= plan_valid;
+      s1_valid       <= plan_valid;
+      s1_read_ahead  <= plan_read_ahead;
     end
   end
 
@@ -116,6 +127,8 @@ module copy_lane_control #(
       s1_second_slot[window] <= row_slot(next_row[window], plan_prev_row);
     end
     s1_fill        <= plan_fill;
+    s1_share       <= plan_share;
+    s1_ahead       <= plan_ahead;
     s1_size        <= plan_size;
     s1_lit_end_a   <= plan_lit_a;
     s1_match_end_a <= plan_lit_a + plan_match_a;
@@ -141,10 +154,12 @@ module copy_lane_control #(
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      s2_valid <= 1'b0;
+      s2_valid           <= 1'b0;
+      source_read_ahead  <= 1'b0;
     end
     else begin
-      s2_valid <= s1_valid;
+      s2_valid           <= s1_valid;
+      source_read_ahead  <= s1_read_ahead;
     end
   end
 
@@ -156,6 +171,8 @@ module copy_lane_control #(
     source_second_half <= s1_second_half;
     source_first_slot  <= s1_first_slot;
     source_second_slot <= s1_second_slot;
+    source_share       <= s1_share;
+    source_ahead       <= s1_ahead;
     s2_fill            <= s1_fill;
     s2_size            <= s1_size;
     s2_rotate          <= s1_rotate;

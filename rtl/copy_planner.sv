@@ -2,10 +2,11 @@
 // from the parser into an inbox, then given absolute positions on their way
 // into the queue, or straight into the head when the queue is empty. Each
 // cycle the planner cuts one output chunk of up to 32 bytes from the rest of
-// the head command (A) and, where it fits, the next one (B), and it issues
-// the window reads of both matches and the write of one finished row, so that
-// no bank is used twice. It also plans the final partial-row merge, which is
-// a copy from 65,536 bytes back that is not counted as output.
+// the head command (A) and, where it fits, the next one (B). Each match takes
+// its row pair from the read-ahead buffer, from A's read when B lies inside
+// it, or from a read of its own, and the reads, a read-ahead on an idle port
+// and the write of one finished row never use a bank twice. It also plans the
+// final partial-row merge, a copy from 65,536 bytes back that is not output.
 module copy_planner #(
   parameter int RING_ROWS = 4,
   parameter int QUEUE_DEPTH = 4
@@ -38,6 +39,9 @@ module copy_planner #(
   output logic [1:0][5:0]   plan_forward_end,
   output logic [12:0]       plan_row_a,
   output logic [12:0]       plan_row_b,
+  output logic              plan_share,
+  output logic [1:0]        plan_ahead,
+  output logic              plan_read_ahead,
   output logic              plan_complete,
 
   output logic [1:0]        win_rd_en,
@@ -295,9 +299,11 @@ module copy_planner #(
   assign b_read       = before_written(queue[0].source[17:5], written_rows);
   assign b_want       = b_valid && (b_lit < 7'(room)) && (b_match != 16'd0) && !b_same_chunk;
 
-  // Bank choice. A read whose bytes lie in one row may take that row as the
-  // high or the low half of its pair, and both reads and the write look for
-  // a choice in which no bank is used twice. A forced write always goes.
+  // Bank choice. A match takes its pair from the read-ahead buffer, from A's
+  // read when B's rows lie in it, or from a read of its own, which may take a
+  // single row as the high or the low half of its pair. Both reads and the
+  // write look for a choice in which no bank is used twice. A forced write
+  // always goes.
   logic [5:0]      a_need;
   logic            a_single;
   logic            b_single;
@@ -309,15 +315,44 @@ module copy_planner #(
 
   assign a_need   = a_repeat ? a_offset[5:0] : a_match_count;
   assign a_single = (7'(a_source[4:0]) + 7'(a_need) <= 7'd32);
-  assign b_single = queue[0].single;
+
+  // B's bytes in this chunk end at its window's last byte at the latest
+  logic [17:0] b_window_start;
+  logic [12:0] b_window_tail_row;
+  logic [12:0] a_row;
+  logic [12:0] b_row;
+  logic [1:0]  share;
+
+  assign b_window_start    = pos - 18'(queue[0].offset);
+  assign b_window_tail_row = b_window_start[17:5] + 13'(b_window_start[4:0] != 5'd0);
+  assign b_single          = queue[0].single || (b_window_tail_row == queue[0].source[17:5]);
+  assign a_row             = a_source[17:5];
+  assign b_row             = queue[0].source[17:5];
+
+  // read-ahead buffer hits
+  logic        ahead_valid;
+  logic [12:0] ahead_row;
+  logic        a_ahead;
+  logic        b_ahead;
+  logic        a_fetch;
+  logic        b_fetch;
+
+  assign a_ahead = ahead_valid && a_read && ((a_row == ahead_row) || (a_row == ahead_row + 13'd1 && a_single));
+  assign b_ahead = ahead_valid && b_read && ((b_row == ahead_row) || (b_row == ahead_row + 13'd1 && b_single));
+  assign a_fetch = a_read && !a_ahead;
+  assign b_fetch = b_read && !b_ahead;
+
+  // B shares A's pair when its rows lie inside it
+  assign share[0] = a_fetch && b_fetch && ((b_row == a_row) || (b_row == a_row + 13'd1 && b_single));
+  assign share[1] = a_option[1] && b_fetch && ((b_row + 13'd1 == a_row) || (b_row == a_row && b_single));
 
   assign a_option[0]       = 1'b1;
-  assign a_option[1]       = a_read && a_single;
-  assign a_option_banks[0] = a_read ? pair_banks(a_source[7:5]) : 8'd0;
+  assign a_option[1]       = a_fetch && a_single;
+  assign a_option_banks[0] = a_fetch ? pair_banks(a_source[7:5]) : 8'd0;
   assign a_option_banks[1] = pair_banks(a_source[7:5] - 3'd1);
   assign b_option[0]       = 1'b1;
-  assign b_option[1]       = b_read && b_single;
-  assign b_option_banks[0] = b_read ? queue[0].banks[0] : 8'd0;
+  assign b_option[1]       = b_fetch && b_single;
+  assign b_option_banks[0] = b_fetch ? queue[0].banks[0] : 8'd0;
   assign b_option_banks[1] = queue[0].banks[1];
   assign write_mask        = write_ready ? (8'd1 << write_bank) : 8'd0;
 
@@ -337,10 +372,21 @@ module copy_planner #(
     end
   end
 
+  logic [1:0] b_fits;
+  logic [1:0] b_fits_with_write;
+
+  always_comb begin
+    for (int a_index = 0; a_index < 2; a_index++) begin
+      b_fits[a_index]            = (both[a_index] != 2'b00) || share[a_index];
+      b_fits_with_write[a_index] = (both_with_write[a_index] != 2'b00) || (share[a_index] && a_with_write[a_index]);
+    end
+  end
+
   logic stall_conflict;
   logic write_base;
   logic a_pick;
   logic b_pick;
+  logic b_share;
 
   always_comb begin
     stall_conflict = 1'b0;
@@ -352,21 +398,21 @@ module copy_planner #(
       write_base     = 1'b1;
       stall_conflict = (a_with_write == 2'b00);
       a_pick         = !a_with_write[0];
-      if (b_want && (both_with_write != '0)) begin
+      if (b_want && (b_fits_with_write != 2'b00)) begin
         b_match_ok = 1'b1;
-        a_pick     = (both_with_write[0] == 2'b00);
+        a_pick     = !b_fits_with_write[0];
         b_pick     = !both_with_write[a_pick][0];
       end
     end
-    else if (b_want && (both_with_write != '0)) begin
+    else if (b_want && (b_fits_with_write != 2'b00)) begin
       b_match_ok = 1'b1;
       write_base = write_ready;
-      a_pick     = (both_with_write[0] == 2'b00);
+      a_pick     = !b_fits_with_write[0];
       b_pick     = !both_with_write[a_pick][0];
     end
-    else if (b_want && (both != '0)) begin
+    else if (b_want && (b_fits != 2'b00)) begin
       b_match_ok = 1'b1;
-      a_pick     = (both[0] == 2'b00);
+      a_pick     = !b_fits[0];
       b_pick     = !both[a_pick][0];
     end
     else begin
@@ -375,11 +421,29 @@ module copy_planner #(
     end
   end
 
+  assign b_share = share[a_pick];
+
   logic [12:0] a_pair_row;
   logic [12:0] b_pair_row;
 
-  assign a_pair_row   = a_source[17:5] - 13'(a_pick);
-  assign b_pair_row   = queue[0].source[17:5] - 13'(b_pick);
+  assign a_pair_row   = a_ahead ? ahead_row : a_source[17:5] - 13'(a_pick);
+  assign b_pair_row   = b_ahead ? ahead_row : b_share ? a_pair_row : queue[0].source[17:5] - 13'(b_pick);
+
+  // Read-ahead: port 1, when idle, reads the pair of the first command after
+  // the chunk. Its banks must be free of both of A's pairs and the write,
+  // which keeps the test off the bank choice.
+  command_t target;
+  logic     target_present;
+  logic     ahead_go;
+
+  assign target         = a_done ? queue[1] : queue[0];
+  assign target_present = a_done ? (queue_count >= COUNT_BITS'(2)) : (queue_count != '0);
+  assign ahead_go       = plan && !a_fill && target_present && (target.match != 16'd0)
+                          && before_written(target.source[17:5] + 13'd1, written_rows)
+                          && !(ahead_valid && ahead_row == target.source[17:5])
+                          && ((target.banks[0] & (a_option_banks[0] | (a_option[1] ? a_option_banks[1] : 8'd0) | write_mask)) == 8'd0)
+                          && !(b_match_ok && b_fetch && !b_share);
+
   assign b_done       = b_valid && (queue[0].length <= 17'(room)) && ((b_match == 16'd0) || b_match_ok);
 
   // chunk size and row completion
@@ -646,6 +710,25 @@ module copy_planner #(
     end
   end
 
+  // The tag is dropped when the write of its row + 2,048 replaces the SRAM row.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      ahead_valid <= 1'b0;
+    end
+    else if (ahead_go) begin
+      ahead_valid <= 1'b1;
+    end
+    else if (write_go && written_rows == ahead_row + 13'd2048) begin
+      ahead_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_go) begin
+      ahead_row <= target.source[17:5];
+    end
+  end
+
   // rows: planned complete, ready in the ring, written
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -715,7 +798,7 @@ module copy_planner #(
     else begin
       plan_valid <= plan;
       lit_pop    <= plan ? chunk_literals : 6'd0;
-      win_rd_en  <= {plan && b_match_ok && b_read, plan && a_read};
+      win_rd_en  <= {(plan && b_match_ok && b_fetch && !b_share) || ahead_go, plan && a_fetch};
       win_wr_en  <= write_go;
     end
   end
@@ -734,9 +817,12 @@ module copy_planner #(
     plan_forward_end  <= forward_end;
     plan_row_a        <= a_pair_row;
     plan_row_b        <= b_pair_row;
+    plan_share        <= b_match_ok && b_share;
+    plan_ahead        <= {b_match_ok && b_ahead, a_ahead};
+    plan_read_ahead   <= ahead_go;
     plan_complete     <= completes;
     win_rd_row[0]     <= a_pair_row[10:0];
-    win_rd_row[1]     <= b_pair_row[10:0];
+    win_rd_row[1]     <= ahead_go ? target.source[15:5] : b_pair_row[10:0];
     win_wr_row        <= written_rows[10:0];
   end
 

@@ -137,3 +137,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - same layout
      - same layout
      - views-check
+   * - copy engine: shared reads, ring of eight rows, read-ahead (worktree on 791324d)
+     - detailed placement
+     - +15.4
+     - 0
+     - -13.2
+     - not routed
+     - not routed
+     - 107,527 (95,946 synthesized)
+     - decode-copy-offsets

@@ -22,9 +22,14 @@ VERILATOR_FLAGS := --binary --timing --assert -j 2 --threads 1 \
 
 RUN_FLAGS := +verilator+seed+$(SEED) +verilator+rand+reset+2
 
-CASES := directed random geometric alternating groups long
+# lowest bytes a cycle (hundredths) with full queues: constant offsets share
+# one read, and offsets from 256k + 32 to 256k + 64 need the read-ahead
+OFFSETS_FLOOR   := 1900
+CLUSTERED_FLOOR := 1600
 
-.PHONY: all run build cases throughput abort corrupt
+CASES := directed random geometric alternating groups long offsets clustered aliasing short
+
+.PHONY: all run build cases throughput abort corrupt floor
 
 all: run
 
@@ -50,11 +55,14 @@ run: build cases
 	done
 	$(MAKE) --no-print-directory throughput
 	$(MAKE) --no-print-directory abort
+	$(MAKE) --no-print-directory floor
 
 throughput: build cases
 	for case in geometric alternating groups directed; do \
 	  $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +case=$(BUILD)/cases/$$case +name=$$case || exit 1; \
 	done
+	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(OFFSETS_FLOOR) +case=$(BUILD)/cases/offsets +name=offsets
+	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(CLUSTERED_FLOOR) +case=$(BUILD)/cases/clustered +name=clustered
 
 # each long decode is first aborted part way, then run in full
 abort: build cases
@@ -65,3 +73,7 @@ abort: build cases
 # the checker must fail when one expected byte is changed
 corrupt: build cases
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +corrupt +case=$(BUILD)/cases/directed +name=corrupt
+
+# the floor check must fail on a floor that no decode reaches
+floor: build cases
+	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +floor=3300 +case=$(BUILD)/cases/offsets +name=floor

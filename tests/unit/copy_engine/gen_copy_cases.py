@@ -179,6 +179,87 @@ def workload_directed(rng):
     return decodes
 
 
+def group_decode(rng, size, pick):
+    """Fifteen (1,4) and one (1,180) with offsets from pick, after enough history."""
+    dec = Decode(rng)
+    lead = 2100
+    while len(dec.out) < lead:
+        dec.add(64, 0, 1)
+    index = 0
+    while len(dec.out) < lead + size:
+        match = 180 if index % 16 == 15 else 4
+        dec.add(1, match, pick(len(dec.out) + 1))
+        index += 1
+    dec.finish()
+    return dec
+
+
+def workload_offsets(rng, size):
+    """One decode per constant offset: every bank distance, the listed offsets,
+    and a spread of byte alignments within 256."""
+    offsets = [64, 100, 296, 1000, 40000]
+    offsets += [256 * 3 + 32 * distance + 5 for distance in range(8)]
+    offsets += [512 + extra for extra in range(0, 256, 5)]
+    decodes = []
+    for offset in offsets:
+        dec = Decode(rng)
+        while len(dec.out) < offset + 64:
+            dec.add(64, 0, 1)
+        index = 0
+        while len(dec.out) < offset + 64 + size:
+            match = 180 if index % 16 == 15 else 4
+            dec.add(1, match, offset)
+            index += 1
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
+def workload_short(rng, size):
+    """Groups at each offset from 1 to 31, then pairs whose second match reads
+    bytes of the first one's chunk: (1,4) twice and (1,4) with (1,180)."""
+    decodes = []
+    for offset in range(1, 32):
+        decodes.append(group_decode(rng, size, lambda produced, offset=offset: offset))
+    for offset in range(6, 32):
+        dec = Decode(rng)
+        dec.add(64, 0, 1)
+        index = 0
+        while len(dec.out) < 64 + size:
+            if index % 2 == 0:
+                dec.add(1, 4, offset)
+            else:
+                dec.add(1, 4 if index % 4 == 1 else 180, offset)
+            index += 1
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
+def workload_clustered(rng, size, count):
+    """Offsets drawn from 256k + 32 to 256k + 64, so most pairs of sequences
+    read different lines of one bank."""
+    return [group_decode(rng, size, lambda produced: min(produced, 256 * rng.randrange(1, 8) + rng.randrange(32, 65)))
+            for _ in range(count)]
+
+
+def workload_aliasing(rng):
+    """A row read ahead early, then 256 KB of output that reads no SRAM row, and
+    a match whose 18-bit source names the same row again. The SRAM row has been
+    rewritten since, so a stale read-ahead tag would return old bytes."""
+    dec = Decode(rng)
+    while len(dec.out) < 1024:
+        dec.add(64, 0, 1)
+    dec.add(1, 4, 700)
+    source = len(dec.out) + 1 - 900
+    dec.add(1, 4, 900)
+    dec.add(1, 262144 + 2000 - len(dec.out) - 1, 1)
+    dec.add(0, 8, len(dec.out) - (source + 262144))
+    dec.add(3, 0, 1)
+    dec.finish()
+    return [dec]
+
+
 def workload_random(rng, count):
     decodes = []
     for _ in range(count):
@@ -219,7 +300,8 @@ def write_case(folder, decodes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["geometric", "alternating", "groups", "directed", "random"])
+    parser.add_argument("case", choices=["geometric", "alternating", "groups", "directed", "random",
+                                         "offsets", "clustered", "aliasing", "short"])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--size", type=int, default=150000)
@@ -234,6 +316,14 @@ def main():
         decodes = workload_groups(rng, args.size)
     elif args.case == "directed":
         decodes = workload_directed(rng)
+    elif args.case == "offsets":
+        decodes = workload_offsets(rng, 4096)
+    elif args.case == "clustered":
+        decodes = workload_clustered(rng, 16384, 4)
+    elif args.case == "short":
+        decodes = workload_short(rng, 2048)
+    elif args.case == "aliasing":
+        decodes = workload_aliasing(rng)
     else:
         decodes = workload_random(rng, args.count)
     write_case(args.folder, decodes)

@@ -27,6 +27,7 @@ module tb_copy_engine;
   int    corrupt;
   int    abort_mode;
   int    seed;
+  int    floor;
 
   // engine and window
   logic              dec_start;
@@ -258,6 +259,9 @@ module tb_copy_engine;
   longint stat_b_same;
   longint stat_b_none;
   longint stat_a_only;
+  longint stat_share;
+  longint stat_ahead_read;
+  longint stat_ahead_hit;
 
   initial begin
     stat_plan = 0;
@@ -270,12 +274,24 @@ module tb_copy_engine;
     stat_b_same = 0;
     stat_b_none = 0;
     stat_a_only = 0;
+    stat_share = 0;
+    stat_ahead_read = 0;
+    stat_ahead_hit = 0;
   end
 
   always @(posedge clk) begin
     if (feeding && u_copy.u_planner.running) begin
       if (u_copy.u_planner.plan) begin
         stat_plan++;
+        if (u_copy.u_planner.b_match_ok && u_copy.u_planner.b_share) begin
+          stat_share++;
+        end
+        if (u_copy.u_planner.ahead_go) begin
+          stat_ahead_read++;
+        end
+        if (u_copy.u_planner.a_ahead || (u_copy.u_planner.b_match_ok && u_copy.u_planner.b_ahead)) begin
+          stat_ahead_hit++;
+        end
         if (!u_copy.u_planner.a_done) begin
           stat_a_only++;
         end
@@ -284,7 +300,7 @@ module tb_copy_engine;
         end
         else if (u_copy.u_planner.b_want) begin
           stat_b_want++;
-          if (!u_copy.u_planner.b_match_ok && u_copy.u_planner.both == '0) begin
+          if (!u_copy.u_planner.b_match_ok && u_copy.u_planner.b_fits == '0) begin
             stat_b_hits_a++;
           end
           else if (!u_copy.u_planner.b_match_ok) begin
@@ -312,6 +328,8 @@ module tb_copy_engine;
       $display("plans %0d, no head %0d, write conflict stalls %0d, ring stalls %0d", stat_plan, stat_idle, stat_conflict, stat_ring);
       $display("A only %0d, no B %0d, B match wanted %0d (hits A %0d, hits forced write %0d), B same chunk %0d",
                stat_a_only, stat_b_none, stat_b_want, stat_b_hits_a, stat_b_hits_write, stat_b_same);
+      $display("B on A's read %0d, read-ahead reads %0d, plans using the read-ahead buffer %0d",
+               stat_share, stat_ahead_read, stat_ahead_hit);
     end
   end
 
@@ -422,6 +440,10 @@ module tb_copy_engine;
     full_mode = $test$plusargs("full") ? 1 : 0;
     corrupt   = $test$plusargs("corrupt") ? 1 : 0;
     abort_mode = $test$plusargs("abort") ? 1 : 0;
+    // lowest throughput in hundredths of a byte a cycle, 0 for none
+    if (!$value$plusargs("floor=%d", floor)) begin
+      floor = 0;
+    end
     load_case();
 
     errors       = 0;
@@ -539,6 +561,11 @@ module tb_copy_engine;
       $display("throughput %s (%s): %0d bytes in %0d cycles, %0.2f bytes a cycle", case_name,
                full_mode != 0 ? "queues full" : "random gaps", sum_bytes, sum_cycles,
                real'(sum_bytes) / real'(sum_cycles));
+    end
+    if (floor != 0 && sum_bytes * 100 < longint'(floor) * sum_cycles) begin
+      $error("throughput %0.2f bytes a cycle is below the floor of %0.2f",
+             real'(sum_bytes) / real'(sum_cycles), real'(floor) / 100.0);
+      errors++;
     end
     $display("%0d rows checked", checks);
     $display("copy_engine %s: %0d passed, %0d failed", case_name, passed, failed + (errors > 0 && failed == 0 ? 1 : 0));
