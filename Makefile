@@ -31,7 +31,7 @@ include tools/flow.mk
 -include $(TECH_DIR)/tech.mk
 
 .PHONY: all tech synth floorplan place cts route final check-floorplan check-floorplan-final bench xcheck equiv early \
-  function scan-shift scan-shift-final ci signoff rc-fit picture pin-table clean FORCE
+  function scan-shift scan-shift-final ci signoff rc-fit rc-check picture pin-table clean FORCE
 all: place check-floorplan
 
 # $(call stamp,files,words): hashes of the files and the words, rewritten only on a change
@@ -70,11 +70,14 @@ $(NETLIST): $(STAMPS)/synth
 
 synth: $(NETLIST)
 
+# Every layout stage reads the wire values of the RC table.
+RC_TABLE := flow/rc_table.tcl
+
 # floorplan: outline, scan flops, macros, pins, taps, power grid
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl floorplan.tcl scan_swap.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl)
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(TECH_DIR)/tech.mk,$(NUM_CORES))
+	$(call stamp,$(NETLIST) flow/config.mk $(RC_TABLE) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(TECH_DIR)/tech.mk,$(NUM_CORES))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	rm -rf $(LAYOUT_DIR)
@@ -89,7 +92,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb flow/config.mk $(PLACE_SCRIPTS),$(NUM_CORES))
+	$(call stamp,$(RESULTS)/2_floorplan.odb flow/config.mk $(RC_TABLE) $(PLACE_SCRIPTS),$(NUM_CORES))
 
 $(RESULTS)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place
 	rm -f $(RESULTS)/3_*
@@ -111,7 +114,7 @@ place: $(RESULTS)/3_place.odb $(PICTURE)
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_setup.tcl post_cts.tcl slvt_share.tcl stage_report.tcl)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk $(CTS_SCRIPTS) $(CONSTRAINTS),$(NUM_CORES))
+	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk $(RC_TABLE) $(CTS_SCRIPTS) $(CONSTRAINTS),$(NUM_CORES))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	rm -f $(RESULTS)/4_*
@@ -124,7 +127,7 @@ cts: $(RESULTS)/4_cts.odb
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,grt_setup.tcl post_grt.tcl route_opens.tcl slvt_share.tcl stage_report.tcl)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(ROUTE_SCRIPTS),$(NUM_CORES))
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(RC_TABLE) $(ROUTE_SCRIPTS),$(NUM_CORES))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	rm -f $(RESULTS)/5_*
@@ -137,7 +140,7 @@ route: $(RESULTS)/5_route.odb
 FINAL_SCRIPTS := $(addprefix flow/scripts/,final_setup.tcl slvt_share.tcl stage_report.tcl)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(FINAL_SCRIPTS),)
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(RC_TABLE) $(FINAL_SCRIPTS),)
 
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) &: $(STAMPS)/final
 	rm -f $(RESULTS)/6_*
@@ -167,9 +170,26 @@ pin-table:
 # hand-off views: LEF abstract as an L, Liberty per corner, SPEF, netlist and SDC
 include flow/views.mk
 
-# RC fit: placement estimates against the routed extraction, by net and by path
-rc-fit: $(FINAL_ODB)
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_fit.tcl RUN_LOG_NAME_STEM=rc_fit
+# RC table: per-layer values fitted to sign-off's extraction of the final layout. Both targets read
+# what is built and fail if sign-off's extraction is of another layout.
+RC_FIT_RUN ?= the final layout of commit $(shell git rev-parse --short HEAD)
+RC_CHECK_DIR := $(BUILD)/rc_check
+
+rc-fit:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_lengths.tcl RUN_LOG_NAME_STEM=rc_lengths \
+	  RC_LENGTHS=$(CURDIR)/$(BUILD)/rc_lengths.tsv
+	$(PYTHON) flow/scripts/rc_fit.py --def $(FINAL_DEF) --spef $(SIGNOFF_OUT)/parasitics/SS.spef \
+	  --signoff-report $(SIGNOFF_OUT)/report.json --lengths $(BUILD)/rc_lengths.tsv --lef $(TECH_LEF) \
+	  --run "$(RC_FIT_RUN)" --out $(RC_TABLE) --report $(BUILD)/rc_fit.txt
+
+# The global-route and placement estimates on the final layout against sign-off's extraction.
+rc-check:
+	rm -rf $(RC_CHECK_DIR)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_check.tcl RUN_LOG_NAME_STEM=rc_check \
+	  RC_CHECK_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS.spef RC_CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc \
+	  RC_CHECK_DIR=$(CURDIR)/$(RC_CHECK_DIR) || echo "rc check: the timing run stopped"
+	$(PYTHON) flow/scripts/rc_check.py --folder $(RC_CHECK_DIR) --def $(FINAL_DEF) \
+	  --signoff-report $(SIGNOFF_OUT)/report.json
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
@@ -220,8 +240,8 @@ FINAL_CHECKS := check-floorplan-final scan-shift-final xcheck check-views
 
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory rc-fit || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory rc-check || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(PYTHON) scripts/stage_drift.py --logs $(LAYOUT_DIR)/logs/asap7/lz4_append_engine/base \

@@ -25,6 +25,11 @@ export FILL_CELLS = $(TECH_FILL_CELLS)
 export TAP_CELL_NAME = $(TECH_TAP_CELL)
 export GDS_ALLOW_EMPTY = fake.*
 
+# wire estimates
+# Per-layer values fitted to sign-off's extraction of this block (make rc-fit), in place of the
+# platform's values, at every stage.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_table.tcl
+
 # floorplan
 # Bounding box 382.8 x 255.2 um (3:2), upper-right quarter removed: the outline fixed at RTL
 # freeze, where cell, tap and macro area over the L-shaped core comes to 52% (see the

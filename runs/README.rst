@@ -146,3 +146,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - not routed
      - 107,527 (95,946 synthesized)
      - decode-copy-offsets
+   * - fitted RC table, rebuilt from the floorplan; sign-off of parasitics and slack only
+     - sign-off, parasitics and slack
+     - +24.0 (SS)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 (router)
+     - 105,004
+     - rc-table

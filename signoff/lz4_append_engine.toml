@@ -164,3 +164,12 @@ needs = ["build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb",
   "build/flow/lz4_append_engine_final.def",
   "build/flow/views/lz4_append_engine_ss.spef", "build/flow/views/lz4_append_engine_ff.spef",
   "build/flow/views/lz4_append_engine_ss.lib", "build/flow/views/lz4_append_engine_ff.lib"]
+
+# A table whose capacitance is twice the fitted one must fail the RC check.
+[[fault]]
+name = "rc_table_double_capacitance"
+patch = "tests/faults/rc_table_double_capacitance.patch"
+command = "make rc-check NUM_CORES=4"
+says = "out of bounds"
+needs = ["build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb", "build/flow/lz4_append_engine_final.def",
+  "build/signoff/full/parasitics/SS.spef", "build/signoff/full/report.json"]

@@ -1,9 +1,3 @@
-# Clock wire values and the SRAM clock pins, ahead of the tree
-
-# The platform estimates clock wires at its average over all layers (51 ohm/um). The tree
-# is routed on M4 and above, mostly M5, so M5's values stand for it.
-set_wire_rc -clock -layer M5
-
 # SRAM clock pins
 # The tree builder would put the ten SRAMs on a tree of their own and balance it apart from
 # the registers, which clocks them early and costs hold buffers on every input. Their clock

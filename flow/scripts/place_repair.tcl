@@ -1,5 +1,8 @@
 # Setup repair at the slow corner once the cells are legal, then legal again
 # Hold waits for the clock tree, since clocks are still ideal here.
+
+# The stock detailed placement reads the platform's wire values again after loading the table.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing_helper -setup
 

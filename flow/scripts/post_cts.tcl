@@ -72,7 +72,6 @@ foreach entry $::sram_clock_pins {
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FOR_TREE)
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # setup, SLVT share, hold

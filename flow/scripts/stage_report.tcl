@@ -9,7 +9,6 @@ set_propagated_clock [all_clocks]
 # Placement estimates after the tree, the final extraction once routed. The extraction has
 # one model, so both corners read the same file.
 if {$stage eq "4_cts"} {
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   set spef $::env(RESULTS_DIR)/6_final.spef

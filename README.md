@@ -73,8 +73,12 @@ Closure measurements of the same run (`make signoff` writes both):
 
 Sign-off's `func` figures are setup +43.0 ps at SS and hold +2.3 ps at FF.
 
-The RC fit (`make rc-fit`) compares the placement estimates with the routed
-extraction on the final layout: 2,689 sampled nets carry 15.7% more wire capacitance extracted than estimated, and the setup slack of the 648 worst endpoints moves by -4.0 ps on average (-53.1 to +48.3 ps). The run record signoff-release has the details.
+The flow's wire estimates take per-layer values fitted to sign-off's
+extraction of this block (`flow/rc_table.tcl`, written by `make rc-fit`).
+`make rc-check` holds the global-route estimate on the final layout to the
+specification's bounds. On the layout rebuilt with the table, the median error
+of net capacitance is +0.53% and that of path delay over the 1,000 worst setup
+paths -0.62%. The run record rc-table has the method and the figures.
 
 The three survivors of the mutation run are the stop of the lookup latency
 count at 31 in the match finder (two draws) and the phase qualifier of the
@@ -142,7 +146,7 @@ utilization over the L, SLVT share and placed cells (`make
 check-floorplan-final`), the scan shift simulation of the routed netlist (`make
 scan-shift-final`), the four-state reset check (`make xcheck`), the abstract's
 L check and the views check (`make check-abstract`, `make check-views`), the RC
-fit and the stage-margin drift table. Each of these own checks has a planted
+check (`make rc-check`) and the stage-margin drift table. Each of these own checks has a planted
 fault in `signoff/lz4_append_engine.toml` (patches and scripts in
 `tests/faults/`), which `signoff run signoff/lz4_append_engine.toml --only
 faults` plants in a copy of the project and build.
@@ -156,7 +160,7 @@ SS and FF each in a session of its own, SPEF at SS, TT and FF, and a
 stand-alone SDC for each mode at SS and FF), and `make check-views` reads them
 back against the flat block ([runs/views-check.rst](runs/views-check.rst));
 `make pin-table` writes the pin map of the integration notes from the final
-DEF; `make picture` draws the routed layout. Each stage reruns only when the content of its inputs changes.
+DEF; `make picture` draws the routed layout; `make rc-fit` fits the RC table again from the final layout and sign-off's extraction of it, and `make rc-check` runs the RC check alone. Each stage reruns only when the content of its inputs changes.
 `build/` holds every result and is never committed.
 
 Tools needed: the installed `signoff` command (the project's sign-off; only
