@@ -31,7 +31,7 @@ include tools/flow.mk
 -include $(TECH_DIR)/tech.mk
 
 .PHONY: all tech synth floorplan place cts route final check-floorplan check-floorplan-final bench xcheck equiv early \
-  function scan-shift scan-shift-final ci signoff rc-fit rc-check picture pin-table clean FORCE
+  function scan-shift scan-shift-final ci signoff rc-fit rc-check drift extract picture pin-table clean FORCE
 all: place check-floorplan
 
 # $(call stamp,files,words): hashes of the files and the words, rewritten only on a change
@@ -175,21 +175,57 @@ include flow/views.mk
 RC_FIT_RUN ?= the final layout of commit $(shell git rev-parse --short HEAD)
 RC_CHECK_DIR := $(BUILD)/rc_check
 
+# Sign-off's extraction and timing of the final layout alone, kept apart from the whole run
+# (which empties its own folder first), so that the RC fit, the RC check and the drift table,
+# and their planted faults, always find it.
+EXTRACT_OUT := build/signoff/extract
+
+extract: $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack --out $(EXTRACT_OUT) -j $(SIGNOFF_JOBS)
+
 rc-fit:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_lengths.tcl RUN_LOG_NAME_STEM=rc_lengths \
 	  RC_LENGTHS=$(CURDIR)/$(BUILD)/rc_lengths.tsv
-	$(PYTHON) flow/scripts/rc_fit.py --def $(FINAL_DEF) --spef $(SIGNOFF_OUT)/parasitics/SS.spef \
-	  --signoff-report $(SIGNOFF_OUT)/report.json --lengths $(BUILD)/rc_lengths.tsv --lef $(TECH_LEF) \
+	$(PYTHON) flow/scripts/rc_fit.py --def $(FINAL_DEF) --spef $(EXTRACT_OUT)/parasitics/SS.spef \
+	  --signoff-report $(EXTRACT_OUT)/report.json --lengths $(BUILD)/rc_lengths.tsv --lef $(TECH_LEF) \
 	  --run "$(RC_FIT_RUN)" --out $(RC_TABLE) --report $(BUILD)/rc_fit.txt
 
 # The global-route and placement estimates on the final layout against sign-off's extraction.
 rc-check:
 	rm -rf $(RC_CHECK_DIR)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_check.tcl RUN_LOG_NAME_STEM=rc_check \
-	  RC_CHECK_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS.spef RC_CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc \
+	  RC_CHECK_SPEF=$(CURDIR)/$(EXTRACT_OUT)/parasitics/SS.spef RC_CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc \
 	  RC_CHECK_DIR=$(CURDIR)/$(RC_CHECK_DIR) || echo "rc check: the timing run stopped"
 	$(PYTHON) flow/scripts/rc_check.py --folder $(RC_CHECK_DIR) --def $(FINAL_DEF) \
-	  --signoff-report $(SIGNOFF_OUT)/report.json
+	  --signoff-report $(EXTRACT_OUT)/report.json
+
+# stage-margin drift: the slack of every endpoint at each stage against the signed-off layout
+# Sign-off's own timer reads the final DEF with the extraction of the sign-off run in
+# DRIFT_SIGNOFF, and the router reads each stage's database with that stage's estimate.
+DRIFT_SIGNOFF ?= $(EXTRACT_OUT)
+DRIFT_DIR := $(BUILD)/drift
+
+drift: $(FINAL_DEF)
+	@mkdir -p $(DRIFT_DIR)
+	@rm -f $(DRIFT_DIR)/*.tsv
+	@for corner in slow fast; do \
+	  spef=$(DRIFT_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  libs="$$([ $$corner = slow ] && echo $(TECH_SLOW_LIB_FILES) || echo $(TECH_FAST_LIB_FILES))"; \
+	  DRIFT_STAGE=signoff DRIFT_CORNER=$$corner DRIFT_LIBS="$$libs" DRIFT_SPEF=$$spef \
+	  DRIFT_LEFS="$(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)" DRIFT_DEF=$(FINAL_DEF) \
+	  DRIFT_SDC=flow/constraints/func.sdc DRIFT_ARRIVALS=$(DRIFT_DIR)/arrivals.tsv DRIFT_OUT=$(DRIFT_DIR) \
+	  openroad -no_splash -no_init -threads $(NUM_CORES) -exit flow/scripts/endpoint_slack.tcl \
+	    > $(DRIFT_DIR)/signoff_$$corner.log 2>&1 || exit 1; \
+	  tail -n 1 $(DRIFT_DIR)/signoff_$$corner.log; \
+	done
+	@for stage in 3_place 4_cts 5_1_grt; do \
+	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/endpoint_slack.tcl RUN_LOG_NAME_STEM=drift_$$stage \
+	    DRIFT_STAGE=$$stage DRIFT_ARRIVALS=$(CURDIR)/$(DRIFT_DIR)/arrivals.tsv DRIFT_OUT=$(CURDIR)/$(DRIFT_DIR) \
+	    > $(DRIFT_DIR)/$$stage.log 2>&1 || exit 1; \
+	  grep -h "endpoints, worst" $(DRIFT_DIR)/$$stage.log; \
+	done
+	$(PYTHON) scripts/stage_drift.py --endpoints $(DRIFT_DIR) --signoff $(DRIFT_SIGNOFF)/report.json \
+	  --out $(BUILD)/stage_drift.txt
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
@@ -240,12 +276,12 @@ FINAL_CHECKS := check-floorplan-final scan-shift-final xcheck check-views
 
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory extract || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory rc-check || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(PYTHON) scripts/stage_drift.py --logs $(LAYOUT_DIR)/logs/asap7/lz4_append_engine/base \
-	  --reports $(REPORTS) --signoff $(SIGNOFF_OUT)/report.json --out $(BUILD)/stage_drift.txt || status=1; \
+	$(MAKE) --no-print-directory drift || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed)"; \
 	exit $$status
 

@@ -724,6 +724,44 @@ or more bytes take the general path for their length bytes, one byte a step.
 The literal run behind the length bytes lets the scan catch up, and a long
 match gives *r* well above 1, so neither is listed.
 
+Stage margins
+   Every setup repair before routing works on an estimate, and the slack it
+   leaves moves by the time sign-off times the extracted layout. We measure
+   that drift per endpoint as sign-off's slack minus the stage's own slack,
+   over the endpoints within 50 ps of the stage's worst slack (``make
+   drift``). At placement the register, SRAM and clock-gate clock pins take
+   the arrivals of the routed tree, so that skew which the tree builds on
+   purpose does not count as drift. A stage's setup margin is the 10th
+   percentile of its drift, negated and rounded up to 1 ps, and 0 where that
+   percentile is positive. The repair then leaves nine near-critical
+   endpoints in ten with positive slack at sign-off on its own, and the next
+   stage's repair sees the tenth again. The tail is almost all one
+   structure, the copy assembler's write-data registers, which lose up to
+   44 ps between the estimate and sign-off. Margins from the minimum would be
+   29 to 45 ps, 3 to 5% of the period, on every path. With these
+   margins sign-off kept +26.5 ps of setup at SS (the run record
+   stage-margins).
+
+   Hold is repaired only once the tree exists, so its margin comes from the
+   drift after the tree and at global route alone. Their 10th percentile is
+   -1.0 and -0.9 ps, so the hold margin must be at least 6 ps + 1 ps = 7 ps
+   for the block to keep its 6 ps allowance at FF.
+
+   The drift below was measured on the layout built with the fitted RC table
+   and no margins (sign-off +24.0 ps of setup at SS, +9.0 ps of hold at FF),
+   in ps. For hold the margin column is the drift's share alone, before the
+   6 ps allowance.
+
+   ============  ======  ==========  ======  ======  ======  ======  ======
+   stage         check   endpoints   median  P10     P5      min     margin
+   ============  ======  ==========  ======  ======  ======  ======  ======
+   placement     setup   721         +14.3   -5.9    -11.2   -31.8   6
+   clock tree    setup   471         +5.5    -20.4   -28.7   -44.3   21
+   global route  setup   1,251       +7.7    -3.5    -7.3    -28.5   4
+   clock tree    hold    28,718      +0.4    -1.0    -1.9    -41.8   1
+   global route  hold    28,673      +0.2    -0.9    -1.6    -18.0   1
+   ============  ======  ==========  ======  ======  ======  ======  ======
+
 Floorplan
 ---------
 

@@ -155,3 +155,21 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (router)
      - 105,004
      - rc-table
+   * - fitted RC table, no stage margins (sign-off ``--only slack``)
+     - sign-off timing
+     - +24.0 (SS)
+     - 0
+     - +9.0 (FF)
+     - not read
+     - 0 (router)
+     - 105,004
+     - stage-margins
+   * - fitted RC table, setup margins 6, 21 and 4 ps (sign-off ``--only slack``)
+     - sign-off timing
+     - +26.5 (SS)
+     - 0
+     - +8.9 (FF)
+     - not read
+     - 0 (router)
+     - 105,299
+     - stage-margins

@@ -1,15 +1,26 @@
 #!/usr/bin/env python3
-"""Stage-margin drift: the flow's slack at each stage against sign-off's on the same run."""
+"""Per-endpoint slack drift from each layout stage to sign-off, and the stage margins it gives."""
 
 import argparse
 import json
-import re
+import math
 import sys
 from pathlib import Path
 
 MODE = "func"
-SLOW = "SS"
-FAST = "FF"
+WINDOW_PS = 50.0
+TOLERANCE_PS = 1.0
+LEAST_ENDPOINTS = 20
+
+# (stage, label, check, corner). Hold at placement is read with ideal clocks, so it has no row.
+ROWS = [
+    ("3_place", "placement", "setup", "slow"),
+    ("4_cts", "clock tree", "setup", "slow"),
+    ("5_1_grt", "global route", "setup", "slow"),
+    ("4_cts", "clock tree", "hold", "fast"),
+    ("5_1_grt", "global route", "hold", "fast"),
+]
+SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
 
 
 def fail(message):
@@ -17,74 +28,92 @@ def fail(message):
     sys.exit(1)
 
 
-def own_report(path, pattern):
-    """A figure from one of the flow's stage reports, in ps."""
+def read_slacks(path):
     if not path.exists():
         fail(f"{path} is missing")
-    match = re.search(pattern, path.read_text(), re.M)
-    if not match:
-        fail(f"no line matching '{pattern}' in {path}")
-    return float(match.group(1))
+    slacks = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            slacks[fields[0]] = float(fields[1])
+        except (IndexError, ValueError):
+            fail(f"{path}:{number}: cannot read '{line}'")
+    if not slacks:
+        fail(f"{path} holds no endpoint")
+    return slacks
 
 
-def metric(path, key):
-    if not path.exists():
-        fail(f"{path} is missing")
-    values = json.loads(path.read_text())
-    if key not in values:
-        fail(f"{key} is not in {path}")
-    return float(values[key])
+def percentile(values, share):
+    """Linear interpolation between closest ranks, as numpy's default."""
+    ordered = sorted(values)
+    position = (len(ordered) - 1) * share / 100.0
+    lower = math.floor(position)
+    upper = min(lower + 1, len(ordered) - 1)
+    return ordered[lower] + (ordered[upper] - ordered[lower]) * (position - lower)
+
+
+def signoff_figure(report, name):
+    figures = report.get("figures", {})
+    if name not in figures:
+        fail(f"{name} is not among the figures of the sign-off report")
+    value = figures[name]
+    if isinstance(value, dict):
+        value = value.get("value")
+    if value is None:
+        fail(f"{name} has no value in the sign-off report")
+    return 1000.0 * float(value)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--logs", required=True, help="the layout flow's log folder")
-    parser.add_argument("--reports", required=True, help="the layout flow's report folder")
-    parser.add_argument("--signoff", required=True, help="report.json of the whole sign-off run")
+    parser.add_argument("--endpoints", required=True, help="folder of the per-endpoint slack files")
+    parser.add_argument("--signoff", required=True, help="report.json of the sign-off run that was read")
+    parser.add_argument("--percentile", type=float, default=10.0,
+                        help="drift percentile that sets each stage's margin")
     parser.add_argument("--out", help="table to write")
     args = parser.parse_args()
-    logs, reports = Path(args.logs), Path(args.reports)
+    folder = Path(args.endpoints)
 
-    # the flow's own figures, by stage
-    # Placement gives the worst slack over both corners with ideal clocks, and global route the
-    # worst over both corners after its repair. The other stages give each corner.
-    stages = [
-        ("placement", own_report(reports / "3_report.txt", r"^setup wns (-?[\d.]+) ps"),
-         own_report(reports / "3_report.txt", r"^hold wns (-?[\d.]+) ps")),
-        ("clock tree", own_report(reports / "4_cts_report.txt", r"^setup slow wns (-?[\d.]+) ps"),
-         own_report(reports / "4_cts_report.txt", r"^hold fast wns (-?[\d.]+) ps")),
-        ("global route", metric(logs / "5_1_grt.json", "globalroute__timing__setup__ws"),
-         metric(logs / "5_1_grt.json", "globalroute__timing__hold__ws")),
-        ("detailed route", own_report(reports / "5_route_report.txt", r"^setup slow wns (-?[\d.]+) ps"),
-         own_report(reports / "5_route_report.txt", r"^hold fast wns (-?[\d.]+) ps")),
-        ("final", own_report(reports / "6_final_report.txt", r"^setup slow wns (-?[\d.]+) ps"),
-         own_report(reports / "6_final_report.txt", r"^hold fast wns (-?[\d.]+) ps")),
-    ]
+    report_path = Path(args.signoff)
+    if not report_path.exists():
+        fail(f"{report_path} is missing")
+    report = json.loads(report_path.read_text())
 
-    # sign-off's figures
-    path = Path(args.signoff)
-    if not path.exists():
-        fail(f"{path} is missing")
-    figures = json.loads(path.read_text()).get("figures", {})
+    # sign-off's own figures, read again per endpoint
+    signoff = {}
+    lines = []
+    for corner, check in (("slow", "setup"), ("fast", "hold")):
+        slacks = read_slacks(folder / f"signoff_{corner}.tsv")
+        worst = min(slacks.values())
+        expected = signoff_figure(report, f"{check}_slack_{MODE}_{SIGNOFF_CORNER[corner]}_ns")
+        lines.append(f"sign-off {check} at {SIGNOFF_CORNER[corner]}: worst {worst:+.1f} ps over "
+                     f"{len(slacks)} endpoints, sign-off report {expected:+.1f} ps")
+        if abs(worst - expected) > TOLERANCE_PS:
+            fail(f"the sign-off reading gives {worst:+.2f} ps of {check} at {SIGNOFF_CORNER[corner]}, "
+                 f"the sign-off report {expected:+.2f} ps")
+        signoff[corner] = slacks
 
-    def figure(name):
-        if name not in figures:
-            fail(f"{name} is not among the figures of {path}")
-        value = figures[name]
-        if isinstance(value, dict):
-            value = value.get("value")
-        if value is None:
-            fail(f"{name} has no value in {path}")
-        return 1000.0 * float(value)
+    # drift of the endpoints within the window of each stage's worst slack
+    label = f"P{args.percentile:g}"
+    lines.append(f"drift = sign-off slack - stage slack (ps), over endpoints within {WINDOW_PS:.0f} ps "
+                 f"of the stage's worst; margin = -{label} rounded up, at least 0")
+    lines.append(f"{'stage':<14}{'check':<7}{'worst':>8}{'count':>7}{'mean':>8}{'median':>8}"
+                 f"{'P10':>8}{'P5':>8}{'min':>8}{'margin':>8}")
+    for stage, name, check, corner in ROWS:
+        slacks = read_slacks(folder / f"{stage}_{corner}.tsv")
+        worst = min(slacks.values())
+        near = [pin for pin, slack in slacks.items() if slack <= worst + WINDOW_PS]
+        matched = [pin for pin in near if pin in signoff[corner]]
+        if len(matched) < LEAST_ENDPOINTS:
+            fail(f"{name} {check}: {len(matched)} near-critical endpoints found at sign-off, "
+                 f"fewer than {LEAST_ENDPOINTS}")
+        drift = [signoff[corner][pin] - slacks[pin] for pin in matched]
+        margin = max(0, math.ceil(-percentile(drift, args.percentile) - 1e-9))
+        lines.append(f"{name:<14}{check:<7}{worst:>+8.1f}{len(drift):>7}"
+                     f"{sum(drift) / len(drift):>+8.1f}{percentile(drift, 50):>+8.1f}"
+                     f"{percentile(drift, 10):>+8.1f}{percentile(drift, 5):>+8.1f}"
+                     f"{min(drift):>+8.1f}{margin:>8}")
 
-    setup = figure(f"setup_slack_{MODE}_{SLOW}_ns")
-    hold = figure(f"hold_slack_{MODE}_{FAST}_ns")
-
-    lines = [f"sign-off, {MODE} mode: setup {setup:+.1f} ps at {SLOW}, hold {hold:+.1f} ps at {FAST}",
-             f"{'stage':<16}{'setup (ps)':>12}{'drift':>10}{'hold (ps)':>12}{'drift':>10}"]
-    for name, stage_setup, stage_hold in stages:
-        lines.append(f"{name:<16}{stage_setup:>+12.1f}{setup - stage_setup:>+10.1f}"
-                     f"{stage_hold:>+12.1f}{hold - stage_hold:>+10.1f}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:

@@ -172,4 +172,17 @@ patch = "tests/faults/rc_table_double_capacitance.patch"
 command = "make rc-check NUM_CORES=4"
 says = "out of bounds"
 needs = ["build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb", "build/flow/lz4_append_engine_final.def",
-  "build/signoff/full/parasitics/SS.spef", "build/signoff/full/report.json"]
+  "build/signoff/extract/parasitics/SS.spef", "build/signoff/extract/report.json"]
+
+# The drift table's own reading of the signed-off layout must equal sign-off's worst figures.
+[[fault]]
+name = "drift_ideal_ports"
+patch = "tests/faults/drift_ideal_ports.patch"
+command = "make drift NUM_CORES=2 -o build/flow/lz4_append_engine_final.def"
+says = "the sign-off reading gives"
+needs = ["build/flow/lz4_append_engine_final.def",
+  "build/flow/layout/results/asap7/lz4_append_engine/base/3_place.odb",
+  "build/flow/layout/results/asap7/lz4_append_engine/base/4_cts.odb",
+  "build/flow/layout/results/asap7/lz4_append_engine/base/5_1_grt.odb",
+  "build/signoff/extract/parasitics/SS.spef", "build/signoff/extract/parasitics/FF.spef",
+  "build/signoff/extract/report.json"]

@@ -4,3 +4,9 @@
 # and the channels around banks 1 and 3 short of tracks, so the global route counts every
 # track and leaves the hot spots to the detailed router.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+
+# setup margin
+# The stock repair on global routes reads its setup margin from the environment, so it is set
+# here for this stage alone. Setup is repaired to 4 ps, because one near-critical endpoint in
+# ten loses that much or more between this stage and sign-off.
+set ::env(SETUP_SLACK_MARGIN) 4

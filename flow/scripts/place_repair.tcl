@@ -4,7 +4,10 @@
 # The stock detailed placement reads the platform's wire values again after loading the table.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-repair_timing_helper -setup
+# Setup is repaired to 6 ps, because one near-critical endpoint in ten loses that much or more
+# between this stage and sign-off.
+set setup_margin 6
+repair_timing_helper -setup -setup_margin $setup_margin
 
 # SLVT share
 # The repair also turns cells to SLVT on paths that meet with room to spare. The SLVT cells
@@ -48,6 +51,6 @@ foreach entry [lsort -real -decreasing -index 0 $slvt] {
 puts "slvt: [llength $slvt] of $cells cells, $swapped back to LVT"
 
 estimate_parasitics -placement
-repair_timing_helper -setup -skip_vt_swap
+repair_timing_helper -setup -setup_margin $setup_margin -skip_vt_swap
 detailed_placement
 estimate_parasitics -placement

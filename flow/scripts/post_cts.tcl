@@ -77,11 +77,14 @@ estimate_parasitics -placement
 # setup, SLVT share, hold
 # The first setup repair may swap thresholds; the share then goes back under 22% as at
 # placement, and the later repairs keep to the cells' own threshold.
-repair_timing_helper -setup
+# Setup is repaired to 21 ps, because one near-critical endpoint in ten loses that much or more
+# between this stage and sign-off.
+set setup_margin 21
+repair_timing_helper -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 limit_slvt_share 0.22 50.0
 estimate_parasitics -placement
-repair_timing_helper -setup -skip_vt_swap
+repair_timing_helper -setup -setup_margin $setup_margin -skip_vt_swap
 repair_timing_helper -hold -skip_vt_swap
 detailed_placement
 estimate_parasitics -placement
