@@ -198,3 +198,113 @@ run that covers it. Bench runs are named by their plusargs (``test=...``).
      - minor
      - Measured on the placed layout: 107,527 cells and 53.7% over the L.
      - Floorplan check on the placed layout.
+   * - R3-1
+     - Literal-length extension bytes taken one a step give about 240 input
+       bubbles on a 64 KB literal-only block, against the two a block that
+       the specification lists.
+     - serious
+     - The header step takes up to four extension bytes, and longer lengths
+       are counted 16 bytes a step and added in one step of their own. A
+       65,536-literal block now shows one bubble.
+     - ``test=lengths`` (literal-only blocks of 4,096 to 65,536 literals,
+       (300, 4) and (1000, 4) blocks)
+   * - R3-5
+     - The specification did not bound the open and chunk steps by the
+       block's end, so a literal run declared longer than its block could
+       push bytes of the next block and report its error late.
+     - serious
+     - The RTL already bounds them, and the specification now says so: a
+       run whose literals exceed the block's bytes is error 3 before any
+       chunk is taken.
+     - ``test=errors`` (runs declared 1, 10 and 50 bytes longer than their
+       block); parser unit bench, overrun cases
+   * - R3-8
+     - Figures of the parser section disagreed (the close's end, the start of
+       the second literal run, a held count of 64).
+     - minor
+     - Corrected in the text.
+     - none needed
+
+Changes after the first full pass
+---------------------------------
+
+The changes made after the first full pass (decode throughput on every
+stream, SRAM clocks by arrival, the RC table and the stage margins) were
+reviewed twice before their RTL and scripts. The plan's own review gave
+DR-11 to DR-17. A second review had only the requirements and the changed
+specification and worked concrete streams through it; its findings are
+F-1 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-11
+     - Holding every stream to 16 bytes a cycle is impossible for a stream
+       whose short matches read many lines of one bank. Thirty-one (1, 4)
+       sequences reading 31 lines of bank 0 and one (1, 356) give 512 bytes
+       from 130 compressed bytes but need at least 33 cycles of bank 0, so
+       no scheduler exceeds 15.5 bytes a cycle.
+     - serious
+     - The specification derives the bank bound and defines the bank-bound
+       class. Such a section is held to its bound from above and to the
+       design's own figure from below, and every other stream to 16.
+     - ``test=alternating`` (bank defeat section); ``test=offsets`` (every
+       bank distance, 100, 296, 1,000), ``test=reach`` (40,000)
+   * - DR-12
+     - A window write buffer would not cure the loss at constant offsets.
+       At offset 296 the two sequences of a chunk read sources 5 bytes
+       apart, and in 30 of 32 byte alignments their row pairs share a bank,
+       so the second one waits (about 12.2 bytes a cycle predicted, 12.9
+       measured).
+     - serious
+     - The second sequence takes its bytes from the first one's row pair
+       when its source lies in it. Stall counters on the failing streams
+       confirmed the cause before the change.
+     - ``test=offsets``, ``test=reach``
+   * - DR-13
+     - A split at r = 1 leaves (200, 5) sequences (16.08 allowed) and
+       (33, 8) sequences with almost no room, and a bubble share could hide
+       a miss.
+     - serious
+     - One rule, at least min(16, 16r) with r over every compressed byte,
+       and below r = 1 only the input bubbles that the specification lists.
+     - ``test=alternating`` ((33, 8), (200, 5), (200, 4)); ``test=lengths``
+   * - DR-14
+     - Margins taken from the tail of per-endpoint drift would be set by
+       useful skew, because registers pulled early by the tree lose about
+       120 ps between ideal-clock placement and sign-off by design. Hold at
+       placement is read with ideal clocks.
+     - serious
+     - Drift is taken over endpoints near-critical at each stage, with the
+       tree's final arrivals applied at placement, at a named percentile.
+       The hold margin comes from the stages after the tree only.
+     - the drift table of the confirming run
+   * - DR-15
+     - The outline rule named no netlist: utilization over the L is 49.1%
+       synthesized, 51.8% placed and 52.8% final on the first freeze.
+     - serious
+     - Cell area after the placement repair, with taps and macros, over the
+       L core of the outline under test. A new outline is placed and
+       measured again.
+     - the floorplan check of the new freeze
+   * - DR-16
+     - The 3% path-delay figure passes even with the unfitted estimate, and
+       the placement estimate takes only one horizontal and one vertical
+       value.
+     - minor
+     - The net-delay error is reported too, and the table is reduced to
+       horizontal and vertical values by the routed layer mix.
+     - the correlation report of the final run
+   * - DR-17
+     - The 6 ps hold allowance rests on a figure from this kit, not from a
+       run on this block.
+     - minor
+     - It stays as an allowance for integration, and the views check
+       measures the views' own error on this block.
+     - the views check

@@ -166,49 +166,53 @@ Token parser
 The parser turns the ``cmp_`` stream into copy commands and literal bytes.
 Beats pass a two-beat input buffer into a 64-byte ring of compressed bytes. A
 scan walks the ring one step a cycle, an extractor packs the step's literal
-bytes and command fields from a 42-byte window copied at the scan's head, and
-a commit stage checks offsets against the decoded byte count before the
-literal and command queues take them. The ring takes a beat while it holds 47
-bytes or fewer, judged on its fill at the start of the cycle, and
-``cmp_tready`` is registered and high while the input buffer has room for one
-more beat.
+bytes and command fields from a 42-byte window copied at the scan's head, and a
+commit stage checks offsets against the decoded byte count before the literal
+and command queues take them. The ring takes a beat while it holds 47 bytes or
+fewer, judged on its fill at the start of the cycle, and ``cmp_tready`` is
+registered and high while the input buffer has room for one more beat.
 
 Every ring position *p* is decoded as if a token stood there (the predecode),
 and the results are registered and used one cycle later. This is safe because
 the bytes between head and tail never change and the tail only advances.
 
-=============  ==============================================================
-field          meaning for the sequence whose token is at *p*
-=============  ==============================================================
-*h*\ (*p*)     header length: 1, or 2 with one literal extension byte
-*L*\ (*p*)     literal count, up to 269 with one extension byte
-whole(*p*)     at most 32 literals and at most one extension byte per length,
-               and the whole sequence lies in the ring (this cycle's beat
-               included) and in its block
-open(*p*)      token and extension byte lie in the ring and in the block, and
-               the extension byte is not 255
-take(*p*)      literal bytes in the ring after the header, at most
-               min(*L*\ (*p*), 32)
-=============  ==============================================================
+=====================  ==============================================================
+field                  meaning for the sequence whose token is at *p*
+=====================  ==============================================================
+*L*\ (*p*)             literal count, up to 269 with one extension byte
+literal end(*p*)       ring position after the header and *L*\ (*p*) literals
+whole(*p*)             at most 32 literals and at most one extension byte per length,
+                       and the whole sequence lies in the ring (this cycle's beat
+                       included) and in its block; its end position is given too
+open(*p*)              token and extension byte lie in the ring and in the block, and
+                       the extension byte is not 255
+=====================  ==============================================================
 
-The block limit given to the predecode reaches at most 127 bytes past the
-head, so that a sequence lying more than 64 bytes past the previous cycle's
-head is still judged against its block. In the cycle that takes a size word
-the predecode is given the new block's limit, so the block's first token can
-be taken in the next cycle.
+The predecode reads the ring as it stands, so a token that comes with the last
+beat is seen one cycle later. The sequence at the head is therefore also
+decoded from the bytes at the head, and an open there does not wait for the
+predecode.
 
-The scan's literal budget in a cycle is *B* = min(32, free bytes of the
-literal queue). A step is built from these units, where *n* is the number of
-literals left in the run being taken and the held bytes are literal bytes
-already in the literal queue that wait for their command:
+The block limit given to the predecode reaches at most 127 bytes past the head,
+so that a sequence lying more than 64 bytes past the previous cycle's head is
+still judged against its block. In the cycle that takes a size word the
+predecode is given the new block's limit, so the block's first token can be
+taken in the next cycle.
+
+The scan's literal budget in a cycle is *B* = min(32, *F* - 32), where *F* is
+the free space of the literal queue counted in the cycle before. The 32 bytes
+that the step of that cycle may take are left out, so the budget comes from a
+register and never overstates the room. A step is built from these units, where
+*n* is the number of literals left in the run being taken and the held bytes
+are literal bytes already in the literal queue that wait for their command:
 
 =======  ================================  ====================================  ================
 unit     takes                             when                                  commands
 =======  ================================  ====================================  ================
 whole    one sequence                      whole(*p*), *L* within the budget,    one
                                            match extension byte not 255
-open     the header and *k* = min(budget,  open(*p*) and not whole               none, the *k*
-         take(*p*)) literal bytes                                                bytes are held
+open     the header and *k* literal bytes  open(*p*) and not whole               none, the *k*
+                                                                                 bytes are held
 close    the *n* literals, the offset and  *n* <= 32, all of it in the ring and  one, with the
          the match extension byte          before the block's end, the run does  held bytes
                                            not end the block, extension byte
@@ -216,56 +220,90 @@ close    the *n* literals, the offset and  *n* <= 32, all of it in the ring and 
 chunk    min(*n*, 32, fill) literal bytes  no close is possible                  see below
 =======  ================================  ====================================  ================
 
-In the token mode a cycle takes a whole or open sequence at the head and,
-after a whole one, a second whole or open sequence. In the literal mode (*n*
-literals left) and the offset mode (*n* = 0, the run taken and held) a cycle
-takes a close and then a whole or open sequence, or else one chunk. The second
-unit's budget is *B* less the first unit's literals, so a cycle takes at most
-32 literal bytes and pushes at most two commands, and the second unit starts
-at most 37 bytes (after a close) or 42 bytes (after a whole sequence) past the
-head, inside the window.
+An open takes *k* = min(*L*, budget, bytes in the ring after the header, bytes
+in the block after the header). The scan prepares these limits for both header
+lengths from its registers, so the decoded header only picks one. A whole
+sequence at the head comes from the predecode, and an open at the head from the
+bytes at the head.
+
+In the token mode a cycle takes a whole or open sequence at the head and, after
+a whole one, a second whole sequence. In the literal mode (*n* literals left)
+and the offset mode (*n* = 0, the run taken and held) a cycle takes a close and
+then a whole or open sequence, or else one chunk. The second unit's budget is
+*B* less the first unit's literals, so a cycle takes at most 32 literal bytes
+and pushes at most two commands. The second unit starts at most 35 bytes (after
+a close, 32 + 2 + 1) or 37 bytes (after a whole sequence, 2 + 32 + 3) past the
+head, and two whole sequences with two-byte headers end at most 42 bytes past
+it, inside the window. The second unit after a whole sequence and the one after
+a close are found by separate selects on the predecode, so that the close's
+select, whose position is the head plus *n* + 2 or *n* + 3, does not wait for
+the select at the head.
 
 An open leaves the scan in the literal mode with *n* = *L* - *k*. A chunk that
 does not end its run is pushed at once as a literal-only command with the held
 bytes. The chunk that ends the run is held for the match, or, when the run ends
-the block, pushed as the block's last command. A held count is at most 32 and
-a chunk at most 32, so a command carries at most 64 literal bytes. An open at
-the head with *k* = *L* whose run ends exactly at the block's end also ends the
-block in that cycle. The last bytes of a block are taken only once the byte after them is in
-the ring or the packet has ended, because the packet's last command must carry
-``cmd_last``.
+the block, pushed as the block's last command. An open holds at most 32 bytes
+and a chunk adds at most 32, so a held count, and a command, carry at most 64
+literal bytes. An open at the head with *k* = *L* whose run ends exactly at the
+block's end also ends the block in that cycle. The last bytes of a block are
+taken only once the byte after them is in the ring or the packet has ended,
+because the packet's last command must carry ``cmd_last``.
+
+Every unit stays inside its block. An open takes no byte past the block's end,
+and in the literal mode a run whose *n* remaining literals exceed the bytes
+left in the block is a block overrun (code 3), found in the first step after
+the open or the header, before any chunk of it is taken. The bytes that the
+open held then never get a command, so no byte of the next block is decoded and
+nothing is pushed after the error.
 
 For example, take sequences of 33 literals and an 8-byte match, 37 compressed
 bytes each. With enough bytes in the ring, one cycle opens a sequence (2-byte
 header, 32 literals held). The next cycle closes it (1 literal and 2 offset
 bytes, command (33, 8)) and opens the next one (header and 31 literals). Each
 cycle thus takes 32 literal bytes and the fields of one sequence, about 37
-bytes, and in practice the scan waits for the input, which brings 16.
+bytes, and in practice the scan waits for the input, which brings 16. It then
+opens with the literals that have arrived and closes when the rest is in.
 
 A size word is read from the ring at the head, so it does not wait for the
-window copy. The size word of a stored block also takes min(size, 28, fill -
-4) data bytes in the same cycle, and each later cycle takes min(block bytes
-left, 32, fill) bytes as one literal-only command.
+window copy. The size word of a stored block also takes min(size, 28, fill - 4)
+data bytes in the same cycle, and each later cycle takes min(block bytes left,
+32, fill) bytes as one literal-only command. The size word of a compressed
+block takes a step of its own. It does not also open the block's first
+sequence, because decoding the size word and the token behind it in one step
+would make the step loop too long.
 
 Everything else takes the general path, one field a cycle: a literal length
-whose first extension byte is 255, a match extension that continues, a token
-or size word that does not fit its block, and every format error. Token and
-extension bytes are read from the ring at the head. An offset followed by a
-match extension byte of 255 waits one cycle for the window copy. Errors are
-found in stream order, as the interface document requires.
+whose first extension byte is 255, a match extension that continues, a token or
+size word that does not fit its block, and every format error. Token and
+extension bytes are read from the ring at the head, so no field waits for the
+window copy. Extension bytes are taken up to and including the first one below
+255, so the taken bytes are a run of 255s and at most one last byte, and their
+sum is 255 times the run plus that byte. A token whose first extension byte is
+255 takes itself and up to four extension bytes in one step and adds their sum
+at once, which covers literal lengths up to 1,034. Further extension bytes are
+taken up to 16 a step and only counted, and one more step then adds 255 times
+the count and the last byte from registers, which keeps the multiply out of the
+step loop. A literal length of 65,536 (257 extension bytes) thus takes the
+header step, 16 counting steps and the adding step, 18 steps for 258 bytes.
+Match extension bytes of a match that goes on are taken one a step, because
+such a match gives 255 output bytes for each of them. Errors are found in
+stream order, as the interface document requires.
 
 The extractor finds the first unit's literal bytes 0 (close, chunk), 1 or 2
-(whole, open) bytes into the window, and the second unit's literal bytes 3 to
-7 bytes after the first unit's literals end (2 offset bytes, 0 or 1 match
-extension byte, 1 or 2 header bytes). The packing therefore needs a 3-way and
-a 5-way select for each byte.
+(whole, open) or 4 (stored data behind its size word) bytes into the window.
+The second unit's literal bytes start 3 to 5 bytes after the first unit's
+literals end (2 offset bytes, 0 or 1 match extension byte, 1 or 2 header
+bytes), so output byte *j* of the second run is window byte *j* + 3 to *j* + 7
+as the first run starts 0 to 2 bytes in. The packing therefore needs a 4-way
+and a 5-way select for each byte.
 
 The literal queue holds 256 bytes, of which at most 255 are used so that
 ``lit_count`` fits 8 bits. The scan counts a byte from its step until the copy
-engine's pop is applied. That loop is eight cycles (scan, extract, queue
-write, command shown, copy inbox, copy head, plan, pop), so at 16 bytes a
-cycle about 128 bytes are in flight and the rest stays free, far more than the
-32 that the general path needs before it steps. The command queue holds ten
+engine's pop is applied. That loop is eight cycles (scan, extract, queue write,
+command shown, copy inbox, copy head, plan, pop), so at 16 bytes a cycle about
+128 bytes are in flight, and an open holds up to 32 more for its command, about
+160 in all. That leaves 95 bytes free, more than the 64 that a full budget of
+32 needs with the step in flight left out. The command queue holds ten
 commands, and the scan steps while at most eight are held or in flight.
 
 Token parser to copy engine
@@ -667,8 +705,17 @@ Timing
    0.72 ns of logic and wire after a scan flip-flop's clock-to-output (up to
    94 ps) and setup. The SRAM's 218 ps access carries a 10% derate because its
    view is typical only, so the window read is registered in the bank group.
-   The parser's two-sequence loop and the 32-bit hash multiply are pipelined
-   to 0.72 ns. The copy planner closes one loop a cycle: the chunk cut from
+   The parser's step loop and the 32-bit hash multiply are pipelined to
+   0.72 ns. In the step loop the head selects the predecode at the head and
+   the bytes at the head, the close's position is the head plus a sum of
+   registers, and each second unit has its own select. Limits are prepared
+   for both header lengths from registers, so a decoded byte meets only a
+   compare and a short add before the next head. An extension step picks its
+   next head one-hot from prepared sums of the head, the multiply of counted
+   extension bytes waits for a step of its own, the literal budget is a
+   register, and the upper bits of the literal count take the carry of the
+   low ones.
+   The copy planner closes one loop a cycle: the chunk cut from
    A's remaining length, the row sources and banks of A and B, the write, the
    pending-row count and the read-ahead tag. Its inputs are registers, the
    queued commands carry their source positions and bank masks from intake,
@@ -692,10 +739,13 @@ included, in which ``cmp_tvalid`` is high and ``cmp_tready`` is low.
 
 The parser's own limit is far above the input on these streams. A step takes
 32 literal bytes with the fields around them, so sequences of 15 or more
-literals go at 34 to 40 compressed bytes a step, stored blocks at 32, and the
-ring and input buffer soak up short stalls. A bubble therefore comes only from
-a step that takes few bytes while the ring and input buffer are full (63 bytes
-and two beats). That happens only at block boundaries.
+literals go at 34 to 40 compressed bytes a step and stored blocks at 32. At the
+input rate the ring holds about one beat and the input buffer one more. The
+ring takes a beat while it holds 47 bytes or fewer, so two steps in a row that
+take almost nothing are absorbed, and the third one costs a bubble. The input
+buffer's second beat gives no lasting slack, because the ring takes at most
+one beat a cycle, so once filled it stays filled. Steps that take almost
+nothing happen only at block boundaries.
 
 Input bubbles
 ~~~~~~~~~~~~~
@@ -705,9 +755,13 @@ cause                  bubbles at most   reason
 =====================  ================  =====================================================
 stored block           1 per block       the size word takes a step of its own, with at most
                                          28 of the block's bytes
-compressed block       2 per block       the size word takes a step of its own, and the
-                                         block's last sequence, which has no offset, ends
-                                         the block in a step that takes nothing after it
+compressed block       2 per block       the block's last sequence, which has no offset, ends
+                                         the block in a step that takes nothing after it;
+                                         the size word takes a step of its own; a first
+                                         sequence with 255 as its first extension byte takes
+                                         a further step for its header and up to four
+                                         extension bytes, and a longer length one step to
+                                         add its counted bytes
 =====================  ================  =====================================================
 
 A packet adds none. The count starts at the first beat taken, and for the
@@ -715,14 +769,17 @@ first few cycles the ring and the input buffer have room for every beat.
 
 A bubble of a block is seen only when the block is shorter than about two
 beats or follows such blocks, because a longer block lets the scan catch up at
-32 bytes a step. For example, a stored block of 5 to 28 bytes takes one step
-for 9 to 32 bytes, and a run of such blocks loses up to one cycle a block to
-the input. Blocks of a kilobyte or more show no bubbles.
+32 bytes a step. For example, a stored block of 1 to 28 bytes takes one step
+for 5 to 32 bytes, and a run of blocks under 12 bytes loses up to one cycle a
+block. A compressed block holding one literal-only sequence of *L* < 28 bytes
+takes two steps (size word, then the sequence) for *L* + 5 bytes. A block that starts with a run of 4,096
+literals or more takes its size word, its token with four extension bytes,
+the remaining extension bytes 16 a step, which is the input rate, and the
+adding step, so it costs at most the two bubbles listed. Blocks of a kilobyte
+or more of stored data or of sequences show none.
 
-Literal runs of 270 or more literals (two extension bytes) and matches of 274
-or more bytes take the general path for their length bytes, one byte a step.
-The literal run behind the length bytes lets the scan catch up, and a long
-match gives *r* well above 1, so neither is listed.
+Matches of 274 or more bytes take their extension bytes one a step, but they
+give *r* well above 1, so they are not listed.
 
 Stage margins
    Every setup repair before routing works on an estimate, and the slack it

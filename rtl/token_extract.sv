@@ -1,7 +1,7 @@
-// Literal bytes and command fields from the window copied at the head. With at
-// most one extended byte per length, the second literal run of a pair starts 4
-// to 7 bytes after the first one ends, so two small shifts pack both runs into
-// the 32 bytes that the scan allows a pair.
+// Literal bytes and command fields from the window copied at the head. The
+// first unit's literals start 0, 1, 2 or 4 bytes into the window and the
+// second unit's 3 to 7 bytes after the first run ends, so two small selects
+// pack both runs into the 32 bytes that a step allows.
 module token_extract (
   input  logic                  clk,
   input  logic                  rst,
@@ -11,8 +11,13 @@ module token_extract (
   input  logic [5:0]            window_head,
 
   input  logic [5:0]            take_bytes,
-  input  logic [1:0]            fast_count,
+  input  logic [2:0]            first_shift,
   input  logic [5:0]            first_literals,
+  input  logic [2:0]            second_shift,
+  input  logic [1:0]            fast_count,
+  input  logic                  first_close,
+  input  logic [3:0]            first_match_low,
+  input  logic [6:0]            first_command_literals,
   input  logic [5:0]            second_literals,
   input  logic [5:0]            first_length,
   input  logic [5:0]            pair_end,
@@ -54,22 +59,18 @@ module token_extract (
 
   assign window_padded = {176'd0, window};
 
-  // sequence fields
-  logic       first_long;
-  logic       second_long;
+  // sequence fields; a close takes its match length from the scan
   logic [3:0] first_token;
   logic [3:0] second_token;
   logic       first_extended;
   logic       second_extended;
 
-  assign first_long      = first_literals >= 6'd15;
-  assign second_long     = second_literals >= 6'd15;
-  assign first_token     = window[0][3:0];
+  assign first_token     = first_close ? first_match_low : window[0][3:0];
   assign second_token    = window_padded[first_length][3:0];
   assign first_extended  = first_token == 4'hF;
   assign second_extended = second_token == 4'hF;
 
-  // offset and match extension: the last two or three bytes of each sequence
+  // offset and match extension: the last two or three bytes of each unit
   logic [2:0][7:0] first_end_bytes;
   logic [2:0][7:0] second_end_bytes;
   logic [15:0]     first_offset;
@@ -95,36 +96,37 @@ module token_extract (
 
   // A second match extension byte of 255 means the match goes on. Its command
   // is held back and the scan, which already stands at the next byte, is sent
-  // to the general path (redirect). The scan loop checks the first sequence.
+  // to the general path (redirect). The scan checks the first unit.
   logic second_continues;
 
   assign second_continues = second_extended & (second_end_bytes[2] == 8'hFF);
   assign redirect_offset  = second_offset;
 
   // literal packing
-  logic [1:0]       second_select;
-  logic [31:0][7:0] packed_pair;
+  logic [31:0][7:0] packed_data;
 
-  // the second run starts 4 + first_long + first_extended + second_long bytes after the first ends
-  assign second_select = {1'b0, first_long} + {1'b0, first_extended} + {1'b0, second_long};
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       logic [7:0] first_byte;
       logic [7:0] second_byte;
-      first_byte = first_long ? window[j + 2] : window[j + 1];
-      case (second_select)
-        2'd0:    second_byte = window[j + 4];
-        2'd1:    second_byte = window[j + 5];
-        2'd2:    second_byte = window[j + 6];
+      case (first_shift)
+        3'd0:    first_byte = window[j];
+        3'd1:    first_byte = window[j + 1];
+        3'd2:    first_byte = window[j + 2];
+        default: first_byte = window[j + 4];
+      endcase
+      case (second_shift)
+        3'd0:    second_byte = window[j + 3];
+        3'd1:    second_byte = window[j + 4];
+        3'd2:    second_byte = window[j + 5];
+        3'd3:    second_byte = window[j + 6];
         default: second_byte = window[j + 7];
       endcase
-      packed_pair[j] = (6'(j) < first_literals) ? first_byte : second_byte;
+      packed_data[j] = (6'(j) < first_literals) ? first_byte : second_byte;
     end
   end
 
-  // one item a cycle
-  logic [5:0]       bytes_next;
-  logic [31:0][7:0] data_next;
+  // one step a cycle
   logic [1:0]       commands_next;
   logic [1:0][6:0]  literals_next;
   logic [1:0][15:0] match_next;
@@ -136,10 +138,8 @@ module token_extract (
   logic [1:0]       sequences_next;
 
   always_comb begin
-    bytes_next     = take_bytes;
-    data_next      = packed_pair;
     commands_next  = 2'd0;
-    literals_next  = {7'(first_literals), 7'(first_literals)};
+    literals_next  = {7'(second_literals), first_command_literals};
     match_next     = {second_match_length, first_match_length};
     offset_next    = {second_offset, first_offset};
     last_next      = 2'b00;
@@ -147,8 +147,7 @@ module token_extract (
     error_next     = 3'd0;
     block_next     = 1'b0;
     sequences_next = 2'd0;
-    literals_next[1] = 7'(second_literals);
-    redirect         = 1'b0;
+    redirect       = 1'b0;
 
     if (fast_count != 2'd0) begin
       if ((fast_count == 2'd2) & second_continues) begin
@@ -160,7 +159,6 @@ module token_extract (
         sequences_next = fast_count;
       end
     end else if (slow_valid) begin
-      data_next        = window[31:0];
       commands_next    = {1'b0, slow_command | slow_check};
       literals_next[0] = slow_literals;
       match_next[0]    = slow_match;
@@ -181,7 +179,7 @@ module token_extract (
       out_block     <= 1'b0;
       out_sequences <= 2'd0;
     end else begin
-      out_bytes     <= bytes_next;
+      out_bytes     <= take_bytes;
       out_commands  <= commands_next;
       out_error     <= error_next;
       out_block     <= block_next;
@@ -190,7 +188,7 @@ module token_extract (
   end
 
   always_ff @(posedge clk) begin
-    out_data     <= data_next;
+    out_data     <= packed_data;
     out_literals <= literals_next;
     out_match    <= match_next;
     out_offset   <= offset_next;

@@ -1,4 +1,4 @@
-// Literal byte queue of 128 bytes with the 32 oldest bytes in flip-flops.
+// Literal byte queue of 256 bytes with the 32 oldest bytes in flip-flops.
 // Bytes written in one cycle are counted in lit_count from the second cycle
 // after, because lit_data is taken from the storage as it stood in the cycle
 // before. The next head is read at the read pointer plus the pop, so lit_pop
@@ -18,16 +18,16 @@ module token_literal_queue (
   output logic [7:0]       stored
 );
 
-  logic [127:0][7:0] storage;
-  logic [6:0]        write_pointer;
-  logic [6:0]        read_pointer;
+  logic [255:0][7:0] storage;
+  logic [7:0]        write_pointer;
+  logic [7:0]        read_pointer;
   logic [5:0]        last_commit;
 
   // write at the write pointer
   logic [31:0][7:0] rotated;
   logic [31:0]      keep_mask;
   logic [31:0]      lane_mask;
-  logic [127:0]     byte_write;
+  logic [255:0]     byte_write;
 
   token_rotate #(
     .INPUTS  (32),
@@ -48,17 +48,17 @@ module token_literal_queue (
   assign lane_mask = 32'(({keep_mask, keep_mask} << write_pointer[4:0]) >> 32);
 
   always_comb begin
-    for (int m = 0; m < 128; m++) begin
+    for (int m = 0; m < 256; m++) begin
       logic       wrapped;
-      logic [1:0] group;
+      logic [2:0] group;
       wrapped       = 5'(m) < write_pointer[4:0];
-      group         = write_pointer[6:5] + {1'b0, wrapped};
-      byte_write[m] = lane_mask[m % 32] & (2'(m / 32) == group);
+      group         = write_pointer[7:5] + {2'd0, wrapped};
+      byte_write[m] = lane_mask[m % 32] & (3'(m / 32) == group);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 128; m++) begin
+    for (int m = 0; m < 256; m++) begin
       if (byte_write[m]) begin
         storage[m] <= rotated[m % 32];
       end
@@ -67,16 +67,16 @@ module token_literal_queue (
 
   // Each lane takes the byte after the pop from the row that holds it, and a
   // rotation puts the lanes in stream order.
-  logic [6:0]       read_next;
+  logic [7:0]       read_next;
   logic [31:0][7:0] lane_byte;
   logic [31:0][7:0] front_next;
 
-  assign read_next = read_pointer + {1'b0, lit_pop};
+  assign read_next = read_pointer + {2'd0, lit_pop};
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      logic [1:0] row;
-      row          = read_next[6:5] + {1'b0, 5'(k) < read_next[4:0]};
+      logic [2:0] row;
+      row          = read_next[7:5] + {2'd0, 5'(k) < read_next[4:0]};
       lane_byte[k] = storage[32 * int'(row) + k];
     end
   end
@@ -97,13 +97,13 @@ module token_literal_queue (
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      write_pointer <= 7'd0;
-      read_pointer  <= 7'd0;
+      write_pointer <= 8'd0;
+      read_pointer  <= 8'd0;
       last_commit   <= 6'd0;
       lit_count     <= 8'd0;
       stored        <= 8'd0;
     end else begin
-      write_pointer <= write_pointer + {1'b0, commit_bytes};
+      write_pointer <= write_pointer + {2'd0, commit_bytes};
       read_pointer  <= read_next;
       last_commit   <= commit_bytes;
       lit_count     <= lit_count - {2'd0, lit_pop} + {2'd0, last_commit};

@@ -1,9 +1,10 @@
 // Token parser: compressed blocks in, copy commands and literal bytes out.
 // Beats fill a 64-byte ring, every ring position is decoded speculatively as a
-// possible token, and a scan loop retires up to two short sequences a cycle
-// with two selects on those results, while longer fields take a general path.
-// The extractor packs literal bytes and command fields, and the commit stage
-// checks offsets against the decoded byte count before the queues take them.
+// possible token, and a scan takes one step a cycle: up to two sequences and
+// 32 literal bytes, opening long literal runs and closing them with their
+// match, while rare fields take a general path. The extractor packs literal
+// bytes and command fields, and the commit stage checks offsets against the
+// decoded byte count before the queues take them.
 module token_parser (
   input  logic              clk,
   input  logic              rst,
@@ -94,22 +95,23 @@ module token_parser (
   logic [5:0]       fill;
   logic [6:0]       block_near;
   logic [63:0]      seq_ok;
-  logic [63:0]      seq_wait;
+  logic [63:0]      seq_open;
   logic [63:0][5:0] seq_end;
-  logic [63:0][5:0] seq_literals;
+  logic [63:0][8:0] seq_literals;
+  logic [63:0][5:0] seq_literal_end;
 
   token_predecode u_predecode (
     .clk          (clk),
-    .ring         (ring),
-    .head         (head),
-    .fill         (fill),
-    .fill_after   (fill_after),
-    .block_near   (block_near),
-    .ended        (ended),
-    .seq_ok       (seq_ok),
-    .seq_wait     (seq_wait),
-    .seq_end      (seq_end),
-    .seq_literals (seq_literals)
+    .ring            (ring),
+    .head            (head),
+    .fill            (fill),
+    .fill_after      (fill_after),
+    .block_near      (block_near),
+    .seq_ok          (seq_ok),
+    .seq_open        (seq_open),
+    .seq_end         (seq_end),
+    .seq_literals    (seq_literals),
+    .seq_literal_end (seq_literal_end)
   );
 
   // scan
@@ -118,13 +120,18 @@ module token_parser (
   logic             command_room;
   logic [5:0]       literal_room;
   logic [41:0][7:0] window;
+  logic [5:0]       window_head;
   logic [5:0]       take_bytes;
-  logic [1:0]       fast_count;
+  logic [2:0]       first_shift;
   logic [5:0]       first_literals;
+  logic [2:0]       second_shift;
+  logic [1:0]       fast_count;
+  logic             first_close;
+  logic [3:0]       first_match_low;
+  logic [6:0]       first_command_literals;
   logic [5:0]       second_literals;
   logic [5:0]       first_length;
   logic [5:0]       pair_end;
-  logic [5:0]       window_head;
   logic             slow_valid;
   logic             slow_command;
   logic             slow_check;
@@ -138,43 +145,49 @@ module token_parser (
   logic             slow_sequence;
 
   token_scan u_scan (
-    .clk             (clk),
-    .rst             (rst),
-    .dec_start       (dec_start),
-    .halted          (halted),
-    .redirect        (redirect),
-    .redirect_offset (redirect_offset),
-    .command_room    (command_room),
-    .literal_room    (literal_room),
-    .ring            (ring),
-    .tail            (tail),
-    .ended           (ended),
-    .head            (head),
-    .fill            (fill),
-    .block_near      (block_near),
-    .seq_ok          (seq_ok),
-    .seq_wait        (seq_wait),
-    .seq_end         (seq_end),
-    .seq_literals    (seq_literals),
-    .window          (window),
-    .window_head     (window_head),
-    .take_bytes      (take_bytes),
-    .fast_count      (fast_count),
-    .first_literals  (first_literals),
-    .second_literals (second_literals),
-    .first_length    (first_length),
-    .pair_end        (pair_end),
-    .slow_valid      (slow_valid),
-    .slow_command    (slow_command),
-    .slow_check      (slow_check),
-    .slow_window     (slow_window),
-    .slow_literals   (slow_literals),
-    .slow_match      (slow_match),
-    .slow_offset     (slow_offset),
-    .slow_last       (slow_last),
-    .slow_error      (slow_error),
-    .slow_block      (slow_block),
-    .slow_sequence   (slow_sequence)
+    .clk                    (clk),
+    .rst                    (rst),
+    .dec_start              (dec_start),
+    .halted                 (halted),
+    .redirect               (redirect),
+    .redirect_offset        (redirect_offset),
+    .command_room           (command_room),
+    .literal_room           (literal_room),
+    .ring                   (ring),
+    .tail                   (tail),
+    .ended                  (ended),
+    .head                   (head),
+    .fill                   (fill),
+    .block_near             (block_near),
+    .seq_ok                 (seq_ok),
+    .seq_open               (seq_open),
+    .seq_end                (seq_end),
+    .seq_literals           (seq_literals),
+    .seq_literal_end        (seq_literal_end),
+    .window                 (window),
+    .window_head            (window_head),
+    .take_bytes             (take_bytes),
+    .first_shift            (first_shift),
+    .first_literals         (first_literals),
+    .second_shift           (second_shift),
+    .fast_count             (fast_count),
+    .first_close            (first_close),
+    .first_match_low        (first_match_low),
+    .first_command_literals (first_command_literals),
+    .second_literals        (second_literals),
+    .first_length           (first_length),
+    .pair_end               (pair_end),
+    .slow_valid             (slow_valid),
+    .slow_command           (slow_command),
+    .slow_check             (slow_check),
+    .slow_window            (slow_window),
+    .slow_literals          (slow_literals),
+    .slow_match             (slow_match),
+    .slow_offset            (slow_offset),
+    .slow_last              (slow_last),
+    .slow_error             (slow_error),
+    .slow_block             (slow_block),
+    .slow_sequence          (slow_sequence)
   );
 
   // extract
@@ -191,41 +204,46 @@ module token_parser (
   logic [1:0]       out_sequences;
 
   token_extract u_extract (
-    .clk             (clk),
-    .rst             (rst),
-    .flush           (dec_start | halted),
-    .window          (window),
-    .window_head     (window_head),
-    .take_bytes      (take_bytes),
-    .fast_count      (fast_count),
-    .first_literals  (first_literals),
-    .second_literals (second_literals),
-    .first_length    (first_length),
-    .pair_end        (pair_end),
-    .slow_valid      (slow_valid),
-    .slow_command    (slow_command),
-    .slow_check      (slow_check),
-    .slow_window     (slow_window),
-    .slow_literals   (slow_literals),
-    .slow_match      (slow_match),
-    .slow_offset     (slow_offset),
-    .slow_last       (slow_last),
-    .slow_error      (slow_error),
-    .slow_block      (slow_block),
-    .slow_sequence   (slow_sequence),
-    .redirect        (redirect),
-    .redirect_offset (redirect_offset),
-    .out_bytes       (out_bytes),
-    .out_data        (out_data),
-    .out_commands    (out_commands),
-    .out_literals    (out_literals),
-    .out_match       (out_match),
-    .out_offset      (out_offset),
-    .out_last        (out_last),
-    .out_check       (out_check),
-    .out_error       (out_error),
-    .out_block       (out_block),
-    .out_sequences   (out_sequences)
+    .clk                    (clk),
+    .rst                    (rst),
+    .flush                  (dec_start | halted),
+    .window                 (window),
+    .window_head            (window_head),
+    .take_bytes             (take_bytes),
+    .first_shift            (first_shift),
+    .first_literals         (first_literals),
+    .second_shift           (second_shift),
+    .fast_count             (fast_count),
+    .first_close            (first_close),
+    .first_match_low        (first_match_low),
+    .first_command_literals (first_command_literals),
+    .second_literals        (second_literals),
+    .first_length           (first_length),
+    .pair_end               (pair_end),
+    .slow_valid             (slow_valid),
+    .slow_command           (slow_command),
+    .slow_check             (slow_check),
+    .slow_window            (slow_window),
+    .slow_literals          (slow_literals),
+    .slow_match             (slow_match),
+    .slow_offset            (slow_offset),
+    .slow_last              (slow_last),
+    .slow_error             (slow_error),
+    .slow_block             (slow_block),
+    .slow_sequence          (slow_sequence),
+    .redirect               (redirect),
+    .redirect_offset        (redirect_offset),
+    .out_bytes              (out_bytes),
+    .out_data               (out_data),
+    .out_commands           (out_commands),
+    .out_literals           (out_literals),
+    .out_match              (out_match),
+    .out_offset             (out_offset),
+    .out_last               (out_last),
+    .out_check              (out_check),
+    .out_error              (out_error),
+    .out_block              (out_block),
+    .out_sequences          (out_sequences)
   );
 
   // commit
@@ -309,14 +327,26 @@ module token_parser (
     .used          (commands_used)
   );
 
-  // room for one scan cycle: two commands, and literal bytes up to the free space
+  // Room for one step: two commands, and literal bytes up to the free space.
+  // At most 255 bytes are held, so that lit_count keeps 8 bits. The literal
+  // room is registered a step ahead, so it also leaves out the 32 bytes that
+  // the step in flight may take; the queue is large enough to spare them.
   logic [4:0] commands_pending;
-  logic [8:0] literals_free;
+  logic [9:0] literals_free;
 
   assign commands_pending = commands_used + {3'd0, push_count} + {3'd0, out_commands}
                           + {3'd0, fast_count} + {4'd0, slow_command};
   assign command_room     = commands_pending <= 5'(COMMAND_DEPTH - 2);
-  assign literals_free    = 9'd128 - {1'b0, literals_stored} - {3'd0, out_bytes} - {3'd0, take_bytes};
-  assign literal_room     = (literals_free >= 9'd32) ? 6'd32 : literals_free[5:0];
+  assign literals_free    = 10'd223 - {2'd0, literals_stored} - {4'd0, out_bytes} - {4'd0, take_bytes};
+
+  always_ff @(posedge clk) begin
+    if (rst | dec_start) begin
+      literal_room <= 6'd32;
+    end else if (literals_free[9]) begin
+      literal_room <= 6'd0;
+    end else begin
+      literal_room <= (literals_free >= 10'd32) ? 6'd32 : literals_free[5:0];
+    end
+  end
 
 endmodule

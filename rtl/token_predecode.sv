@@ -1,9 +1,8 @@
 // Speculative sequence decode at every ring position. Assuming a token there,
-// we work out where its sequence ends, whether it lies wholly in the ring and
-// inside the block (ok), and whether waiting for more bytes is worthwhile
-// (wait). Only sequences with at most 32 literals and one extended byte per
-// length qualify, and the scan loop uses the results one cycle later, which is
-// safe because bytes between head and tail never change.
+// we work out whether the whole sequence can be taken now (ok) and whether its
+// header can be taken with some of its literals (open). The scan uses the
+// results one cycle later, which is safe because bytes between head and tail
+// never change and the tail only advances.
 module token_predecode (
   input  logic                 clk,
 
@@ -12,12 +11,12 @@ module token_predecode (
   input  logic [5:0]           fill,
   input  logic [5:0]           fill_after,
   input  logic [6:0]           block_near,
-  input  logic                 ended,
 
   output logic [63:0]          seq_ok,
-  output logic [63:0]          seq_wait,
+  output logic [63:0]          seq_open,
   output logic [63:0][5:0]     seq_end,
-  output logic [63:0][5:0]     seq_literals
+  output logic [63:0][8:0]     seq_literals,
+  output logic [63:0][5:0]     seq_literal_end
 );
 
   // Positions are compared on a line that starts at the head: a position
@@ -45,17 +44,17 @@ module token_predecode (
     logic [7:0]   extension;
     logic         long_literals;
     logic         long_match;
-    logic [5:0]   literals;
+    logic [8:0]   literals;
     logic         short;
     logic [6:0]   length;
     logic [7:0]   header_end;
     logic [7:0]   sequence_end;
     logic         header_seen;
+    logic         header_in_block;
     logic         in_ring;
     logic         in_block;
-    logic         token_in_block;
     logic         ok;
-    logic         wait_more;
+    logic         open;
 
     assign place     = {below_head[i], 6'(i)};
     assign token     = ring[i];
@@ -64,13 +63,11 @@ module token_predecode (
     assign long_literals = token[7:4] == 4'hF;
     assign long_match    = token[3:0] == 4'hF;
 
-    // A run above 32 literals is left to the general path, so the sum needs
-    // only the low five bits of the extension byte.
-    assign literals = long_literals ? 6'd15 + {1'b0, extension[4:0]} : {2'd0, token[7:4]};
+    assign literals = long_literals ? 9'd15 + {1'b0, extension} : {5'd0, token[7:4]};
     assign short    = ~long_literals | (extension <= 8'd17);
 
-    // token, extension, literals, offset and match extension
-    assign length = 7'd3 + {6'd0, long_literals} + {1'b0, literals} + {6'd0, long_match};
+    // token, extension, literals, offset and match extension of a short sequence
+    assign length = 7'd3 + {6'd0, long_literals} + {1'b0, literals[5:0]} + {6'd0, long_match};
 
     assign header_end     = {1'b0, place} + 8'd1 + {7'd0, long_literals};
     assign sequence_end   = {1'b0, place} + {1'b0, length};
@@ -79,18 +76,19 @@ module token_predecode (
     // come with this cycle's beat (fill_after), because the extractor reads it
     // from the window taken in the next cycle. A match extension of 255 is
     // left for the scan and the extractor to find.
-    assign in_ring        = sequence_end <= {1'b0, ring_limit};
-    assign in_block       = sequence_end <= block_limit;
-    assign token_in_block = {1'b0, place} < block_limit;
+    assign in_ring         = sequence_end <= {1'b0, ring_limit};
+    assign in_block        = sequence_end <= block_limit;
+    assign header_in_block = header_end <= block_limit;
 
     assign ok        = header_seen & short & in_ring & in_block;
-    assign wait_more = ~ended & token_in_block & (~header_seen | (short & in_block & ~in_ring));
+    assign open      = header_seen & header_in_block & ~(long_literals & (extension == 8'hFF));
 
     always_ff @(posedge clk) begin
-      seq_ok[i]       <= ok;
-      seq_wait[i]     <= wait_more;
-      seq_end[i]      <= sequence_end[5:0];
-      seq_literals[i] <= literals;
+      seq_ok[i]          <= ok;
+      seq_open[i]        <= open;
+      seq_end[i]         <= sequence_end[5:0];
+      seq_literals[i]    <= literals;
+      seq_literal_end[i] <= header_end[5:0] + literals[5:0];
     end
   end
 

@@ -142,12 +142,81 @@ def mix_wide(rng, count):
     return out
 
 
+def mix_long(rng, count):
+    out = []
+    for _ in range(count):
+        literal_count = rng.randint(500, 3000) if rng.random() < 0.1 else rng.randint(14, 300)
+        out.append((literal_count, rng.choice([4, 5, rng.randint(4, 40), rng.randint(250, 600)])))
+    return out
+
+
 MIXES = {
+    "long": mix_long,
     "geometric": mix_geometric,
     "alternating": mix_alternating,
     "fifteen": mix_fifteen,
     "wide": mix_wide,
 }
+
+
+def input_rate_streams(rng):
+    """(name, stream, stored blocks, compressed blocks) for the input-rate runs."""
+    streams = []
+    for literal_count, match, target in ((33, 8, 16384), (200, 5, 16384), (200, 4, 16384), (16, 4, 8192),
+                                         (31, 4, 8192), (64, 4, 8192), (255, 4, 8192)):
+        stream = Stream()
+        blocks = 0
+        while stream.decoded < target:
+            compressed_block(rng, stream, [(literal_count, match)] * 80 + [(rng.randint(0, 20), 0)])
+            blocks += 1
+        streams.append(("runs_%d_%d" % (literal_count, match), stream, 0, blocks))
+    stream = Stream()
+    blocks = 0
+    while stream.decoded < 8192:
+        compressed_block(rng, stream, [(rng.randint(16, 255), 4) for _ in range(20)] + [(0, 0)])
+        blocks += 1
+    streams.append(("runs_16_255", stream, 0, blocks))
+    for name, low, high, target in (("stored_small", 1, 64, 4096), ("stored_large", 1000, 8000, 20000)):
+        stream = Stream()
+        blocks = 0
+        while stream.decoded < target:
+            stored_block(rng, stream, rng.randint(low, high))
+            blocks += 1
+        streams.append((name, stream, blocks, 0))
+    stream = Stream()
+    blocks = 0
+    while stream.decoded < 8192:
+        compressed_block(rng, stream, [(rng.randint(1, 300), 0)])
+        blocks += 1
+    streams.append(("literal_only", stream, 0, blocks))
+    for literal_count in (4096, 16384, 65536):
+        stream = Stream()
+        compressed_block(rng, stream, [(literal_count, 0)])
+        compressed_block(rng, stream, [(literal_count, 0)])
+        streams.append(("literal_only_%d" % literal_count, stream, 0, 2))
+    for literal_count in (300, 1000):
+        stream = Stream()
+        blocks = 0
+        while stream.decoded < 32768:
+            compressed_block(rng, stream, [(literal_count, 4)] * 15 + [(rng.randint(0, 20), 0)])
+            blocks += 1
+        streams.append(("runs_%d_4" % literal_count, stream, 0, blocks))
+    return streams
+
+
+def overrun_cases(rng):
+    """Literal runs declared longer than their block, followed by a good block."""
+    cases = []
+    for literal_count, over in ((20, 1), (20, 10), (20, 19), (200, 1), (200, 10), (200, 50)):
+        for _ in range(2):
+            stream = Stream()
+            stored_block(rng, stream, 40)
+            literals = random_bytes(rng, literal_count)
+            body = encode_last(literals)[:-over]
+            stream.data += size_word(len(body), False) + body
+            compressed_block(rng, stream, [(rng.randint(0, 40), rng.randint(4, 40)), (5, 0)])
+            cases.append(("overrun_%d_%d" % (literal_count, over), stream.data))
+    return cases
 
 
 def build_packet(rng, mix, sequences_per_block, blocks, stored_share=0.0, empty_share=0.0):
@@ -211,33 +280,33 @@ class Result:
 
 
 def reference(data):
-    """Parse a packet in stream order, as the parser must."""
+    """Parse a packet in stream order, as the parser must.
+
+    The parser cuts literal runs and stored blocks into literal-only commands
+    where its ring fill happens to fall, so commands are compared merged: the
+    literal count of every literal-only command is added to the next command
+    that has a match, or to the packet's last command."""
     res = Result()
     pos = 0
     end = len(data)
     decoded = 0
-    final_command = None
+    pending = 0
 
-    def emit(literals, match, offset):
-        nonlocal decoded, final_command
-        res.commands.append([len(literals), match, offset, 0])
-        res.literals += literals
-        decoded += len(literals) + match
-        final_command = None
+    def literals(run):
+        nonlocal decoded, pending
+        res.literals += run
+        decoded += len(run)
+        pending += len(run)
 
-    def literal_chunks(run, keep_last):
-        """Emit 64-byte literal-only commands, returning the remainder."""
-        while len(run) > 64 or (not keep_last and len(run) >= 64):
-            emit(run[:64], 0, 0)
-            run = run[64:]
-        return run
+    def emit(match, offset):
+        nonlocal decoded, pending
+        res.commands.append([pending, match, offset, 0])
+        decoded += match
+        pending = 0
 
     while True:
         if pos == end:
-            if final_command is not None and final_command == len(res.commands) - 1:
-                res.commands[-1][3] = 1
-            else:
-                res.commands.append([0, 0, 0, 1])
+            res.commands.append([pending, 0, 0, 1])
             return res
         if end - pos < 4:
             res.error = 4
@@ -248,16 +317,13 @@ def reference(data):
         block_end = pos + size
         if size == 0:
             res.blocks += 1
-            final_command = None
             continue
         if word >> 31:
             if block_end > end:
-                literal_chunks(data[pos:end], False)
+                literals(data[pos:end])
                 res.error = 4
                 return res
-            rest = literal_chunks(data[pos:block_end], True)
-            emit(rest, 0, 0)
-            final_command = len(res.commands) - 1
+            literals(data[pos:block_end])
             pos = block_end
             res.blocks += 1
             continue
@@ -288,17 +354,12 @@ def reference(data):
                 res.error = 3
                 return res
             if pos + literal_count > end:
-                literal_chunks(data[pos:end], False)
+                literals(data[pos:end])
                 res.error = 4
                 return res
-            run = literal_chunks(data[pos:pos + literal_count], True)
+            literals(data[pos:pos + literal_count])
             pos += literal_count
             if pos == block_end:
-                if run:
-                    emit(run, 0, 0)
-                    final_command = len(res.commands) - 1
-                else:
-                    final_command = None
                 res.sequences += 1
                 res.blocks += 1
                 break
@@ -313,7 +374,7 @@ def reference(data):
             if offset == 0:
                 res.error = 1
                 return res
-            if offset > decoded + len(run):
+            if offset > decoded:
                 res.error = 2
                 return res
             match = (token & 15) + 4
@@ -329,12 +390,11 @@ def reference(data):
                     pos += 1
                     match += value
                     if match > 65535:
-                        emit(run, 65535, offset)
-                        run = bytearray()
+                        emit(65535, offset)
                         match -= 65535
                     if value != 255:
                         break
-            emit(run, match, offset)
+            emit(match, offset)
             res.sequences += 1
 
 
@@ -369,11 +429,11 @@ def split_beats(rng, data, mode):
     return lines
 
 
-def write_case(out, name, kind, pop, gaps, data, res, beat_lines):
+def write_case(out, name, kind, pop, gaps, data, res, beat_lines, bubbles=-1):
     literal_lines = [res.literals[k:k + 64].hex() for k in range(0, len(res.literals), 64)]
-    out.append("case %s %d %d %d %d %d %d %d %d %d %d %d" % (
+    out.append("case %s %d %d %d %d %d %d %d %d %d %d %d %d" % (
         name, kind, pop, gaps, len(beat_lines), len(res.commands), len(res.literals),
-        len(literal_lines), res.error, res.blocks, res.sequences, len(data)))
+        len(literal_lines), res.error, res.blocks, res.sequences, len(data), bubbles))
     out.extend(beat_lines)
     for lit, match, offset, last in res.commands:
         out.append("%d %d %d %d" % (lit, match, offset, last))
@@ -398,7 +458,20 @@ def main():
             assert res.error == 0
             write_case(out, "perf_" + mix, KIND_DECODE, POP_ALL, BEATS_FULL, stream.data, res,
                        split_beats(rng, stream.data, BEATS_FULL))
+        # literal-heavy and stored streams must go at the input rate, with at
+        # most one bubble a stored block and two a compressed block
+        for name, stream, stored, compressed in input_rate_streams(rng):
+            res = reference(stream.data)
+            assert res.error == 0
+            write_case(out, "perf_" + name, KIND_DECODE, POP_ALL, BEATS_FULL, stream.data, res,
+                       split_beats(rng, stream.data, BEATS_FULL), stored + 2 * compressed)
     else:
+        for name, data in overrun_cases(rng):
+            res = reference(data)
+            assert res.error == 3, (name, res.error)
+            gaps = rng.choice([BEATS_FULL, BEATS_RANDOM])
+            write_case(out, name, KIND_DECODE, rng.choice([POP_ALL, POP_RANDOM]), gaps, data, res,
+                       split_beats(rng, data, gaps))
         for index in range(args.cases):
             r = rng.random()
             mix = rng.choice(list(MIXES))

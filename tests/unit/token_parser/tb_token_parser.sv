@@ -80,6 +80,7 @@ module tb_token_parser;
   int         expected_blocks;
   int         expected_sequences;
   int         input_bytes;
+  int         bubbles_allowed;
   beat_t      beats[$];
   command_t   commands[$];
   logic [7:0] literals[$];
@@ -105,10 +106,10 @@ module tb_token_parser;
     beats.delete();
     commands.delete();
     literals.delete();
-    got = $fscanf(file, "case %s %d %d %d %d %d %d %d %d %d %d %d\n", case_name, case_kind,
+    got = $fscanf(file, "case %s %d %d %d %d %d %d %d %d %d %d %d %d\n", case_name, case_kind,
                   pop_mode, gap_mode, beat_count, command_count, literal_count, literal_lines,
-                  expected_error, expected_blocks, expected_sequences, input_bytes);
-    if (got != 12) begin
+                  expected_error, expected_blocks, expected_sequences, input_bytes, bubbles_allowed);
+    if (got != 13) begin
       return 1'b0;
     end
     for (int k = 0; k < beat_count; k++) begin
@@ -143,6 +144,8 @@ module tb_token_parser;
   int command_index;
   int literal_index;
   int popped_literal_lengths;
+  int merged_literals;
+  int bubbles;
   bit last_taken;
   bit error_seen;
   bit aborting;
@@ -163,6 +166,8 @@ module tb_token_parser;
     command_index          = 0;
     literal_index          = 0;
     popped_literal_lengths = 0;
+    merged_literals        = 0;
+    bubbles                = 0;
     last_taken             = 1'b0;
     error_seen             = 1'b0;
     aborting               = 1'b0;
@@ -258,23 +263,16 @@ module tb_token_parser;
       aborted   = 1'b1;
     end
 
-    // command heads
+    // command heads: field limits; the contents are compared when popped
     shown_literals = 0;
     for (int k = 0; k < 2; k++) begin
       if (k < int'(cmd_count)) begin
-        int idx;
-        idx = command_index + k;
         shown_literals += int'(cmd_lit_len[k]);
-        if (idx >= commands.size()) begin
-          fail($sformatf("command %0d shown, only %0d expected", idx, commands.size()));
-        end else if (int'(cmd_lit_len[k]) != commands[idx].lit ||
-                     int'(cmd_match_len[k]) != commands[idx].match ||
-                     (commands[idx].match != 0 && int'(cmd_offset[k]) != commands[idx].offset) ||
-                     (int'(cmd_last[k]) != commands[idx].last && expected_error == 0)) begin
-          fail($sformatf("command %0d is (%0d, %0d, %0d, %0d), expected (%0d, %0d, %0d, %0d)", idx,
-                         cmd_lit_len[k], cmd_match_len[k], cmd_offset[k], cmd_last[k],
-                         commands[idx].lit, commands[idx].match, commands[idx].offset,
-                         commands[idx].last));
+        if (cmd_lit_len[k] > 7'd64) begin
+          fail($sformatf("command with %0d literal bytes", cmd_lit_len[k]));
+        end
+        if (cmd_lit_len[k] == 7'd0 && cmd_match_len[k] == 16'd0 && !cmd_last[k]) begin
+          fail("empty command that is not the last");
         end
       end
     end
@@ -297,8 +295,8 @@ module tb_token_parser;
     if (!aborted && literal_index + int'(lit_count) < popped_literal_lengths + shown_literals) begin
       fail("a command is shown before its literal bytes");
     end
-    if (lit_count > 8'd128) begin
-      fail("lit_count above 128");
+    if (lit_count == 8'd255 && dut.u_literals.stored != 8'd255) begin
+      fail("lit_count at 255 with fewer bytes stored");
     end
 
     // input handshake rules
@@ -340,13 +338,27 @@ module tb_token_parser;
         $display("%0t %s pop (%0d, %0d, %0d, %0d)", $time, case_name, cmd_lit_len[k], cmd_match_len[k],
                  cmd_offset[k], cmd_last[k]);
       end
-      if (command_index < commands.size()) begin
-        popped_literal_lengths += commands[command_index].lit;
-        if (commands[command_index].last != 0 && int'(cmd_last[k]) != 0) begin
+      popped_literal_lengths += int'(cmd_lit_len[k]);
+      merged_literals        += int'(cmd_lit_len[k]);
+      // literal-only commands are merged into the next command with a match or the last one
+      if (cmd_match_len[k] != 16'd0 || cmd_last[k]) begin
+        if (command_index >= commands.size()) begin
+          fail($sformatf("command %0d popped, only %0d expected", command_index, commands.size()));
+        end else if (merged_literals != commands[command_index].lit ||
+                     int'(cmd_match_len[k]) != commands[command_index].match ||
+                     (commands[command_index].match != 0 && int'(cmd_offset[k]) != commands[command_index].offset) ||
+                     (int'(cmd_last[k]) != commands[command_index].last && expected_error == 0)) begin
+          fail($sformatf("command %0d is (%0d, %0d, %0d, %0d) merged, expected (%0d, %0d, %0d, %0d)",
+                         command_index, merged_literals, cmd_match_len[k], cmd_offset[k], cmd_last[k],
+                         commands[command_index].lit, commands[command_index].match,
+                         commands[command_index].offset, commands[command_index].last));
+        end
+        if (command_index < commands.size() && commands[command_index].last != 0 && cmd_last[k]) begin
           end_cycle = cycle;
         end
+        command_index++;
+        merged_literals = 0;
       end
-      command_index++;
       idle = 0;
     end
     literal_index += pop_literals;
@@ -390,6 +402,9 @@ module tb_token_parser;
       cmp_tlast = 1'($urandom());
     end
     taken = offer & cmp_tready;
+    if (offer && !cmp_tready && first_beat_cycle >= 0 && !last_taken) begin
+      bubbles++;
+    end
     if (taken) begin
       if (first_beat_cycle < 0) begin
         first_beat_cycle = cycle;
@@ -416,8 +431,10 @@ module tb_token_parser;
 
   // events seen over the run
   int seen_redirect;
-  int seen_cut;
-  int seen_tight;
+  int seen_pair;
+  int seen_open;
+  int seen_close;
+  int seen_last;
   int seen_general;
   int seen_wait;
   int seen_error[8];
@@ -426,11 +443,14 @@ module tb_token_parser;
   always @(posedge clk) begin
     if (!rst) begin
       seen_redirect += int'(dut.u_extract.redirect);
-      seen_cut      += int'(dut.u_scan.take_first && dut.u_scan.second_ok && !dut.u_scan.second_fits);
-      seen_tight    += int'(dut.u_scan.take_first && !dut.u_scan.literal_room[5]);
+      seen_pair     += int'(dut.u_scan.whole_second);
+      seen_open     += int'(dut.u_scan.open_first | dut.u_scan.open_second);
+      seen_close    += int'(dut.u_scan.close_go);
+      seen_last     += int'(dut.u_scan.open_last);
       seen_general  += int'(dut.u_scan.mode != 4'd2 && dut.u_scan.mode != 4'd1 && dut.u_scan.mode > 4'd0 &&
-                            dut.u_scan.mode < 4'd10);
-      seen_wait     += int'(dut.u_scan.fast_mode && !dut.u_scan.first_ok && dut.u_scan.first_wait);
+                            dut.u_scan.mode < 4'd10 && !dut.u_scan.close_go);
+      seen_wait     += int'(dut.u_scan.mode == 4'd2 && dut.u_scan.ready && dut.u_scan.first_wait &&
+                            !dut.u_scan.whole_first && !dut.u_scan.open_first);
       seen_drain    += int'(drain_busy);
       if (dec_error) begin
         seen_error[dec_error_code]++;
@@ -441,7 +461,7 @@ module tb_token_parser;
   // the room rule must never let a write overrun bytes still held
   always @(posedge clk) begin
     if (!rst && !dut.u_literals.clear) begin
-      if (int'(dut.u_literals.stored) + int'(dut.u_literals.commit_bytes) > 128 + int'(lit_pop)) begin
+      if (int'(dut.u_literals.stored) + int'(dut.u_literals.commit_bytes) > 255 + int'(lit_pop)) begin
         fail($sformatf("literal queue overrun: %0d bytes written over %0d held, %0d popped",
                        dut.u_literals.commit_bytes, dut.u_literals.stored, lit_pop));
       end
@@ -449,25 +469,18 @@ module tb_token_parser;
   end
 
   // where scan cycles go, for the throughput runs
-  int tally[16];
+  int tally[8];
 
   always @(posedge clk) begin
     if (profile) begin
-      if (dut.u_scan.take_first && dut.u_scan.second_ok && !dut.u_scan.second_fits) tally[0]++;
-      if (!dut.u_scan.command_room || !dut.u_scan.literal_room[5]) tally[1]++;
-      else if (dut.u_scan.mode != 4'd2) tally[2]++;
-      else if (dut.u_scan.settle) tally[3]++;
-      else if (dut.u_scan.take_second) tally[4]++;
-      else if (dut.u_scan.take_first) tally[5]++;
-      else if (dut.u_scan.first_wait) tally[6]++;
-      else tally[7]++;
-      if (dut.u_scan.mode == 4'd3) tally[8]++;
-      if (dut.u_scan.mode == 4'd5) tally[9]++;
-      if (dut.u_scan.mode == 4'd6) tally[10]++;
-      if (dut.u_scan.fill < 6'd20) tally[11]++;
-      if (dut.cmp_tready && dut.cmp_tvalid) tally[12]++;
-      if (!dut.cmp_tready && dut.cmp_tvalid) tally[13]++;
-      if (dut.u_ring.beat_valid && !dut.u_ring.beat_pop) tally[14]++;
+      if (dut.u_scan.whole_first || dut.u_scan.open_first) tally[0]++;
+      else if (dut.u_scan.close_go) tally[1]++;
+      else if (dut.u_scan.mode == 4'd1) tally[2]++;
+      else if (dut.u_scan.mode == 4'd5 || dut.u_scan.mode == 4'd9) tally[3]++;
+      else if (dut.u_scan.mode != 4'd2) tally[4]++;
+      else tally[5]++;
+      if (dut.u_scan.whole_second || dut.u_scan.open_second) tally[6]++;
+      if (dut.u_ring.beat_valid && !dut.u_ring.beat_pop) tally[7]++;
     end
   end
 
@@ -504,21 +517,23 @@ module tb_token_parser;
       run_case();
       if (case_name.substr(0, 4) == "perf_") begin
         total_cycles = last_beat_cycle - first_beat_cycle + 1;
-        $display("PERF %s input_bytes %0d beats_cycles %0d bytes_per_cycle %.2f sequences %0d sequences_per_cycle %.3f decode_cycles %0d",
+        $display("PERF %s input_bytes %0d beats_cycles %0d bytes_per_cycle %.2f sequences %0d sequences_per_cycle %.3f decode_cycles %0d bubbles %0d",
                  case_name, input_bytes, total_cycles, real'(input_bytes) / real'(total_cycles),
-                 sequences_seen, real'(sequences_seen) / real'(total_cycles), end_cycle - start_cycle);
+                 sequences_seen, real'(sequences_seen) / real'(total_cycles), end_cycle - start_cycle, bubbles);
+        if (bubbles_allowed >= 0 && bubbles > bubbles_allowed) begin
+          fail($sformatf("%0d input bubbles, %0d allowed", bubbles, bubbles_allowed));
+        end
         if (profile) begin
-          $display("  cut %0d room %0d general %0d settle %0d two %0d one %0d wait %0d other %0d | header %0d literals %0d offset %0d lowfill %0d | accepted %0d refused %0d ringfull %0d",
-                   tally[0], tally[1], tally[2], tally[3], tally[4], tally[5], tally[6], tally[7],
-                   tally[8], tally[9], tally[10], tally[11], tally[12], tally[13], tally[14]);
-          for (int k = 0; k < 16; k++) tally[k] = 0;
+          $display("  token %0d close %0d size %0d run %0d general %0d idle %0d | second %0d ring_full %0d",
+                   tally[0], tally[1], tally[2], tally[3], tally[4], tally[5], tally[6], tally[7]);
+          for (int k = 0; k < 8; k++) tally[k] = 0;
         end
       end
     end
     $fclose(file);
-    $display("EVENTS redirect %0d cut %0d tight %0d general_cycles %0d wait_cycles %0d drain_cycles %0d errors 1:%0d 2:%0d 3:%0d 4:%0d",
-             seen_redirect, seen_cut, seen_tight, seen_general, seen_wait, seen_drain, seen_error[1], seen_error[2],
-             seen_error[3], seen_error[4]);
+    $display("EVENTS redirect %0d pair %0d open %0d close %0d open_last %0d general_cycles %0d wait_cycles %0d drain_cycles %0d errors 1:%0d 2:%0d 3:%0d 4:%0d",
+             seen_redirect, seen_pair, seen_open, seen_close, seen_last, seen_general, seen_wait, seen_drain,
+             seen_error[1], seen_error[2], seen_error[3], seen_error[4]);
     if (failures == 0) begin
       $display("PASS %0d cases", cases_run);
     end else begin
