@@ -167,11 +167,14 @@ run that covers it. Bench runs are named by their plusargs (``test=...``).
      - The group at a constant offset of 1 to 9 decodes at 12.15 to 12.18
        (15.97 at 9), because each B that reads its own chunk waits.
      - serious
-     - Not fixed. A repeat of B's source bytes from its own chunk would add a
-       32-way byte select to the assembly path, the copy engine's longest.
-       Listed in the specification with its figure.
-     - ``test=offsets``, R2-3 at offsets 1 to 31; copy engine unit bench, case
-       ``short`` (byte by byte).
+     - Fixed. Both matches of a chunk may repeat bytes of the chunk, and the
+       lane control registers a source for every chunk byte, so the assembly
+       stage keeps one select a byte. B waits only when it reaches bytes that
+       A repeats at another offset. The group gives 19.69 or more at every
+       offset from 1 to 31.
+     - ``test=offsets``, R2-3 at offsets 1 to 31; copy engine unit bench, cases
+       ``short`` and ``repeat`` (byte by byte) and ``nearby`` (floor on every
+       decode).
    * - R3-7
      - Two commands a chunk give (1, 4) streams 10 bytes a cycle and (0, 4)
        streams 8, against the rule that every stream not bank-bound reaches 16.

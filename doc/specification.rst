@@ -346,8 +346,8 @@ commands: the rest of the head command (A) and, where it fits, the next one
 (B). Literal bytes come from the literal queue. Match bytes come from the
 window through row-pair reads or a read-ahead buffer when the SRAM holds them,
 and otherwise from the ring of rows not yet written, the partial row and the
-previous chunk. An offset below 32 repeats the last *d* bytes. Full rows are
-written through the ring, and at the end of the decode the last partial row is
+previous chunk. An offset below 32 repeats the last *d* bytes, which may lie
+in the chunk being assembled. Full rows are written through the ring, and at the end of the decode the last partial row is
 merged with the SRAM row (read, merge, write) before ``copy_done``.
 
 The copy engine reports ``out_bytes`` (6 bits), the bytes produced in each
@@ -359,11 +359,13 @@ stage       cycle        work
 ==========  ===========  ==================================================================
 plan        *P*          cut the chunk, choose row sources and banks, read ahead, write
 request     *P* + 1      row-pair reads and the row write reach the banks
-control     *P* + 2      rows of each window matched to the halves of their row pair
+control     *P* + 2      rows of each window matched to the halves of their row pair; the
+                         position of each chunk byte in its match modulo the offset
 arrival     *P* + 3      read data arrives; each window lane takes its byte from a row
-                         pair, the ring or the partial row; the read-ahead buffer loads
-assembly    *P* + 4      previous chunk forwarded, windows rotated, literals merged, partial
-                         row and ring updated, ``out_bytes``
+                         pair, the ring or the partial row; the read-ahead buffer loads;
+                         the source of each chunk byte is chosen
+assembly    *P* + 4      previous chunk forwarded, windows rotated, each chunk byte takes
+                         its source, partial row and ring updated, ``out_bytes``
 ==========  ===========  ==================================================================
 
 =====================  ===================================  ==============================================
@@ -385,14 +387,12 @@ With A's literal bytes *l* and its remaining length *n* (literals and match),
 the planner cuts the chunk as follows.
 
 #. *l* >= 32: 32 literal bytes of A.
-#. A has literals, a match at an offset *d* below 32, and *n* > *d*: A's
-   literals alone, because the repeat would read them in the same chunk.
 #. *n* > 32: 32 bytes of A.
 #. Otherwise all *n* bytes of A, then B's literals as far as they fit. B's
    match starts in this chunk when all its literals fit with room left, it
-   reads no byte of this chunk, and a row source for it is found under the
-   bank rules below. It then takes as many match bytes as fit. Otherwise B's
-   match waits and B becomes A in the next chunk.
+   reads no byte that A repeats at another offset, and a row source for it is
+   found under the bank rules below. It then takes as many match bytes as
+   fit. Otherwise B's match waits and B becomes A in the next chunk.
 
 B has *l*\ :sub:`B` literals and a match of *m*\ :sub:`B` bytes at offset
 *d*\ :sub:`B`. Its last match byte sits at *q* + *n* + *l*\ :sub:`B` +
@@ -400,12 +400,49 @@ B has *l*\ :sub:`B` literals and a match of *m*\ :sub:`B` bytes at offset
 a byte of this chunk exactly when *d*\ :sub:`B` < 32 and *n* + *l*\ :sub:`B` +
 *m*\ :sub:`B` - 1 >= *d*\ :sub:`B`. The test takes B's whole match, also the
 part that falls in later chunks, so that it does not depend on how many match
-bytes fit. For example (1, 4) and (1, 4) at offset 7 give *n* = 5 and 5 + 1 +
-4 - 1 = 9 >= 7, so B's match waits, and a (1, 4) followed by a (1, 180) waits at
-every offset below 32. With an offset of 32 or more no byte of the chunk can be
-read.
+bytes fit. With an offset of 32 or more no byte of the chunk can be read.
+
+A repeats bytes of the chunk when its offset *d* is below 32 and its last
+match byte in the chunk lies *d* or more bytes after the chunk start. Such a
+B waits only when A does so at an offset other than B's. For example (1, 4)
+and (1, 4) at offset 7 give *n* = 5 and 5 + 1 + 4 - 1 = 9 >= 7, so B reads
+the chunk, and A's last match byte at chunk byte 4 lies before byte 7, so A
+repeats nothing and B's match starts. The same pair at offset 3 has A repeat
+its own literal at chunk byte 4, and B starts because its offset is A's. A
+(1, 4) at offset 3 followed by a (1, 4) at offset 5 makes B wait.
 
 A chunk therefore holds at most two commands.
+
+Byte sources
+^^^^^^^^^^^^
+
+Every chunk byte is a literal, a window byte of A, a window byte of B or
+unused. A window byte is one that lies before the chunk, and A's window
+bytes take chunk positions below A's match end and B's the positions above,
+so a chunk position names both the byte and its window. A match byte at
+chunk byte *j* with offset *d* repeats byte *j* - *d*. When that lies in the
+chunk and is itself a byte of the same match, it is followed back by *d*
+again, which gives the closed form below for a match that starts at chunk
+byte *e*, with *r* = (*j* - *e*) mod *d* and *t* = *e* - *d* + *r*.
+
+- *t* < 0: window byte *e* + *r* of the match.
+- *t* >= 0: chunk byte *t*, which lies before the match. For A it is one of
+  A's literals. For B it is a literal, a window byte of A, or a byte that A
+  repeats, which happens only when both offsets are equal and then takes
+  A's source for *j*.
+
+With an offset of 32 or more, match byte *j* is window byte *j*. The lane
+control finds *r* for both matches in the control stage (a table of *u* mod
+*d* for *u* from 0 to 31, shifted up by *e*), and *t* and the source in the
+arrival stage, each a register stage on its own. The assembly stage then
+selects, for chunk byte *j*, one of the 2(*j* + 1) literals and window bytes
+at positions 0 to *j*, and rotates the chunk into lanes.
+
+For example, (1, 4) and (1, 4) at offset 3, with literals ``x`` and ``y``,
+start a chunk after the bytes ``a b c``. A's match at chunk bytes 1 to 4
+gives ``b c x b`` (window bytes 1 and 2, literal 0, window byte 1). B's
+literal ``y`` is chunk byte 5, and its match at chunk bytes 6 to 9 reads
+bytes 3, 4, 5 and 3 again, which gives ``x b y x``.
 
 Row sources
 ^^^^^^^^^^^
@@ -517,6 +554,12 @@ fetches the first (1, 4) of the next group. Simulation of these rules gives 16.1
 to 16.7 bytes a cycle over twelve random draws and 17.0 on the testbench's
 draw, against 15.3 without the read-ahead.
 
+The same group at a constant offset of 1 to 31. Every byte of it repeats
+bytes of the chunk or of the chunk before, so no SRAM row is read. Each chunk
+holds two (1, 4) sequences, and the (1, 180) fills the chunk of the fifteenth
+(1, 4) and five more, so the group again takes 13 chunks for 256 bytes. The
+testbench gives 19.69 to 19.80 bytes a cycle at offsets 1 to 31.
+
 Short chunks that remain
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -524,8 +567,7 @@ Short chunks that remain
 cause                                             effect                              typical stream
 ================================================  ==================================  =================================
 two commands a chunk                              the chunk ends after B              sequences of under 16 bytes
-A's literals before a repeat that reads them      a chunk of A's literals             literals, then offsets 1 to 31
-B's offset reaches bytes of the same chunk        B's match moves to the next chunk   short offsets after short A
+B reaches bytes that A repeats at another offset  B's match moves to the next chunk   mixed offsets below 32
 B's rows on another line of a bank of A's pair,   B's match moves to the next chunk   sources clustered on one bank
 not in the buffer
 forced write meets both of A's pairs              no chunk in this cycle              eight rows pending
@@ -536,14 +578,9 @@ Two commands a chunk means that a stream of sequences averaging *L* output
 bytes gets at most 2*L* bytes a cycle, 16 at *L* = 8, and only when every chunk
 holds two of them.
 
-The wait of a B that reads its own chunk keeps fifteen (1, 4) and one (1, 180)
-at a constant offset of 1 to 9 below 16. Each (1, 4) then shares a chunk only
-with the next literal, which gives 12.1 to 12.2 bytes a cycle at offsets 1 to
-8 and 15.97 at 9 by simulation of these rules (18.2 to 18.3 from 10 to 31). The
-cure is a repeat of the last *d*\ :sub:`B` bytes before B's match taken from
-the chunk itself, after A's merge. That is a 32-way byte select behind the
-merge on the assembly path, the copy engine's longest, and this design does
-not have it.
+A B that reaches bytes which A repeats at another offset would need a second
+repeat behind the first in the assembly stage, so it waits. Constant offsets
+and offsets of 32 or more never meet this case.
 
 Streams bound by one bank
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -570,22 +607,23 @@ two of them in bank 0, and reads 31 lines of bank 0, so it needs at least 33
 cycles of bank 0 and decodes at most 512 / 33 = 15.5 bytes a cycle under any
 scheduler.
 
-This design takes 41 cycles a group when the (1, 356) repeats bytes at an
+This design takes 40 cycles a group when the (1, 356) repeats bytes at an
 offset of 1 to 16, as in the testbench:
 
-- one chunk with the last 4 bytes of the previous long match and the first
+- one chunk with the last 9 bytes of the previous long match and the first
   (1, 4), which was read ahead during the long match,
 - one chunk with the second and third (1, 4), the second read ahead in the
   chunk before,
 - 28 chunks for the fourth to the 31st (1, 4), because each B reads another
   line of bank 0 and waits (the last of them carries the long sequence's
-  literal, whose match reads the same chunk),
-- 11 chunks of 32 bytes of the long match.
+  literal and its first 27 match bytes, which repeat bytes of the same
+  chunk),
+- 10 chunks of 32 bytes of the long match.
 
-That is 12.5 bytes a cycle. Bank 0's two rows wait through the short part and
+That is 12.8 bytes a cycle. Bank 0's two rows wait through the short part and
 are written during the long match, and with rows completing about every six
 cycles in the short part at most about six rows are pending, so no write is
-forced. If a read-ahead finds its banks busy a group takes 42 cycles, and each
+forced. If a read-ahead finds its banks busy a group takes 41 cycles, and each
 forced write adds one. The floor for the testbench is 44 cycles a group, 512 /
 44 = 11.6 bytes a cycle, counted over the groups. A (1, 356) that reads the
 SRAM instead adds at most one cycle a group.
@@ -595,7 +633,7 @@ most consecutive matches read different lines of one bank and the read-ahead
 rarely finds free banks, B waits in most chunks. The group above with each
 offset drawn from 256*k* + 32 to 256*k* + 40 gives 15.2 to 15.6 bytes a cycle
 by simulation of these rules, and the bank-defeating group leaves bank 0 idle in
-8 of the 11 cycles of its long match. A read-ahead of several rows, filled
+most of the 11 cycles of its long match. A read-ahead of several rows, filled
 while a long match leaves banks idle and fed by a command queue that sees about
 ten commands, would lift both toward their bounds. This design reads ahead one
 row pair only.
@@ -721,8 +759,13 @@ Timing
    queued commands carry their source positions and bank masks from intake,
    and the bank choice works on one-hot masks of eight banks, so the loop is a
    few levels of compare and select behind the 18-bit position adders. After
-   placement at SS its longest paths arrive at about 0.83 ns and end 17 to 19 ps
-   inside the required time. Figures that rest on the SRAM views are estimates.
+   placement at SS its longest paths arrive at about 0.83 ns and end 23 to 25 ps
+   inside the required time. The assembly stage forwards the previous chunk,
+   rotates the windows, selects each chunk byte from up to 64 literals and
+   window bytes and rotates the chunk into lanes. Its selects come from
+   registers, because the source of every chunk byte is worked out in the two
+   stages before it, and its endpoints end 31 ps or more inside the required
+   time after placement. Figures that rest on the SRAM views are estimates.
 
 Decode throughput
 -----------------

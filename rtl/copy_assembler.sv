@@ -1,7 +1,8 @@
 // Assembly stage of the copy engine. The two match windows, with the bytes
-// of the previous chunk forwarded into them, are rotated into chunk order,
-// a short offset is repeated, and the literals and matches are merged and
-// rotated into lanes. The result updates the accumulator of the partial row
+// of the previous chunk forwarded into them, are rotated into chunk order.
+// Each chunk byte then takes the literal or window byte that the lane control
+// chose for it, which repeats short offsets, and the chunk is rotated into
+// lanes. The result updates the accumulator of the partial row
 // and, when a row completes, one slot of the ring of rows that wait for their
 // write and stay readable for forwarding until the SRAM can serve them.
 module copy_assembler #(
@@ -17,10 +18,10 @@ module copy_assembler #(
   input  logic [5:0]                       build_size,
   input  logic [1:0][31:0]                 build_previous,
   input  logic [1:0][3:0][4:0]             build_rotate,
-  input  logic [31:0]                      build_period,
-  input  logic [5:0]                       build_lit_end_a,
+  input  logic [31:0]                      build_literal,
+  input  logic [31:0]                      build_window,
+  input  logic [31:0][4:0]                 build_index,
   input  logic [5:0]                       build_match_end_a,
-  input  logic [5:0]                       build_lit_end_b,
   input  logic [4:0]                       build_lane,
   input  logic                             build_complete,
   input  logic [$clog2(RING_ROWS)-1:0]     build_slot,
@@ -88,21 +89,11 @@ module copy_assembler #(
   logic [31:0][7:0] chunk_lanes_q;
   logic [31:0][7:0] acc;
 
-  // byte roles in chunk order and the lanes of the chunk
-  logic [31:0] literal_bytes;
-  logic [31:0] match_a_bytes;
-  logic [31:0] match_b_bytes;
+  // lanes of the chunk
   logic [31:0] size_bound;
   logic [31:0] chunk_lanes;
 
   always_comb begin
-    for (int index = 0; index < 32; index++) begin
-      logic [5:0] position;
-      position = 6'(index);
-      literal_bytes[index] = (position < build_lit_end_a) || (position >= build_match_end_a && position < build_lit_end_b);
-      match_a_bytes[index] = (position >= build_lit_end_a) && (position < build_match_end_a);
-      match_b_bytes[index] = (position >= build_lit_end_b) && (position < build_size);
-    end
     for (int index = 0; index < 32; index++) begin
       size_bound[index] = build_valid && (6'(index) < build_size);
     end
@@ -123,40 +114,35 @@ module copy_assembler #(
     end
   end
 
-  // Short offsets repeat the first period bytes of window A. Byte j takes
-  // byte j mod period, so each (j, source) pair is selected by the OR of the
-  // one-hot period bits that map j onto it. Bit 0 means no repeat.
-  function automatic logic [31:0] period_mask(input int index, input int source_index);
-    logic [31:0] mask;
-    mask = '0;
-    for (int period = 0; period < 32; period++) begin
-      if (period == 0 || period > index) begin
-        mask[period] = (source_index == index);
-      end
-      else begin
-        mask[period] = (index % period == source_index);
-      end
-    end
-    return mask;
-  endfunction
+  // window bytes in chunk order: A's below A's match end, B's above
+  logic [31:0][7:0] window_byte;
 
-  // merge in chunk order, with the byte roles folded into the selects
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      window_byte[index] = (6'(index) < build_match_end_a) ? aligned[0][index] : aligned[1][index];
+    end
+  end
+
+  // merge in chunk order: byte j takes a byte at or below j
   logic [31:0][7:0] chunk;
 
   for (genvar index = 0; index < 32; index++) begin : g_merge
-    logic [index:0][7:0] term;
+    logic [index:0] take_window;
+    logic [index:0] take_literal;
 
-    for (genvar source_index = 0; source_index <= index; source_index++) begin : g_source
-      localparam logic [31:0] MASK = period_mask(index, source_index);
-
-      assign term[source_index] = {8{match_a_bytes[index] && ((build_period & MASK) != 32'd0)}} & aligned[0][source_index];
+    always_comb begin
+      for (int source_index = 0; source_index <= index; source_index++) begin
+        take_window[source_index]  = build_window[index] && (build_index[index] == 5'(source_index));
+        take_literal[source_index] = build_literal[index] && (build_index[index] == 5'(source_index));
+      end
     end
 
     always_comb begin
-      chunk[index] = ({8{literal_bytes[index]}} & literal[index])
-                   | ({8{match_b_bytes[index]}} & aligned[1][index]);
+      chunk[index] = 8'd0;
       for (int source_index = 0; source_index <= index; source_index++) begin
-        chunk[index] = chunk[index] | term[source_index];
+        chunk[index] = chunk[index]
+                     | ({8{take_window[source_index]}} & window_byte[source_index])
+                     | ({8{take_literal[source_index]}} & literal[source_index]);
       end
     end
   end

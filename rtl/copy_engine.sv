@@ -53,7 +53,8 @@ module copy_engine (
   logic [5:0]           plan_lit_a;
   logic [5:0]           plan_match_a;
   logic [5:0]           plan_lit_b;
-  logic [4:0]           plan_period;
+  logic [4:0]           plan_offset_a;
+  logic [4:0]           plan_offset_b;
   logic [1:0][17:0]     plan_start;
   logic [1:0][5:0]      plan_sram_end;
   logic [1:0][5:0]      plan_forward_end;
@@ -88,7 +89,8 @@ module copy_engine (
     .plan_lit_a       (plan_lit_a),
     .plan_match_a     (plan_match_a),
     .plan_lit_b       (plan_lit_b),
-    .plan_period      (plan_period),
+    .plan_offset_a    (plan_offset_a),
+    .plan_offset_b    (plan_offset_b),
     .plan_start       (plan_start),
     .plan_sram_end    (plan_sram_end),
     .plan_forward_end (plan_forward_end),
@@ -122,10 +124,10 @@ module copy_engine (
   logic                      build_fill;
   logic [5:0]                build_size;
   logic [1:0][3:0][4:0]      build_rotate;
-  logic [31:0]               build_period;
-  logic [5:0]                build_lit_end_a;
+  logic [31:0]               build_literal;
+  logic [31:0]               build_window;
+  logic [31:0][4:0]          build_index;
   logic [5:0]                build_match_end_a;
-  logic [5:0]                build_lit_end_b;
   logic [4:0]                build_lane;
   logic                      build_complete;
   logic [SLOT_BITS-1:0]      build_slot;
@@ -144,7 +146,8 @@ module copy_engine (
     .plan_lit_a         (plan_lit_a),
     .plan_match_a       (plan_match_a),
     .plan_lit_b         (plan_lit_b),
-    .plan_period        (plan_period),
+    .plan_offset_a      (plan_offset_a),
+    .plan_offset_b      (plan_offset_b),
     .plan_start         (plan_start),
     .plan_sram_end      (plan_sram_end),
     .plan_forward_end   (plan_forward_end),
@@ -168,10 +171,10 @@ module copy_engine (
     .build_fill         (build_fill),
     .build_size         (build_size),
     .build_rotate       (build_rotate),
-    .build_period       (build_period),
-    .build_lit_end_a    (build_lit_end_a),
+    .build_literal      (build_literal),
+    .build_window       (build_window),
+    .build_index        (build_index),
     .build_match_end_a  (build_match_end_a),
-    .build_lit_end_b    (build_lit_end_b),
     .build_lane         (build_lane),
     .build_complete     (build_complete),
     .build_slot         (build_slot)
@@ -252,10 +255,10 @@ module copy_engine (
     .build_size        (build_size),
     .build_previous    (build_previous),
     .build_rotate      (build_rotate),
-    .build_period      (build_period),
-    .build_lit_end_a   (build_lit_end_a),
+    .build_literal     (build_literal),
+    .build_window      (build_window),
+    .build_index       (build_index),
     .build_match_end_a (build_match_end_a),
-    .build_lit_end_b   (build_lit_end_b),
     .build_lane        (build_lane),
     .build_complete    (build_complete),
     .build_slot        (build_slot),

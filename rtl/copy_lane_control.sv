@@ -4,7 +4,10 @@
 // source (own read, A's read or the read-ahead buffer) and the bounds of the
 // bytes the SRAM and the unwritten rows can serve. Here the rows of each
 // window are matched to the halves of its row pair and to the ring slots, and
-// the compact fields are carried to the arrival and assembly stages.
+// the compact fields are carried to the arrival and assembly stages. In the
+// same stages each chunk byte gets its source for the assembly stage: a
+// literal or a window byte of the chunk, with short offsets followed back
+// through the chunk to the byte that they repeat.
 module copy_lane_control #(
   parameter int RING_ROWS = 4
 ) (
@@ -20,7 +23,8 @@ module copy_lane_control #(
   input  logic [5:0]        plan_lit_a,
   input  logic [5:0]        plan_match_a,
   input  logic [5:0]        plan_lit_b,
-  input  logic [4:0]        plan_period,
+  input  logic [4:0]        plan_offset_a,
+  input  logic [4:0]        plan_offset_b,
   input  logic [1:0][17:0]  plan_start,
   input  logic [1:0][5:0]   plan_sram_end,
   input  logic [1:0][5:0]   plan_forward_end,
@@ -48,10 +52,10 @@ module copy_lane_control #(
   output logic                             build_fill,
   output logic [5:0]                       build_size,
   output logic [1:0][3:0][4:0]             build_rotate,
-  output logic [31:0]                      build_period,
-  output logic [5:0]                       build_lit_end_a,
+  output logic [31:0]                      build_literal,
+  output logic [31:0]                      build_window,
+  output logic [31:0][4:0]                 build_index,
   output logic [5:0]                       build_match_end_a,
-  output logic [5:0]                       build_lit_end_b,
   output logic [4:0]                       build_lane,
   output logic                             build_complete,
   output logic [$clog2(RING_ROWS)-1:0]     build_slot
@@ -67,6 +71,33 @@ module copy_lane_control #(
     else begin
       row_slot[$clog2(RING_ROWS + 1)'(row[SLOT_BITS-1:0])] = 1'b1;
     end
+  endfunction
+
+  // Position of each chunk byte within a match that starts at chunk byte
+  // start, modulo its offset. An offset of 0 stands for 32 or more, where
+  // nothing repeats.
+  function automatic logic [31:0][4:0] residue(input logic [5:0] start, input logic [4:0] offset);
+    logic [31:0][4:0] sawtooth;
+    logic [31:0][4:0] result;
+    for (int index = 0; index < 32; index++) begin
+      sawtooth[index] = 5'(index);
+    end
+    for (int period = 1; period < 32; period++) begin
+      if (offset == 5'(period)) begin
+        for (int index = 0; index < 32; index++) begin
+          sawtooth[index] = 5'(index % period);
+        end
+      end
+    end
+    result = sawtooth;
+    for (int level = 0; level < 5; level++) begin
+      if (start[level]) begin
+        for (int index = 31; index >= 0; index--) begin
+          result[index] = (index >= (1 << level)) ? result[index - (1 << level)] : 5'd0;
+        end
+      end
+    end
+    return result;
   endfunction
 
   // stage 1: rows of the windows
@@ -86,7 +117,8 @@ module copy_lane_control #(
   logic [5:0]       s1_lit_end_a;
   logic [5:0]       s1_match_end_a;
   logic [5:0]       s1_lit_end_b;
-  logic [4:0]       s1_period;
+  logic [4:0]       s1_offset_a;
+  logic [4:0]       s1_offset_b;
   logic [4:0]       s1_lane;
   logic             s1_complete;
   logic [SLOT_BITS-1:0] s1_slot;
@@ -133,7 +165,8 @@ module copy_lane_control #(
     s1_lit_end_a   <= plan_lit_a;
     s1_match_end_a <= plan_lit_a + plan_match_a;
     s1_lit_end_b   <= plan_lit_a + plan_match_a + plan_lit_b;
-    s1_period      <= plan_period;
+    s1_offset_a    <= plan_offset_a;
+    s1_offset_b    <= plan_offset_b;
     s1_lane        <= plan_pos[4:0];
     s1_complete    <= plan_complete;
     s1_slot        <= plan_pos[5 + SLOT_BITS - 1:5];
@@ -147,7 +180,12 @@ module copy_lane_control #(
   logic [5:0]       s2_lit_end_a;
   logic [5:0]       s2_match_end_a;
   logic [5:0]       s2_lit_end_b;
-  logic [4:0]       s2_period;
+  logic [4:0]       s2_offset_a;
+  logic [4:0]       s2_offset_b;
+  logic [6:0]       s2_base_a;
+  logic [6:0]       s2_base_b;
+  logic [31:0][4:0] s2_residue_a;
+  logic [31:0][4:0] s2_residue_b;
   logic [4:0]       s2_lane;
   logic             s2_complete;
   logic [SLOT_BITS-1:0] s2_slot;
@@ -179,10 +217,100 @@ module copy_lane_control #(
     s2_lit_end_a       <= s1_lit_end_a;
     s2_match_end_a     <= s1_match_end_a;
     s2_lit_end_b       <= s1_lit_end_b;
-    s2_period          <= s1_period;
+    s2_offset_a        <= s1_offset_a;
+    s2_offset_b        <= s1_offset_b;
+    s2_base_a          <= 7'(s1_lit_end_a) - 7'(s1_offset_a);
+    s2_base_b          <= 7'(s1_lit_end_b) - 7'(s1_offset_b);
+    s2_residue_a       <= residue(s1_lit_end_a, s1_offset_a);
+    s2_residue_b       <= residue(s1_lit_end_b, s1_offset_b);
     s2_lane            <= s1_lane;
     s2_complete        <= s1_complete;
     s2_slot            <= s1_slot;
+  end
+
+  // Byte sources. A match byte at offset d reads the byte d before it, and
+  // when that lies in the chunk it is followed back again, so it ends on a
+  // literal, a byte of A before the chunk or a byte of B before the chunk.
+  // A window byte is named by its chunk position, which also tells the
+  // window: A's below A's match end, B's above it. B reaches bytes that A
+  // repeats only at A's own offset, and then it shares A's result.
+  logic [31:0]      byte_literal;
+  logic [31:0]      byte_window;
+  logic [31:0][4:0] byte_index;
+  logic             a_reach;
+
+  assign a_reach = (s2_offset_a != 5'd0) && (s2_match_end_a > 6'(s2_offset_a));
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      logic [5:0] position;
+      logic [6:0] a_back;
+      logic [6:0] b_back;
+      logic       a_literal;
+      logic [4:0] a_index;
+      position = 6'(index);
+
+      // A: back to A's literals or the bytes before the chunk
+      a_back = s2_base_a + 7'(s2_residue_a[index]);
+      if (s2_offset_a == 5'd0) begin
+        a_literal = 1'b0;
+        a_index   = 5'(index);
+      end
+      else if (!a_back[6]) begin
+        a_literal = 1'b1;
+        a_index   = a_back[4:0];
+      end
+      else begin
+        a_literal = 1'b0;
+        a_index   = 5'(s2_lit_end_a) + s2_residue_a[index];
+      end
+
+      b_back = s2_base_b + 7'(s2_residue_b[index]);
+
+      // roles
+      if (position < s2_lit_end_a || (position >= s2_match_end_a && position < s2_lit_end_b)) begin
+        byte_literal[index] = 1'b1;
+        byte_window[index]  = 1'b0;
+        byte_index[index]   = 5'(index);
+      end
+      else if (position < s2_match_end_a) begin
+        byte_literal[index] = a_literal;
+        byte_window[index]  = !a_literal;
+        byte_index[index]   = a_index;
+      end
+      else if (position >= s2_size) begin
+        byte_literal[index] = 1'b0;
+        byte_window[index]  = 1'b0;
+        byte_index[index]   = 5'(index);
+      end
+      else if (s2_offset_b == 5'd0) begin
+        byte_literal[index] = 1'b0;
+        byte_window[index]  = 1'b1;
+        byte_index[index]   = 5'(index);
+      end
+
+      // B: back to the bytes before the chunk, a literal or a byte of A
+      else if (b_back[6]) begin
+        byte_literal[index] = 1'b0;
+        byte_window[index]  = 1'b1;
+        byte_index[index]   = 5'(s2_lit_end_b) + s2_residue_b[index];
+      end
+      else if (b_back[5:0] >= s2_match_end_a || b_back[5:0] < s2_lit_end_a) begin
+        byte_literal[index] = 1'b1;
+        byte_window[index]  = 1'b0;
+        byte_index[index]   = b_back[4:0];
+      end
+      else if (a_reach) begin
+        byte_literal[index] = a_literal;
+        byte_window[index]  = !a_literal;
+        byte_index[index]   = a_index;
+      end
+      else begin
+        byte_literal[index] = 1'b0;
+        byte_window[index]  = 1'b1;
+        byte_index[index]   = b_back[4:0];
+      end
+    end
   end
 
   // stage 3: assembly controls
@@ -201,10 +329,10 @@ module copy_lane_control #(
     for (int window = 0; window < 2; window++) begin
       build_rotate[window] <= {4{s2_rotate[window]}};
     end
-    build_period      <= 32'd1 << s2_period;
-    build_lit_end_a   <= s2_lit_end_a;
+    build_literal     <= byte_literal;
+    build_window      <= byte_window;
+    build_index       <= byte_index;
     build_match_end_a <= s2_match_end_a;
-    build_lit_end_b   <= s2_lit_end_b;
     build_lane        <= s2_lane;
     build_complete    <= s2_complete;
     build_slot        <= s2_slot;

@@ -33,7 +33,8 @@ module copy_planner #(
   output logic [5:0]        plan_lit_a,
   output logic [5:0]        plan_match_a,
   output logic [5:0]        plan_lit_b,
-  output logic [4:0]        plan_period,
+  output logic [4:0]        plan_offset_a,
+  output logic [4:0]        plan_offset_b,
   output logic [1:0][17:0]  plan_start,
   output logic [1:0][5:0]   plan_sram_end,
   output logic [1:0][5:0]   plan_forward_end,
@@ -255,7 +256,7 @@ module copy_planner #(
   logic [5:0]  a_rest_size;
   logic        a_has_match;
   logic        a_near;
-  logic        a_split;
+  logic        a_reach;
   logic        a_match_here;
   logic        a_repeat;
   logic        a_read;
@@ -266,11 +267,11 @@ module copy_planner #(
   assign a_rest_size   = a_rest_small ? a_rest[5:0] : 6'd32;
   assign a_has_match   = (a_rest != 18'(a_lit));
   assign a_near        = (a_offset < 17'd32);
-  assign a_split       = (a_lit != 7'd0) && !a_lit_full && a_has_match && a_near && (a_rest_size > a_offset[5:0]);
-  assign a_match_here  = !a_lit_full && a_has_match && !a_split;
+  assign a_reach       = a_has_match && a_near && (a_rest_size > a_offset[5:0]);
+  assign a_match_here  = !a_lit_full && a_has_match;
   assign a_repeat      = a_match_here && (a_lit == 7'd0) && a_near;
   assign a_read        = a_valid && a_match_here && before_written(a_source[17:5], written_rows);
-  assign a_done        = !a_lit_full && !a_split && a_rest_small;
+  assign a_done        = !a_lit_full && a_rest_small;
   assign a_lit_here    = a_lit_full ? 6'd32 : a_lit[5:0];
   assign a_match_count = a_match_here ? (a_rest_size - a_lit[5:0]) : 6'd0;
 
@@ -283,6 +284,7 @@ module copy_planner #(
   logic [5:0]  b_match_room;
   logic [5:0]  b_match_fit;
   logic        b_same_chunk;
+  logic        b_repeat_ok;
   logic        b_read;
   logic        b_want;
   logic        b_match_ok;
@@ -297,7 +299,11 @@ module copy_planner #(
   assign b_match_fit  = (b_match < 16'(b_match_room)) ? b_match[5:0] : b_match_room;
   assign b_same_chunk = queue[0].offset_small && (a_rest_size >= queue[0].gap);
   assign b_read       = before_written(queue[0].source[17:5], written_rows);
-  assign b_want       = b_valid && (b_lit < 7'(room)) && (b_match != 16'd0) && !b_same_chunk;
+  assign b_want       = b_valid && (b_lit < 7'(room)) && (b_match != 16'd0) && (!b_same_chunk || b_repeat_ok);
+
+  // B may repeat bytes of its own chunk unless they include bytes that A
+  // repeats at another offset, which would need a second repeat stage.
+  assign b_repeat_ok  = !a_reach || (a_offset[4:0] == queue[0].offset[4:0]);
 
   // Bank choice. A match takes its pair from the read-ahead buffer, from A's
   // read when B's rows lie in it, or from a read of its own, which may take a
@@ -462,10 +468,7 @@ module copy_planner #(
   // Sizes and positions with and without the match of B are formed side by
   // side, so that the B decision only drives the final selects.
   always_comb begin
-    if (a_split) begin
-      size_base = a_lit[5:0];
-    end
-    else if (a_lit_full || !a_rest_small) begin
+    if (a_lit_full || !a_rest_small) begin
       size_base = 6'd32;
     end
     else begin
@@ -528,7 +531,6 @@ module copy_planner #(
   // Every next value of A and its flags are formed from registers alone, so
   // the chunk decision only drives the final select.
   logic [17:0] a_rest_less_32;
-  logic [17:0] a_rest_less_lit;
   logic [17:0] a_source_on;
   logic [17:0] b_total;
   logic [17:0] b_source_on;
@@ -536,7 +538,6 @@ module copy_planner #(
   logic        b_lit_over;
 
   assign a_rest_less_32  = a_rest - 18'd32;
-  assign a_rest_less_lit = a_rest - 18'(a_lit);
   assign a_source_on     = a_source + 18'(6'd32 - a_lit[5:0]);
   assign b_total         = 18'(queue[0].length) + 18'(a_rest_size);
   assign b_source_on     = queue[0].source + 18'(b_match_room);
@@ -554,12 +555,6 @@ module copy_planner #(
         a_rest       <= a_rest_less_32;
         a_lit_full   <= (a_lit >= 7'd64);
         a_rest_small <= (a_rest <= 18'd64);
-      end
-      else if (a_split) begin
-        a_lit        <= 7'd0;
-        a_rest       <= a_rest_less_lit;
-        a_lit_full   <= 1'b0;
-        a_rest_small <= (a_rest <= 18'(a_lit) + 18'd32);
       end
       else if (!a_rest_small) begin
         a_lit        <= 7'd0;
@@ -811,7 +806,8 @@ module copy_planner #(
     plan_lit_a        <= a_lit_here;
     plan_match_a      <= a_match_count;
     plan_lit_b        <= b_valid ? b_lit_here : 6'd0;
-    plan_period       <= a_repeat ? a_offset[4:0] : 5'd0;
+    plan_offset_a     <= (a_match_here && a_near) ? a_offset[4:0] : 5'd0;
+    plan_offset_b     <= queue[0].offset_small ? queue[0].offset[4:0] : 5'd0;
     plan_start        <= window_start;
     plan_sram_end     <= sram_end;
     plan_forward_end  <= forward_end;

@@ -173,3 +173,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (router)
      - 105,299
      - stage-margins
+   * - copy engine: repeats of bytes of the chunk for both matches (worktree on 2a8756a)
+     - detailed placement
+     - +23.0
+     - 0
+     - -7.9
+     - not routed
+     - not routed
+     - 120,147 (105,426 synthesized)
+     - decode-copy-offsets

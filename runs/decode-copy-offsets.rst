@@ -85,3 +85,73 @@ measured 16.97), for groups and pairs at offsets 1 to 31 checked byte by byte,
 and for a read-ahead row seen again after the 18-bit position wraps. A copy of
 the planner without the tag clear fails that last case (row 8,254 differs),
 and a floor of 33 fails the floor check.
+
+Second attempt
+--------------
+
+The group at a constant offset of 1 to 9 stayed below 16 because a B whose
+match reads bytes of its own chunk waited, and because A's literals went alone
+when A's repeat read them. We now let both matches repeat bytes of the chunk
+being assembled. The lane control follows each match byte back by its offset
+until it lands on a literal or on a byte before the chunk, in two register
+stages (the position modulo the offset, then the source), and registers a
+source per chunk byte. The assembly stage then selects each chunk byte from
+the literals and window bytes at or below its position, which takes the place
+of the old repeat of window A. B still waits when it reaches bytes that A
+repeats at another offset. The worktree is 2a8756a with the changed
+``rtl/copy_planner.sv``, ``rtl/copy_lane_control.sv``,
+``rtl/copy_assembler.sv`` and ``rtl/copy_engine.sv``, and the testbench of
+that commit. Figures are ``DEC_BYTES / DEC_CYCLES`` from ``make bench``.
+
+====================================================  =========  =========
+testbench section (bytes a cycle)                     before     after
+====================================================  =========  =========
+R2-3 at offsets 1 to 8, lowest                        12.15      19.69
+R2-3 at offset 9                                      15.97      19.73
+R2-3 at offsets 10 to 31, lowest                      18.24      19.71
+overlap at offsets 1 to 31, lowest                    28.19      31.21
+(1,4) and (1,180) at offsets 6 to 31, lowest          26.43      30.82
+(1,4) at offsets 7 to 9 (not held)                    5.01       10.12
+R2-3 at offsets 256k+32 to 256k+40                    15.63      15.63
+bank defeat (bound 15.58, floor 11.6)                 11.68      11.92
+workload                                              20.42      21.24
+====================================================  =========  =========
+
+No section of the twelve runs decoded fewer bytes a cycle than before, and the
+same nine runs pass. ``test=offsets`` now fails only on the 256*k* + 32 to 40
+section, and ``test=alternating`` and ``test=lengths`` fail on the parser's
+sections as before. The rehash takes 14,979 cycles and the lookup latency is
+11 cycles, as before.
+
+``make synth place NUM_CORES=2`` gave the following. A second form of the
+assembly merge, in which each chunk position carried its one source so that
+the select had half the inputs, synthesized smaller but placed at -8.9 ps,
+with its worst endpoints in the planner and the match finder rather than in
+the assembly stage. It was dropped under the rule that a change must leave
+at least +5 ps at placement.
+
+==========================================  =========  ===========  ===========
+run                                         before     merge kept   merge dropped
+==========================================  =========  ===========  ===========
+cells after synthesis                       95,946     105,426      101,739
+registers                                   17,512     18,041       18,067
+logic cells after placement                 107,527    120,147      113,601
+setup WNS at placement (ps)                 +15.4      +23.0        -8.9
+hold WNS at placement (ps)                  -13.2      -7.9         +1.4
+==========================================  =========  ===========  ===========
+
+The worst copy-engine endpoints of the kept form are planner registers
+(``queue[245]`` +23.0 ps, ``queue[346]`` +24.0 ps, ``queue[347]`` +25.3 ps),
+and the first assembly endpoint in the list is ``write_data[201]`` at
++31.4 ps. The extra cells come from the wider merge and from 529 registers of
+the lane control.
+
+The unit bench of the copy engine gained a case ``repeat`` (short offsets with
+random literal and match lengths, at one offset, at two alternating offsets
+and mixed, 82 decodes checked byte by byte) and a case ``nearby`` (the group at
+each offset from 1 to 31) with a floor of 19.0 bytes a cycle on every decode.
+All cases pass, and ``nearby`` gives 19.66 over its decodes. A floor of 21.0
+fails that check.
+
+The 256*k* + 32 to 40 section and the bank-defeating group were not worked on
+in this attempt. They still need a read-ahead deeper than one row pair.

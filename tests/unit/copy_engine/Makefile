@@ -26,8 +26,10 @@ RUN_FLAGS := +verilator+seed+$(SEED) +verilator+rand+reset+2
 # one read, and offsets from 256k + 32 to 256k + 64 need the read-ahead
 OFFSETS_FLOOR   := 1900
 CLUSTERED_FLOOR := 1600
+# every decode of fifteen (1,4) and one (1,180) at offsets 1 to 31
+NEARBY_FLOOR    := 1900
 
-CASES := directed random geometric alternating groups long offsets clustered aliasing short
+CASES := directed random geometric alternating groups long offsets clustered aliasing short repeat nearby
 
 .PHONY: all run build cases throughput abort corrupt floor
 
@@ -63,6 +65,7 @@ throughput: build cases
 	done
 	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(OFFSETS_FLOOR) +case=$(BUILD)/cases/offsets +name=offsets
 	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(CLUSTERED_FLOOR) +case=$(BUILD)/cases/clustered +name=clustered
+	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +decode_floor=$(NEARBY_FLOOR) +case=$(BUILD)/cases/nearby +name=nearby
 
 # each long decode is first aborted part way, then run in full
 abort: build cases
@@ -77,3 +80,4 @@ corrupt: build cases
 # the floor check must fail on a floor that no decode reaches
 floor: build cases
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +floor=3300 +case=$(BUILD)/cases/offsets +name=floor
+	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +decode_floor=2100 +case=$(BUILD)/cases/nearby +name=decode-floor

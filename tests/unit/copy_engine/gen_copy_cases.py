@@ -236,6 +236,54 @@ def workload_short(rng, size):
     return decodes
 
 
+def workload_repeat(rng, size):
+    """Short offsets that reach into the chunk being assembled: runs of short
+    sequences at one offset, then at two offsets that alternate, and random
+    mixes of literal lengths, match lengths and offsets below 32."""
+    decodes = []
+    for offset in range(1, 32):
+        dec = Decode(rng)
+        dec.add(rng.randint(1, 40), 0, 1)
+        while len(dec.out) < size:
+            dec.add(rng.randint(0, 6), rng.randint(1, 12), offset)
+        dec.finish()
+        decodes.append(dec)
+    for offset in range(1, 32):
+        other = rng.randint(1, 31)
+        dec = Decode(rng)
+        dec.add(40, 0, 1)
+        index = 0
+        while len(dec.out) < size:
+            dec.add(rng.randint(0, 3), rng.randint(1, 8), offset if index % 2 == 0 else other)
+            index += 1
+        dec.finish()
+        decodes.append(dec)
+    for _ in range(20):
+        dec = Decode(rng)
+        dec.add(rng.randint(1, 64), 0, 1)
+        while len(dec.out) < size:
+            dec.add(rng.choice([0, 1, 2, rng.randint(0, 30)]), rng.choice([1, 2, 4, rng.randint(1, 40)]), rng.randint(1, 31))
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
+def workload_nearby(rng, size):
+    """Fifteen (1,4) and one (1,180) at each constant offset from 1 to 31,
+    with a lead of one literal run only, so that the group sets the figure."""
+    decodes = []
+    for offset in range(1, 32):
+        dec = Decode(rng)
+        dec.add(32, 0, 1)
+        index = 0
+        while len(dec.out) < 32 + size:
+            dec.add(1, 180 if index % 16 == 15 else 4, offset)
+            index += 1
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
 def workload_clustered(rng, size, count):
     """Offsets drawn from 256k + 32 to 256k + 64, so most pairs of sequences
     read different lines of one bank."""
@@ -301,7 +349,7 @@ def write_case(folder, decodes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["geometric", "alternating", "groups", "directed", "random",
-                                         "offsets", "clustered", "aliasing", "short"])
+                                         "offsets", "clustered", "aliasing", "short", "repeat", "nearby"])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--size", type=int, default=150000)
@@ -322,6 +370,10 @@ def main():
         decodes = workload_clustered(rng, 16384, 4)
     elif args.case == "short":
         decodes = workload_short(rng, 2048)
+    elif args.case == "repeat":
+        decodes = workload_repeat(rng, 3000)
+    elif args.case == "nearby":
+        decodes = workload_nearby(rng, 4096)
     elif args.case == "aliasing":
         decodes = workload_aliasing(rng)
     else:

@@ -28,6 +28,7 @@ module tb_copy_engine;
   int    abort_mode;
   int    seed;
   int    floor;
+  int    decode_floor;
 
   // engine and window
   logic              dec_start;
@@ -241,9 +242,9 @@ module tb_copy_engine;
   // plan trace for debugging
   always @(posedge clk) begin
     if ($test$plusargs("trace") && u_copy.u_planner.plan_valid) begin
-      $display("%0d plan pos %0d size %0d litA %0d mA %0d litB %0d startA %0d startB %0d period %0d rd %b rowA %0d rowB %0d prev row %0d fill %0d",
+      $display("%0d plan pos %0d size %0d litA %0d mA %0d litB %0d startA %0d startB %0d offsets %0d %0d rd %b rowA %0d rowB %0d prev row %0d fill %0d",
                cycle, u_copy.plan_pos, u_copy.plan_size, u_copy.plan_lit_a, u_copy.plan_match_a, u_copy.plan_lit_b,
-               u_copy.plan_start[0], u_copy.plan_start[1], u_copy.plan_period, win_rd_en,
+               u_copy.plan_start[0], u_copy.plan_start[1], u_copy.plan_offset_a, u_copy.plan_offset_b, win_rd_en,
                u_copy.plan_row_a, u_copy.plan_row_b, u_copy.plan_prev_row, u_copy.plan_fill);
     end
   end
@@ -441,6 +442,9 @@ module tb_copy_engine;
     corrupt   = $test$plusargs("corrupt") ? 1 : 0;
     abort_mode = $test$plusargs("abort") ? 1 : 0;
     // lowest throughput in hundredths of a byte a cycle, 0 for none
+    if (!$value$plusargs("decode_floor=%d", decode_floor)) begin
+      decode_floor = 0;
+    end
     if (!$value$plusargs("floor=%d", floor)) begin
       floor = 0;
     end
@@ -545,6 +549,11 @@ module tb_copy_engine;
         sum_cycles += last_cycle - first_cycle + 1;
         $display("decode %0d: %0d bytes in %0d cycles, %0.2f bytes a cycle", decode, out_total,
                  last_cycle - first_cycle + 1, real'(out_total) / real'(last_cycle - first_cycle + 1));
+        if (decode_floor != 0 && longint'(out_total) * 100 < longint'(decode_floor) * longint'(last_cycle - first_cycle + 1)) begin
+          $error("decode %0d: %0.2f bytes a cycle is below the floor of %0.2f", decode,
+                 real'(out_total) / real'(last_cycle - first_cycle + 1), real'(decode_floor) / 100.0);
+          errors++;
+        end
       end
       if (errors == errors_before) begin
         passed++;
