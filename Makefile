@@ -111,7 +111,7 @@ $(PICTURE): $(STAMPS)/picture
 place: $(RESULTS)/3_place.odb $(PICTURE)
 
 # clock tree: SRAM clock pins on the register tree, constraints again, setup and hold repair
-CTS_SCRIPTS := $(addprefix flow/scripts/,cts_setup.tcl post_cts.tcl slvt_share.tcl stage_report.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,cts_setup.tcl post_cts.tcl slvt_share.tcl sram_inputs.tcl stage_report.tcl)
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(RESULTS)/3_place.odb flow/config.mk $(RC_TABLE) $(CTS_SCRIPTS) $(CONSTRAINTS),$(NUM_CORES))
@@ -124,7 +124,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # routing: global route and its repair, antennas, detailed route, filler cells
-ROUTE_SCRIPTS := $(addprefix flow/scripts/,grt_setup.tcl post_grt.tcl route_opens.tcl slvt_share.tcl stage_report.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,grt_setup.tcl post_grt.tcl route_opens.tcl slvt_share.tcl sram_inputs.tcl stage_report.tcl)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(RC_TABLE) $(ROUTE_SCRIPTS),$(NUM_CORES))
@@ -137,7 +137,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 route: $(RESULTS)/5_route.odb
 
 # final: extraction and reports, the DEF and netlist, and the GDS merged from the routed database
-FINAL_SCRIPTS := $(addprefix flow/scripts/,final_setup.tcl slvt_share.tcl stage_report.tcl)
+FINAL_SCRIPTS := $(addprefix flow/scripts/,final_setup.tcl slvt_share.tcl sram_inputs.tcl stage_report.tcl)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(RC_TABLE) $(FINAL_SCRIPTS),)

@@ -862,6 +862,14 @@ Stage margins
    global route  hold    28,673      +0.2    -0.9    -1.6    -18.0   1
    ============  ======  ==========  ======  ======  ======  ======  ======
 
+Hold
+   Sign-off must show at least 6 ps of hold slack at FF, beyond the 8 ps of
+   hold uncertainty. The block keeps it for integration, because flat timing
+   at a top level has read a block's hold 4 to 6 ps worse than the block
+   alone on this kit. The flow repairs hold to 14 ps at the clock tree and at
+   global route. With 10 ps the routed flow read 5.7 ps and sign-off 2.3 ps,
+   so about 8 ps is lost on the way to sign-off.
+
 Floorplan
 ---------
 
@@ -919,7 +927,12 @@ is split over the notch's two inner edges. The power grid has M1 rails, straps
 on the lower layers over and between the macros, and an M8 and M9 mesh that
 carries power only and holds the block's supply pins. Signals use M1 to M7.
 The core clock enters on the south edge, and one balanced tree reaches the
-SRAMs and the flip-flops.
+flip-flops. Each SRAM clock pin has a branch of its own (two or three buffers,
+the last one beside the macro), tapped from the tree where its arrival brings
+the pin 0 to 30 ps ahead of the mean arrival of the registers that drive the
+macro's inputs. The macros ask for 50 ps of hold, so an SRAM clocked after its
+input registers needs delay cells on every address and write-data pin, and
+its read paths start late.
 
 RTL freeze
 ----------

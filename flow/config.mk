@@ -31,12 +31,13 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_table.tcl
 
 # floorplan
-# Bounding box 382.8 x 255.2 um (3:2), upper-right quarter removed: the outline fixed at RTL
-# freeze, where cell, tap and macro area over the L-shaped core comes to 52% (see the
-# specification, Floorplan). The core corners lie on the site and row grid from (1.08, 1.08),
-# 1.1 to 1.3 um inside every edge of the L.
-export DIE_AREA = 0 0 382.8 0 382.8 127.6 191.4 127.6 191.4 255.2 0 255.2
-export CORE_AREA = 1.08 1.08 381.672 1.08 381.672 126.36 190.296 126.36 190.296 254.07 1.08 254.07
+# Bounding box 403.2 x 268.8 um (3:2), upper-right quarter removed. The outline of the first
+# freeze (382.8 x 255.2 um) gave 57.8% over its L core after placement of the changed decode
+# RTL, outside 51.5 to 52.5%, so scripts/derive_outline.py sized it again at 3:2 for 52% (see
+# the specification, Floorplan). The core corners lie on the site and row grid from
+# (1.08, 1.08), 1.1 to 1.3 um inside every edge of the L.
+export DIE_AREA = 0 0 403.2 0 403.2 134.4 201.6 134.4 201.6 268.8 0 268.8
+export CORE_AREA = 1.08 1.08 402.084 1.08 402.084 133.11 200.448 133.11 200.448 267.57 1.08 267.57
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
@@ -64,7 +65,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export CONSTRAINTS_FOR_TREE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Sign-off keeps 6 ps of hold at FF for integration. With a margin of 10 ps the routed flow
+# read 5.7 ps and sign-off 2.3 ps, so the repair aims 14 ps.
+export HOLD_SLACK_MARGIN = 14
 
 # routing
 # The routing layers are set with the floorplan, so that M8 and M9 carry power only.
