@@ -11,11 +11,11 @@ source [file join [file dirname [info script]] sram_inputs.tcl]
 # the ::names.
 set ::sram_lead 10.0
 set ::sram_window 30.0
-set ::sram_branch_cell BUFx8_ASAP7_75t_L
+set ::sram_branch_cell BUFx12f_ASAP7_75t_L
 set ::sram_tap_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ::sram_near 20.0
 set ::sram_repeater 200.0
-set ::sram_longest 300.0
+set ::sram_longest 500.0
 
 # Nets of the tree below a clock net that a clock buffer drives, through buffers and an even
 # number of inverters, with their drivers.
