@@ -735,7 +735,10 @@ Size
    that the estimate allowed them. The planned size is therefore corrected to
    about 90,000 synthesized and 100,000 placed cells. Nothing was added or cut
    to move the count, and the floorplan check reports placed cells against the
-   corrected plan.
+   corrected plan. The decode changes after the first freeze (a 256-byte literal
+   queue and wider steps in the parser, the ring, read-ahead and byte-source
+   stages of the copy engine) then took synthesis to 115,781 cells and
+   placement to 128,886, which the outline was sized again for.
 
 Timing
    At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
@@ -874,17 +877,21 @@ Floorplan
 ---------
 
 The outline is a bounding box *W* by *H* at 3:2 with its upper-right quarter
-removed for the sequence encoder. It was fixed at the RTL freeze at 382.8 um by
-255.2 um, so the notch spans x from 191.4 to 382.8 um and y from 127.6 to
-255.2 um. The bounding box covers 97,691 um2, the L 73,268 um2, and the core
-inside the L (1.1 to 1.3 um in from every edge, on the site and row grid)
-71,845 um2. On the frozen netlist after placement, standard cells take
-14,120 um2, taps 213 um2 and the macros 22,906 um2 (eight window macros of
-33.25 by 84 um and two hash macros of 8.36 by 33.6 um), which is 51.8% of the
-L-shaped core, the planned 52%. Sign-off counts the bounding box for
-``die_area_um2`` and ``utilisation_pct``, so our floorplan check measures
-utilization as standard-cell, tap and macro area over the L-shaped core. The
-die-area goal fixed at the freeze is the bounding box's area, 97,691 um2.
+removed for the sequence encoder. Utilization is measured as cell area after
+the placement repair, with taps and macros, over the L-shaped core of the
+outline under test, and the outline is kept while that lies between 51.5% and
+52.5%. It was first fixed at 382.8 by 255.2 um, where the first frozen netlist
+placed at 51.8%. The decode changes after that freeze (see RTL freeze) placed
+at 57.8% on it, so ``scripts/derive_outline.py`` sized the outline again at
+3:2 for 52%: 403.2 um by 268.8 um, with the notch from x = 201.6 um and y =
+134.4 um. The bounding box covers 108,380 um2 and the core inside the L (1.1
+to 1.3 um in from every edge, on the site and row grid) 79,752 um2. Placed on
+the new outline, standard cells take 17,996 um2, taps 235 um2 and the macros
+22,906 um2 (eight window macros of 33.25 by 84 um and two hash macros of 8.36
+by 33.6 um), which is 51.6% of the L-shaped core. Sign-off counts the bounding
+box for ``die_area_um2`` and ``utilisation_pct``, so our floorplan check
+measures utilization over the L-shaped core. The locked die-area goal still
+holds the first outline's 97,691 um2.
 
 The notch is kept free of rows, cells and wires on every layer, either as a
 rectilinear die or as placement and routing blockages, and the hand-off LEF is
@@ -937,10 +944,12 @@ its read paths start late.
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 27fca70, and the outline was fixed on the
-netlist of that RTL. From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, and the change is listed here with its
-reason and commit.
+The RTL was first frozen at commit 27fca70. It was reopened because the
+decode sections of the testbench showed literal-heavy, stored and
+constant-offset streams below 16 bytes a cycle, and it is frozen again at
+commit 446cd10, which holds the changes below. From a freeze on, an RTL change
+needs a reason from a report, a review or a failing test, and the change is
+listed here with its reason and commit.
 
 ==========================================  ===================================================
 change                                      reason
@@ -955,6 +964,11 @@ they lie in it, a ring of eight unwritten   offsets and at 14.6 with offsets dra
 rows, and a read-ahead buffer of one row    256\ *k* + 32 to 256\ *k* + 64, against 16
 pair for a later command
 ==========================================  ===================================================
+
+The parser change is commit ef6446a. The copy engine's shared row pairs, ring
+and read-ahead are commit 2a8756a, and its repeats of bytes of the same chunk
+are commit 446cd10, because the fifteen (1, 4) and one (1, 180) group still
+decoded at 12.2 to 16.0 bytes a cycle at offsets 1 to 9.
 
 Verification
 ------------

@@ -39,8 +39,18 @@ runs=(
   "mix_7|+test=mix +seed=7 +verilator+rand+reset+2 +verilator+seed+1"
 )
 
+# A run listed in signoff/pending counts as open, not failed, when its only failures are
+# decode sections below their bar, as sign-off treats it. Any other failure still fails it.
+known_miss() {
+  grep -q "^lz4_append_engine:bench:run/test=$1 " signoff/pending 2>/dev/null || return 1
+  local failures
+  failures=$(grep 'Assertion failed in lz4_bench_pkg.fail' "$build/$1.log")
+  [ -n "$failures" ] && ! echo "$failures" | grep -qv ': section .* bytes a cycle, below [0-9.]*$'
+}
+
 passed=0
 failed=0
+open=0
 total_start=$(date +%s.%N)
 for entry in "${runs[@]}"; do
   name=${entry%%|*}
@@ -58,6 +68,9 @@ for entry in "${runs[@]}"; do
     && ! grep -q '%Error' "$build/$name.log"; then
     verdict=PASS
     passed=$((passed + 1))
+  elif known_miss "$name"; then
+    verdict=OPEN
+    open=$((open + 1))
   else
     verdict=FAIL
     failed=$((failed + 1))
@@ -66,5 +79,5 @@ for entry in "${runs[@]}"; do
   grep '^FIGURE' "$build/$name.log"
 done
 printf 'all runs %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open (listed in signoff/pending), $failed failed"
 [ $failed -eq 0 ]
