@@ -10,7 +10,7 @@ L-shaped outline. Configuration and counters are on APB at 100 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of the sign-off run below: a 382.8 x 255.2 um
+The picture is the routed layout of the first freeze's sign-off run: a 382.8 x 255.2 um
 bounding box with the notch at the upper right, the even window banks in the
 left leg, the odd banks in the bottom band and the hash macros beside the
 notch, with the signal wires on M2 to M7 (power hidden).
@@ -18,21 +18,49 @@ notch, with the signal wires on M2 to M7 (power hidden).
 
 ## Status
 
-The RTL is frozen at commit 27fca70 (see the specification, RTL freeze), and
-the outline was fixed on its netlist at 382.8 x 255.2 um: a bounding box of
-97,691 um2, of which the L covers 73,268 um2. `make signoff` from a clean
-checkout of commit 36f541d passed every sign-off check but `record`, which
-failed because `runs/signoff.csv` did not exist yet. The same build, run again
-with `SIGNOFF_ARGS=--record` on commit 7f9f0b0 (which changed only how the
-Makefile passes that option), gave **SIGNOFF PASS** (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable) and wrote
-`runs/signoff.csv`, and every own check of `make signoff` passed. The run
-record is [runs/signoff-release.rst](runs/signoff-release.rst).
+Not signed off. The RTL was reopened after the first full pass and is frozen
+again at commit 446cd10 (see the specification, RTL freeze): the token parser
+now takes one full input beat a cycle on literal-heavy and stored streams, and
+the copy engine shares row pairs, keeps a ring of eight rows, reads one row
+pair ahead and repeats bytes of its own chunk at short offsets. The outline was
+sized again for the changed netlist at 403.2 x 268.8 um (108,380 um2, above the
+locked 97,691 um2). The flow now takes its wire estimates from an RC table
+fitted to sign-off's extraction (`flow/rc_table.tcl`), repairs each stage with
+setup margins derived from per-endpoint drift, and clocks each SRAM by arrival.
+
+No whole sign-off run of this design has finished yet. The figures below that
+name the first freeze come from the signed-off layout of that freeze (commit
+791324d, [runs/signoff-release.rst](runs/signoff-release.rst)); the decode
+figures come from the bench on commit 1ae9171; the layout figures of the
+changed design come from the flow's own reports (`make final`) on commit
+aebe707, not from sign-off. Release 1.0 has not been run.
+
+Open, with figures in `signoff/pending`:
+
+- The bench run `test=offsets` fails one section: the fifteen (1, 4) and one
+  (1, 180) group with offsets drawn per sequence from 256k + 32 to 256k + 40
+  decodes at 15.6 bytes a cycle against 16 (a read-ahead of several rows is
+  needed). Every other decode section meets its bar.
+- Because one run fails, sign-off does not measure coverage, mutants or
+  gate-level simulation. A probe with that section's bar at 15.5 bytes a cycle
+  measured coverage at 3 of 3 items passed; its mutant figures are not
+  recorded.
+- The die area, 108,380 um2 against the locked 97,691 um2.
+
+Decode on commit 1ae9171 (bench): (33, 8) 17.7 bytes a cycle, (200, 5) 16.1,
+stored and literal-only blocks and (200, 4) at the input rate within the listed
+bubbles, constant offsets 19.4 to 19.7, offsets 1 to 31 at 19.7 or more, the
+workload 21.2 to 22.5, and the bank-defeat stream 12.8 against its bound of
+15.6. Rehash 14,979 cycles and lookup latency 11 cycles are unchanged.
+
+Flow on commit aebe707 (`make final`, the flow's extraction): setup +7.8 ps at
+SS and hold +8.7 ps at FF, 115,781 cells after synthesis, 128,886 after
+placement (51.6% over the L core) and 141,740 in the final layout, every SRAM
+clock 8.5 to 30.9 ps ahead of its input registers, 10,211 hold buffers.
 
 ## Targets and results
 
-Figures come from those runs (the same layout and the same figures), unless the
-row says otherwise. Timing is sign-off's, on its own extraction of the routed
+The table below is the first freeze's (commit 791324d, outline 382.8 x 255.2 um), kept until a whole sign-off run of the changed design replaces it. Timing is sign-off's, on its own extraction of the routed
 layout, in both modes at the SS, TT and FF corners; the level is flat, so its
 flat timing is the block's sign-off timing. Paths through the SRAMs rest on
 their typical-only views with a 10% derate.
