@@ -46,6 +46,11 @@ Open, with figures in `signoff/pending`:
   measured coverage at 3 of 3 items passed; its mutant figures are not
   recorded.
 - The die area, 108,380 um2 against the locked 97,691 um2.
+- A sign-off run on commit aebe707 was cut short. Before the stop, it found
+  that the SRAM clock branches of `flow/scripts/post_cts.tcl` name buffers and
+  their nets alike (`sram_clock_N_k`). That leaves 25 nets without parasitics
+  and a final netlist that the rtl, structure and crossings checks cannot
+  read. Setup was +20.5 ps at SS and hold +10.1 ps at FF. This is not fixed yet.
 
 Decode on commit 1ae9171 (bench): (33, 8) 17.7 bytes a cycle, (200, 5) 16.1,
 stored and literal-only blocks and (200, 4) at the input rate within the listed
