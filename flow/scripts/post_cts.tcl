@@ -125,7 +125,9 @@ proc build_branch {iterm tap driver first_cell name} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set output_net [odb::dbNet_create $block ${name}_$index]
+    # The net takes a name of its own: an instance and a net of one name stop the reader of
+    # the flat netlist ("a signal with the same name").
+    set output_net [odb::dbNet_create $block ${name}_net_$index]
     $output_net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $output_net
