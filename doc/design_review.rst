@@ -6,7 +6,9 @@ requirements and the plan, and a second reading of the plan and the
 requirements added cases R2-1 to R2-5. The decode changes after the RTL
 freeze were reviewed in the same way from the requirements and the changed
 specification, and the copy engine's cases are R3-2 to R3-10 (the parser's are
-listed with their own numbers). Each row gives the failing case, its
+listed with their own numbers). The four-entry read-ahead of the copy engine,
+added after that, was reviewed from the requirements and the changed
+specification alone, which gave R4-1 to R4-5. Each row gives the failing case, its
 severity, the fix that is now in the specification, and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -311,3 +313,48 @@ F-1 onwards.
      - It stays as an allowance for integration, and the views check
        measures the views' own error on this block.
      - the views check
+   * - R4-1
+     - An entry read as a high pair (rows *t*, *t* + 1 for a source in row
+       *t* + 1) after the write of row *t* + 2,048 was never cleared, and its
+       13-bit tag is hit again 8,192 rows later with stale bytes. It needs a
+       decode longer than 256 KB.
+     - serious
+     - The valid bit is also cleared by the write of row *t* + 2,049, and it
+       is set with the tag in the plan cycle.
+     - unit bench of the copy engine: every buffer hit lies 2 to 2,048 rows
+       behind the newest written row (a directed 256 KB decode of the case is
+       not written)
+   * - R4-2
+     - Two mask compares could write one bit with different tags in a cycle,
+       and an entry named only by an inbox command counted as free.
+     - serious
+     - An entry named by any mask that a plan may still use, inbox commands
+       and the compares of A's and B's moved source included, is not free,
+       so a load never clears a mask bit.
+     - unit bench cases ``ahead`` and ``clustered``, ``test=offsets`` (byte
+       checks)
+   * - R4-3
+     - The text used "loaded" both for the data load and for the mask
+       compare, which allowed one command to be read ahead several times.
+     - minor
+     - The new tag is compared in the cycle after the read-ahead, with the
+       tag forwarded, and the candidate test uses those marked masks.
+     - unit bench case ``ahead``
+   * - R4-4
+     - The bank-defeating group takes 39 cycles against its bound of 33
+       (13.1 against 15.5 bytes a cycle by the rules).
+     - serious
+     - None. The decode rule measures that stream against its bound and the
+       design's derived figure, not against 16. A deeper command queue would
+       let the long match carry more read-aheads, but the queue registers are
+       the copy engine's longest paths.
+     - the bank-defeat section of ``test=offsets`` (13.4 against the floor
+       of 11.6)
+   * - R4-5
+     - Groups of 23 (1, 4) sequences on 23 lines of bank 0 and one (1, 284)
+       at offset 8 are not bank-bound, yet decode at 14.2 to 14.8 bytes a
+       cycle or less by the rules.
+     - serious
+     - Open. The specification lists the stream as a miss of 16. It needs the
+       read-ahead to reach past the four queued commands.
+     - no testbench section yet (open)

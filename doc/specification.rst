@@ -374,8 +374,11 @@ structure              size                                 contents
 inbox                  2 commands                           commands taken from the parser this cycle
 command queue          4 commands                           commands after A, each with its first output
                                                             position, source position and bank masks
-read-ahead buffer      one row pair (512 bits), a 13-bit    a row pair read for a later command
-                       row tag and a valid bit
+read-ahead buffer      four entries, each a row pair (512   row pairs read for later commands
+                       bits), a 13-bit row tag and a valid
+                       bit
+entry masks            4 bits for A and for each queued     the valid or stale entries whose pair holds the
+                       command                              rows of that command
 ring                   8 rows of 32 bytes                   completed rows from assembly until written
 partial row            32 bytes                             the row being filled
 =====================  ===================================  ==============================================
@@ -463,7 +466,7 @@ window's last byte. A match needs one row or two adjacent rows.
 =====================  ========================  ===========================================  ================
 row source             row pair                  allowed when                                 banks used
 =====================  ========================  ===========================================  ================
-read-ahead buffer      tag *t*, *t* + 1          the buffer is valid and holds the rows       none
+read-ahead buffer      tag *t*, *t* + 1          the command's mask names a valid entry       none
 A's read (B only)      A's chosen pair           A reads this cycle and holds B's rows        none
 own read, low          *s*, *s* + 1              always                                       two
 own read, high         *s* - 1, *s*              the match needs row *s* only                 two
@@ -490,24 +493,78 @@ its high pair if it must.
 Read-ahead
 ^^^^^^^^^^
 
-In a plan in which port 1 carries no read for B, the planner reads ahead the
-row pair *t*, *t* + 1 of the target. The target is the first queued command
-after those of the chunk: the command after B when A ends in the chunk, or B
-when A goes on. The read is made when all of the following hold.
+The read-ahead buffer holds four row pairs read for commands that are still
+in the queue. A pair with tag *t* holds a command's rows when the command's
+source row is *t*, or *t* + 1 when its first 32 match bytes lie in that row
+and its offset is 32 or more. A and every queued command carry an entry mask
+with a bit for each entry that holds its rows. A takes its pair from the
+buffer when its mask names a valid entry, and B when the mask of the first
+queued command does. Where a mask names two valid entries, the lower one is
+used. A's mask has a second part for entries that hold A's row as the second
+row of their pair, which the plan uses only when A's bytes in the chunk lie
+in that row.
 
-- The target has a match, and rows *t* (the row of its source) and *t* + 1
-  are both written.
-- The buffer does not already hold *t*.
-- Neither bank of the pair is used by A's low or high pair or by the ready
-  row write.
-- The chunk is not the final partial-row merge.
+The masks are formed by comparing row tags and are registered, so the plan
+compares no tag of an older entry. The compares are made at these points:
 
-The tag is set in the plan cycle and the data is loaded from port 1 at the
-arrival stage three cycles later, so every later plan finds the new pair and
-no earlier plan does. Because both rows were written when they were read, and
-an SRAM row changes only when the row 2,048 rows later is written, the buffer
-equals the SRAM until then. It is cleared by ``dec_start`` and ``dec_abort``,
-and when the write of row *t* + 2,048 is issued.
+- every cycle for the commands in the inbox, whose masks go with them into
+  the queue,
+- in the cycle after a read-ahead, the new tag against A's row and the rows of
+  the queued commands, and the command it was read for is marked whether or
+  not its row matches. The tag is forwarded to these compares and to the
+  plan in that cycle, so that plan already finds the new pair,
+- when A's source moves on after a chunk (the next 32 bytes of a long match,
+  or the rest of a B whose match started), A's or B's row and the next row
+  against the tags, for the part of A's mask that holds the new row as first
+  row and the part that holds it as second row.
+
+A command keeps its mask when it becomes A, including when B waits.
+
+In each plan other than the final partial-row merge, a read port that carries
+no read for the chunk may read ahead for a candidate. The candidates are the
+queued commands after those of the chunk, in queue order: the second to the
+fourth when A ends in the chunk, and the first to the fourth when A goes on.
+A candidate with its source in row *s* qualifies when all of the following
+hold.
+
+- It has a match, its mask names no valid entry, and row *s* + 1 is written.
+- One of its pairs uses no bank of A's low or high pair (when A reads the
+  SRAM) and not the bank of the ready row write. The pairs are the low pair
+  *s*, *s* + 1, and the high pair *s* - 1, *s* when its first 32 match bytes
+  lie in row *s*. The low pair is taken when both fit.
+- An entry is free. An entry is free when no mask that a later plan may use
+  names it, valid or not: those of the queued commands and of the inbox,
+  A's unless A ends in the chunk, and the compares for A's or B's moved
+  source. A load therefore never has to clear a mask bit.
+
+Port 0 reads ahead when A reads nothing from the SRAM. It takes the first
+qualifying candidate whose pair also avoids B's low and high pairs when B
+would read a pair of its own, and it takes the lowest free entry. Port 1 reads
+ahead when it carries no read for B. It takes the first qualifying candidate
+other than port 0's whose pair also avoids the banks of port 0's read-ahead,
+and the lowest free entry that port 0 did not take. These tests use both of
+A's and B's pairs rather than the chosen ones, so that they stay off the
+planner's longest path. Only the final enable of port 1 waits for B's choice.
+
+The valid bit is set with the tag in the plan cycle, and the entry's data is
+loaded from its port at the arrival stage three cycles later. Every later
+plan therefore finds the new pair. A plan that used the entry before it was
+taken again reads the old data at its own arrival stage, which is the cycle of
+the load at the latest. Both rows were written when they were read, and an
+SRAM row changes only when the row 2,048 rows later is written. The valid bit
+is therefore cleared when the write of row *t* + 2,048 or *t* + 2,049 is
+issued, whichever comes first after the plan, and a clear made before the
+data load still holds. A high pair can be read after the write of row
+*t* + 2,048, when its command's source lies almost 64 KB back, and the clear at
+*t* + 2,049 covers that case. All valid bits are cleared by ``dec_start`` and
+``dec_abort``.
+
+For example, take a chunk whose A, a (1, 4) found in entry 2, ends in it and
+whose B, found in entry 3, starts its match. The queue holds two further
+commands found in entries 0 and 1, and a fourth command with an empty mask.
+Only entry 2 is free. A reads nothing, so port 0 reads ahead the fourth queued
+command into entry 2 if one of its pairs avoids the ready write. B takes its
+rows from the buffer, so port 1 is free as well, but no entry is left for it.
 
 Row writes and the ring
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -546,13 +603,19 @@ alignment, and a group of 256 bytes takes 13 chunks, about 19.7 bytes a cycle.
 
 The same group with each offset drawn from 256*k* + 32 to 256*k* + 64 (*k* from
 1 to 7). All sources lie one or two rows behind *q* modulo eight rows, so about
-half of the pairs of (1, 4) sequences read different lines of one bank, and B's
-match waits. In such a chunk port 1 is free, and the read-ahead fetches the
-command after B when its banks differ from A's. That command then joins the
-next chunk from the buffer. In the cycles of the long match the read-ahead
-fetches the first (1, 4) of the next group. Simulation of these rules gives 16.1
-to 16.7 bytes a cycle over twelve random draws and 17.0 on the testbench's
-draw, against 15.3 without the read-ahead.
+half of the pairs of (1, 4) sequences read different lines of one bank, and
+without the buffer B's match waits. During the chunks of the (1, 180) A reads
+rows several banks away from the next group's sources, and port 1 reads ahead
+the four queued (1, 4) sequences, one a cycle. The first chunks of the next
+group then take both matches from the buffer, which leaves both ports free to
+read ahead the following commands. Later in the group A's own read usually
+covers the banks of the next sources, so few read-aheads are made there. The
+sources of one group often share rows, though, because the row part of each
+offset is a multiple of eight rows and *q* moves about a third of a row a
+chunk, and the compares at the queue find those rows in the buffer. In the
+testbench's offsets run each pair read ahead serves about two matches. The
+group gives 17.82 bytes a cycle at 256*k* + 32 to 64 and 17.35 at 256*k* + 32
+to 40, against 16.94 and 15.62 with the one-pair read-ahead.
 
 The same group at a constant offset of 1 to 31. Every byte of it repeats
 bytes of the chunk or of the chunk before, so no SRAM row is read. Each chunk
@@ -607,36 +670,42 @@ two of them in bank 0, and reads 31 lines of bank 0, so it needs at least 33
 cycles of bank 0 and decodes at most 512 / 33 = 15.5 bytes a cycle under any
 scheduler.
 
-This design takes 40 cycles a group when the (1, 356) repeats bytes at an
-offset of 1 to 16, as in the testbench:
+This design takes 39 cycles a group when the (1, 356) repeats bytes at an
+offset of 1 to 16, as in the testbench. The long match reads no SRAM row, so
+port 0 reads ahead the four queued (1, 4) sequences during its chunks, one a
+cycle because all their pairs use bank 0. The group then takes
 
-- one chunk with the last 9 bytes of the previous long match and the first
-  (1, 4), which was read ahead during the long match,
-- one chunk with the second and third (1, 4), the second read ahead in the
-  chunk before,
-- 28 chunks for the fourth to the 31st (1, 4), because each B reads another
-  line of bank 0 and waits (the last of them carries the long sequence's
-  literal and its first 27 match bytes, which repeat bytes of the same
-  chunk),
+- one chunk with the last bytes of the previous long match (about ten) and the
+  first (1, 4), from the buffer,
+- one chunk with the second and third (1, 4), both from the buffer,
+- one chunk with the fourth (1, 4), from the buffer, and the fifth, which reads
+  its own pair on port 1 because A leaves bank 0 free,
+- 25 chunks for the sixth to the 30th (1, 4), because each B reads another
+  line of bank 0 and waits,
+- one chunk with the 31st (1, 4), the long sequence's literal and its first 26
+  match bytes, which repeat bytes of the same chunk,
 - 10 chunks of 32 bytes of the long match.
 
-That is 12.8 bytes a cycle. Bank 0's two rows wait through the short part and
+That is 13.1 bytes a cycle. Bank 0's two rows wait through the short part and
 are written during the long match, and with rows completing about every six
 cycles in the short part at most about six rows are pending, so no write is
-forced. If a read-ahead finds its banks busy a group takes 41 cycles, and each
-forced write adds one. The floor for the testbench is 44 cycles a group, 512 /
-44 = 11.6 bytes a cycle, counted over the groups. A (1, 356) that reads the
-SRAM instead adds at most one cycle a group.
+forced. Each read-ahead that finds bank 0 taken by a row write, and each
+forced write, adds at most one cycle. The floor for the testbench is 44 cycles
+a group, 512 / 44 = 11.6 bytes a cycle, counted over the groups. A (1, 356)
+that reads the SRAM instead adds at most one cycle a group.
 
-A stream can stay below 16 in this design without being bank-bound. When
-most consecutive matches read different lines of one bank and the read-ahead
-rarely finds free banks, B waits in most chunks. The group above with each
-offset drawn from 256*k* + 32 to 256*k* + 40 gives 15.2 to 15.6 bytes a cycle
-by simulation of these rules, and the bank-defeating group leaves bank 0 idle in
-most of the 11 cycles of its long match. A read-ahead of several rows, filled
-while a long match leaves banks idle and fed by a command queue that sees about
-ten commands, would lift both toward their bounds. This design reads ahead one
-row pair only.
+In the 11 cycles of the bank-defeating group's long match, bank 0 carries the
+four read-aheads and the group's two row writes and is idle in the other five,
+because the command queue holds only four commands to read ahead for. A deeper
+queue would lift the group toward its bound.
+
+The same limit leaves streams below 16 that are not bank-bound, and these miss
+the requirement in this design. For example, groups of 23 (1, 4) sequences
+with their sources on 23 distinct lines of bank 0 and one (1, 284) at offset
+8 need about 368 accesses of bank 0 for 6,000 output bytes, fewer than the 375
+of the bank bound, yet by the rules above a group takes 27 or 28 chunks for
+400 bytes (14.2 to 14.8 bytes a cycle). No testbench section holds such a
+stream yet.
 
 Rehash unit and hash table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

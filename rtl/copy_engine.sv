@@ -1,7 +1,7 @@
 // Copy engine of the decode phase. A planner cuts the command stream into
 // chunks of up to 32 output bytes, at most two commands each, and reads the
 // match sources from the window, sharing one read between both matches where
-// it can and reading ahead for a later command on an idle port. Bytes that the
+// it can and reading ahead for later commands on idle ports. Bytes that the
 // SRAM cannot serve yet are forwarded from the ring of unwritten rows, the
 // partial row and the chunk of the cycle before. Whole rows are written, and
 // the last partial row is merged with its SRAM row before copy_done.
@@ -39,6 +39,7 @@ module copy_engine (
   // cycle, while four rows of the ring are still on their way to assembly.
   localparam int RING_ROWS = 8;
   localparam int SLOT_BITS = $clog2(RING_ROWS);
+  localparam int AHEAD_ENTRIES = 4;
 
   logic flush;
 
@@ -61,14 +62,15 @@ module copy_engine (
   logic [12:0]          plan_row_a;
   logic [12:0]          plan_row_b;
   logic                 plan_share;
-  logic [1:0]           plan_ahead;
-  logic                 plan_read_ahead;
+  logic [1:0][AHEAD_ENTRIES-1:0] plan_ahead;
+  logic [1:0][AHEAD_ENTRIES-1:0] plan_read_ahead;
   logic                 plan_complete;
   logic [SLOT_BITS-1:0] write_slot;
   logic                 write_direct;
 
   copy_planner #(
-    .RING_ROWS (RING_ROWS)
+    .RING_ROWS     (RING_ROWS),
+    .AHEAD_ENTRIES (AHEAD_ENTRIES)
   ) u_planner (
     .clk              (clk),
     .rst              (rst),
@@ -118,8 +120,8 @@ module copy_engine (
   logic [1:0][RING_ROWS:0]   source_first_slot;
   logic [1:0][RING_ROWS:0]   source_second_slot;
   logic                      source_share;
-  logic [1:0]                source_ahead;
-  logic                      source_read_ahead;
+  logic [1:0][AHEAD_ENTRIES-1:0] source_ahead;
+  logic [1:0][AHEAD_ENTRIES-1:0] source_read_ahead;
   logic                      build_valid;
   logic                      build_fill;
   logic [5:0]                build_size;
@@ -133,7 +135,8 @@ module copy_engine (
   logic [SLOT_BITS-1:0]      build_slot;
 
   copy_lane_control #(
-    .RING_ROWS (RING_ROWS)
+    .RING_ROWS     (RING_ROWS),
+    .AHEAD_ENTRIES (AHEAD_ENTRIES)
   ) u_lane_control (
     .clk                (clk),
     .rst                (rst),
@@ -187,24 +190,28 @@ module copy_engine (
   logic [1:0][31:0]            build_previous;
   logic [31:0][7:0]            literal;
 
-  // read-ahead buffer, loaded when its read arrives
-  logic [511:0] ahead_data;
-  logic         ahead_clock;
+  // read-ahead buffer, each entry loaded from its port when the read arrives
+  logic [AHEAD_ENTRIES-1:0][511:0] ahead_data;
 
-  clock_gate u_ahead_gate (
-    .clk         (clk),
-    .enable      (source_read_ahead),
-    .test_enable (scan_en),
-    .gated_clk   (ahead_clock)
-  );
+  for (genvar entry = 0; entry < AHEAD_ENTRIES; entry++) begin : g_ahead
+    logic ahead_clock;
 
-  always_ff @(posedge ahead_clock) begin
-    ahead_data <= win_rd_data[1];
+    clock_gate u_ahead_gate (
+      .clk         (clk),
+      .enable      (source_read_ahead[0][entry] | source_read_ahead[1][entry]),
+      .test_enable (scan_en),
+      .gated_clk   (ahead_clock)
+    );
+
+    always_ff @(posedge ahead_clock) begin
+      ahead_data[entry] <= source_read_ahead[1][entry] ? win_rd_data[1] : win_rd_data[0];
+    end
   end
 
   for (genvar port = 0; port < 2; port++) begin : g_window
     copy_source_select #(
-      .RING_ROWS (RING_ROWS)
+      .RING_ROWS     (RING_ROWS),
+      .AHEAD_ENTRIES (AHEAD_ENTRIES)
     ) u_source (
       .clk         (clk),
       .read_data   (win_rd_data[port]),

@@ -9,7 +9,8 @@
 // literal or a window byte of the chunk, with short offsets followed back
 // through the chunk to the byte that they repeat.
 module copy_lane_control #(
-  parameter int RING_ROWS = 4
+  parameter int RING_ROWS = 4,
+  parameter int AHEAD_ENTRIES = 4
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -31,8 +32,8 @@ module copy_lane_control #(
   input  logic [12:0]       plan_row_a,
   input  logic [12:0]       plan_row_b,
   input  logic              plan_share,
-  input  logic [1:0]        plan_ahead,
-  input  logic              plan_read_ahead,
+  input  logic [1:0][AHEAD_ENTRIES-1:0] plan_ahead,
+  input  logic [1:0][AHEAD_ENTRIES-1:0] plan_read_ahead,
   input  logic              plan_complete,
 
   // arrival stage: window byte sources
@@ -44,8 +45,8 @@ module copy_lane_control #(
   output logic [1:0][RING_ROWS:0]          source_first_slot,
   output logic [1:0][RING_ROWS:0]          source_second_slot,
   output logic                             source_share,
-  output logic [1:0]                       source_ahead,
-  output logic                             source_read_ahead,
+  output logic [1:0][AHEAD_ENTRIES-1:0]   source_ahead,
+  output logic [1:0][AHEAD_ENTRIES-1:0]   source_read_ahead,
 
   // assembly stage
   output logic                             build_valid,
@@ -112,8 +113,8 @@ module copy_lane_control #(
   logic [1:0][RING_ROWS:0] s1_first_slot;
   logic [1:0][RING_ROWS:0] s1_second_slot;
   logic             s1_share;
-  logic [1:0]       s1_ahead;
-  logic             s1_read_ahead;
+  logic [1:0][AHEAD_ENTRIES-1:0] s1_ahead;
+  logic [1:0][AHEAD_ENTRIES-1:0] s1_read_ahead;
   logic [5:0]       s1_lit_end_a;
   logic [5:0]       s1_match_end_a;
   logic [5:0]       s1_lit_end_b;
@@ -140,7 +141,7 @@ module copy_lane_control #(
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       s1_valid       <= 1'b0;
-      s1_read_ahead  <= 1'b0;
+      s1_read_ahead  <= '0;
     end
     else begin
       s1_valid       <= plan_valid;
@@ -193,7 +194,7 @@ module copy_lane_control #(
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       s2_valid           <= 1'b0;
-      source_read_ahead  <= 1'b0;
+      source_read_ahead  <= '0;
     end
     else begin
       s2_valid           <= s1_valid;

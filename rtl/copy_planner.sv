@@ -4,12 +4,13 @@
 // cycle the planner cuts one output chunk of up to 32 bytes from the rest of
 // the head command (A) and, where it fits, the next one (B). Each match takes
 // its row pair from the read-ahead buffer, from A's read when B lies inside
-// it, or from a read of its own, and the reads, a read-ahead on an idle port
+// it, or from a read of its own, and the reads, read-aheads on idle ports
 // and the write of one finished row never use a bank twice. It also plans the
 // final partial-row merge, a copy from 65,536 bytes back that is not output.
 module copy_planner #(
   parameter int RING_ROWS = 4,
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 4,
+  parameter int AHEAD_ENTRIES = 4
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -41,8 +42,8 @@ module copy_planner #(
   output logic [12:0]       plan_row_a,
   output logic [12:0]       plan_row_b,
   output logic              plan_share,
-  output logic [1:0]        plan_ahead,
-  output logic              plan_read_ahead,
+  output logic [1:0][AHEAD_ENTRIES-1:0] plan_ahead,
+  output logic [1:0][AHEAD_ENTRIES-1:0] plan_read_ahead,
   output logic              plan_complete,
 
   output logic [1:0]        win_rd_en,
@@ -80,6 +81,7 @@ module copy_planner #(
     logic            length_small;
     logic            match_small;
     logic [1:0][7:0] banks;
+    logic [AHEAD_ENTRIES-1:0] ahead;
   } command_t;
 
   // inbox of raw commands
@@ -135,6 +137,16 @@ module copy_planner #(
     end
   endfunction
 
+  // Entries whose pair holds a command's rows: its source row as the first
+  // row, or as the second when its first 32 match bytes lie in that row and
+  // it does not repeat bytes of its own chunk.
+  function automatic logic [AHEAD_ENTRIES-1:0] holding(input logic [12:0] row, input logic high_ok,
+                                                        input logic [AHEAD_ENTRIES-1:0][12:0] tags);
+    for (int entry = 0; entry < AHEAD_ENTRIES; entry++) begin
+      holding[entry] = (row == tags[entry]) || (high_ok && row == tags[entry] + 13'd1);
+    end
+  endfunction
+
   function automatic logic before_written(input logic [12:0] row, input logic [12:0] written);
     before_written = (13'(row - written) >= 13'h1000);
   endfunction
@@ -175,6 +187,12 @@ module copy_planner #(
     end
   end
 
+  // read-ahead entries, and the commands with the entries loaded this cycle
+  logic [AHEAD_ENTRIES-1:0]        ahead_valid;
+  logic [AHEAD_ENTRIES-1:0][12:0]  ahead_row;
+  logic [AHEAD_ENTRIES-1:0][12:0]  ahead_stored;
+  command_t [QUEUE_DEPTH-1:0]      queue_marked;
+
   // positions and tests of the inbox commands
   command_t [1:0]   inbox_command;
   logic [1:0][17:0] inbox_start;
@@ -207,6 +225,8 @@ module copy_planner #(
       inbox_command[slot].match_small  = (inbox_match[slot] <= 16'd32);
       inbox_command[slot].banks[0]     = pair_banks(inbox_command[slot].source[7:5]);
       inbox_command[slot].banks[1]     = pair_banks(inbox_command[slot].source[7:5] - 3'd1);
+      inbox_command[slot].ahead        = holding(inbox_command[slot].source[17:5],
+                                                 inbox_command[slot].single && !inbox_command[slot].offset_small, ahead_row);
     end
   end
 
@@ -227,11 +247,11 @@ module copy_planner #(
   command_t            second;
 
   assign waiting = (COUNT_BITS + 1)'(queue_count) + (inbox_move ? (COUNT_BITS + 1)'(inbox_size) : '0);
-  assign first   = (queue_count != '0) ? queue[0] : inbox_command[0];
+  assign first   = (queue_count != '0) ? queue_marked[0] : inbox_command[0];
 
   always_comb begin
     if (queue_count >= COUNT_BITS'(2)) begin
-      second = queue[1];
+      second = queue_marked[1];
     end
     else if (queue_count == COUNT_BITS'(1)) begin
       second = inbox_command[0];
@@ -335,17 +355,56 @@ module copy_planner #(
   assign a_row             = a_source[17:5];
   assign b_row             = queue[0].source[17:5];
 
-  // read-ahead buffer hits
-  logic        ahead_valid;
-  logic [12:0] ahead_row;
+  // Read-ahead buffer hits. An entry is named only in the mask of the
+  // command it was read for, so no tag is compared here.
+  logic [AHEAD_ENTRIES-1:0]        a_mask;
+  logic [AHEAD_ENTRIES-1:0]        a_mask_second;
+  logic [AHEAD_ENTRIES-1:0]        a_mask_marked;
+  logic [AHEAD_ENTRIES-1:0]        a_second_marked;
+  logic [AHEAD_ENTRIES-1:0]        a_entry;
+  logic [AHEAD_ENTRIES-1:0]        b_entry;
+  logic [12:0]                     a_entry_row;
+  logic [12:0]                     b_entry_row;
   logic        a_ahead;
   logic        b_ahead;
   logic        a_fetch;
   logic        b_fetch;
 
-  assign a_ahead = ahead_valid && a_read && ((a_row == ahead_row) || (a_row == ahead_row + 13'd1 && a_single));
-  assign b_ahead = ahead_valid && b_read && ((b_row == ahead_row) || (b_row == ahead_row + 13'd1 && b_single));
+  logic [AHEAD_ENTRIES-1:0]        a_holds;
+  logic [AHEAD_ENTRIES-1:0]        b_holds;
+
+  assign a_holds = (a_mask_marked | (a_single ? a_second_marked : '0)) & ahead_valid;
+  assign b_holds = queue_marked[0].ahead & ahead_valid;
+  assign a_entry = a_holds & ~(a_holds - AHEAD_ENTRIES'(1));
+  assign b_entry = b_holds & ~(b_holds - AHEAD_ENTRIES'(1));
+  assign a_ahead = a_read && (a_holds != '0);
+  assign b_ahead = b_read && (b_holds != '0);
   assign a_fetch = a_read && !a_ahead;
+
+  // A's and B's rows against the tags: same row, next row, and the row as
+  // second row of a pair
+  logic [2:0][AHEAD_ENTRIES-1:0] a_moved;
+  logic [2:0][AHEAD_ENTRIES-1:0] b_moved;
+
+  always_comb begin
+    for (int entry = 0; entry < AHEAD_ENTRIES; entry++) begin
+      a_moved[0][entry] = (a_row == ahead_row[entry]);
+      a_moved[1][entry] = (a_row + 13'd1 == ahead_row[entry]);
+      a_moved[2][entry] = (a_row == ahead_row[entry] + 13'd1);
+      b_moved[0][entry] = (b_row == ahead_row[entry]);
+      b_moved[1][entry] = (b_row + 13'd1 == ahead_row[entry]);
+      b_moved[2][entry] = (b_row == ahead_row[entry] + 13'd1);
+    end
+  end
+
+  always_comb begin
+    a_entry_row = '0;
+    b_entry_row = '0;
+    for (int entry = 0; entry < AHEAD_ENTRIES; entry++) begin
+      a_entry_row = a_entry_row | ({13{a_entry[entry]}} & ahead_row[entry]);
+      b_entry_row = b_entry_row | ({13{b_entry[entry]}} & ahead_row[entry]);
+    end
+  end
   assign b_fetch = b_read && !b_ahead;
 
   // B shares A's pair when its rows lie inside it
@@ -432,23 +491,190 @@ module copy_planner #(
   logic [12:0] a_pair_row;
   logic [12:0] b_pair_row;
 
-  assign a_pair_row   = a_ahead ? ahead_row : a_source[17:5] - 13'(a_pick);
-  assign b_pair_row   = b_ahead ? ahead_row : b_share ? a_pair_row : queue[0].source[17:5] - 13'(b_pick);
+  assign a_pair_row   = a_ahead ? a_entry_row : a_source[17:5] - 13'(a_pick);
+  assign b_pair_row   = b_ahead ? b_entry_row : b_share ? a_pair_row : queue[0].source[17:5] - 13'(b_pick);
 
-  // Read-ahead: port 1, when idle, reads the pair of the first command after
-  // the chunk. Its banks must be free of both of A's pairs and the write,
-  // which keeps the test off the bank choice.
-  command_t target;
-  logic     target_present;
-  logic     ahead_go;
+  // Read-ahead. Each port without a read for the chunk may read ahead the
+  // pair of a queued command after the chunk whose mask is empty. The bank
+  // tests take both pairs of A and of B, which keeps them off the bank choice.
+  logic [7:0] ahead_busy;
+  logic [7:0] port0_busy;
+  logic [7:0] port1_busy;
 
-  assign target         = a_done ? queue[1] : queue[0];
-  assign target_present = a_done ? (queue_count >= COUNT_BITS'(2)) : (queue_count != '0);
-  assign ahead_go       = plan && !a_fill && target_present && (target.match != 16'd0)
-                          && before_written(target.source[17:5] + 13'd1, written_rows)
-                          && !(ahead_valid && ahead_row == target.source[17:5])
-                          && ((target.banks[0] & (a_option_banks[0] | (a_option[1] ? a_option_banks[1] : 8'd0) | write_mask)) == 8'd0)
-                          && !(b_match_ok && b_fetch && !b_share);
+  assign ahead_busy = (a_option_banks[0] | (a_option[1] ? a_option_banks[1] : 8'd0)) | write_mask;
+  assign port0_busy = ahead_busy | ((b_want && b_fetch) ? (queue[0].banks[0] | queue[0].banks[1]) : 8'd0);
+
+  logic [QUEUE_DEPTH-1:0] candidate;
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      candidate[slot] = (COUNT_BITS'(slot) < queue_count) && !(slot == 0 && a_done)
+                        && (queue[slot].match != 16'd0) && ((queue_marked[slot].ahead & ahead_valid) == '0)
+                        && before_written(queue[slot].source[17:5] + 13'd1, written_rows);
+    end
+  end
+
+  // Free entries: named by no mask that a plan may still use, so that a load
+  // never needs to clear a mask bit. The masks that A takes when its source
+  // moves on count as well.
+  logic [AHEAD_ENTRIES-1:0] entry_held;
+  logic [AHEAD_ENTRIES-1:0] entry_free;
+
+  always_comb begin
+    entry_held = '0;
+    if (a_valid && !a_done) begin
+      entry_held = a_mask_marked | a_second_marked;
+    end
+    if (a_valid && !a_lit_full && !a_rest_small) begin
+      entry_held = entry_held | a_moved[0] | a_moved[1] | a_moved[2];
+    end
+    if (b_valid) begin
+      entry_held = entry_held | b_moved[0] | b_moved[1] | b_moved[2];
+    end
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (COUNT_BITS'(slot) < queue_count) begin
+        entry_held = entry_held | queue_marked[slot].ahead;
+      end
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      if (inbox_valid[slot]) begin
+        entry_held = entry_held | inbox_command[slot].ahead;
+      end
+    end
+    entry_free = ~entry_held;
+  end
+
+  // port 0: first candidate clear of the chunk's pairs, lowest free entry
+  logic                     port0_want;
+  logic [QUEUE_DEPTH-1:0]   port0_slot;
+  logic [7:0]               port0_banks;
+  logic [12:0]              port0_row;
+  logic [AHEAD_ENTRIES-1:0] port0_entry;
+
+  always_comb begin
+    port0_want  = 1'b0;
+    port0_slot  = '0;
+    port0_banks = 8'd0;
+    port0_row   = '0;
+    for (int slot = QUEUE_DEPTH - 1; slot >= 0; slot--) begin
+      if (candidate[slot] && (queue[slot].banks[0] & port0_busy) == 8'd0) begin
+        port0_want  = 1'b1;
+        port0_slot  = QUEUE_DEPTH'(1) << slot;
+        port0_banks = queue[slot].banks[0];
+        port0_row   = queue[slot].source[17:5];
+      end
+      else if (candidate[slot] && queue[slot].single && (queue[slot].banks[1] & port0_busy) == 8'd0) begin
+        port0_want  = 1'b1;
+        port0_slot  = QUEUE_DEPTH'(1) << slot;
+        port0_banks = queue[slot].banks[1];
+        port0_row   = queue[slot].source[17:5] - 13'd1;
+      end
+    end
+    port0_entry = '0;
+    for (int entry = AHEAD_ENTRIES - 1; entry >= 0; entry--) begin
+      if (entry_free[entry]) begin
+        port0_entry = AHEAD_ENTRIES'(1) << entry;
+      end
+    end
+    port0_want = port0_want && !a_fetch && (port0_entry != '0);
+  end
+
+  // port 1: first other candidate clear of port 0's pair, next free entry
+  logic                     port1_want;
+  logic [QUEUE_DEPTH-1:0]   port1_slot;
+  logic [12:0]              port1_row;
+  logic [AHEAD_ENTRIES-1:0] port1_entry;
+
+  assign port1_busy = ahead_busy | (port0_want ? port0_banks : 8'd0);
+
+  always_comb begin
+    port1_want  = 1'b0;
+    port1_slot  = '0;
+    port1_row   = '0;
+    for (int slot = QUEUE_DEPTH - 1; slot >= 0; slot--) begin
+      if (candidate[slot] && !(port0_want && port0_slot[slot])) begin
+        if ((queue[slot].banks[0] & port1_busy) == 8'd0) begin
+          port1_want  = 1'b1;
+          port1_slot  = QUEUE_DEPTH'(1) << slot;
+          port1_row   = queue[slot].source[17:5];
+        end
+        else if (queue[slot].single && (queue[slot].banks[1] & port1_busy) == 8'd0) begin
+          port1_want  = 1'b1;
+          port1_slot  = QUEUE_DEPTH'(1) << slot;
+          port1_row   = queue[slot].source[17:5] - 13'd1;
+        end
+      end
+    end
+    port1_entry = '0;
+    for (int entry = AHEAD_ENTRIES - 1; entry >= 0; entry--) begin
+      if (entry_free[entry] && !(port0_want && port0_entry[entry])) begin
+        port1_entry = AHEAD_ENTRIES'(1) << entry;
+      end
+    end
+    port1_want = port1_want && (port1_entry != '0);
+  end
+
+  logic ahead_go;
+  logic port0_go;
+  logic port1_go;
+
+  assign port0_go = plan && !a_fill && port0_want;
+  // Port 1 reads ahead only when B wants no read of its own, so that the
+  // enable does not wait for B's bank choice.
+  assign port1_go = plan && !a_fill && port1_want && !(b_match_ok && b_fetch && !b_share);
+  assign ahead_go = port0_go || port1_go;
+
+  // An entry read ahead is marked in the masks one cycle later, after the
+  // queue has moved on, which keeps the mark off the plan path: in its own
+  // command's mask, and in those of A and the queued commands whose rows
+  // the new pair holds. A plan in that cycle already sees the marks.
+  logic [1:0]                          mark_valid;
+  logic [1:0][QUEUE_DEPTH-1:0]         mark_slot;
+  logic [1:0][AHEAD_ENTRIES-1:0]       mark_entry;
+  logic [1:0][12:0]                    mark_row;
+  logic [1:0]                          mark_used;
+
+  always_comb begin
+    a_mask_marked = a_mask;
+    a_second_marked = a_mask_second;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      queue_marked[slot] = queue[slot];
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (mark_valid[port] && ((mark_used == 2'd2 && mark_slot[port][1]) || a_row == mark_row[port])) begin
+        a_mask_marked = a_mask_marked | mark_entry[port];
+      end
+      if (mark_valid[port] && a_row == mark_row[port] + 13'd1) begin
+        a_second_marked = a_second_marked | mark_entry[port];
+      end
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        logic own;
+        logic holds;
+        own   = slot + int'(mark_used) < QUEUE_DEPTH && mark_slot[port][slot + int'(mark_used)];
+        holds = (queue[slot].source[17:5] == mark_row[port])
+                || (queue[slot].single && !queue[slot].offset_small && queue[slot].source[17:5] == mark_row[port] + 13'd1);
+        if (mark_valid[port] && (own || holds)) begin
+          queue_marked[slot].ahead = queue_marked[slot].ahead | mark_entry[port];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      mark_valid <= 2'b00;
+    end
+    else begin
+      mark_valid <= {port1_go, port0_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_slot  <= {port1_slot, port0_slot};
+    mark_entry <= {port1_entry, port0_entry};
+    mark_row   <= {port1_row, port0_row};
+    mark_used  <= used;
+  end
 
   assign b_done       = b_valid && (queue[0].length <= 17'(room)) && ((b_match == 16'd0) || b_match_ok);
 
@@ -544,7 +770,26 @@ module copy_planner #(
   assign b_lit_total     = b_lit + 7'(a_rest_size);
   assign b_lit_over      = (b_lit > 7'(room));
 
+  // Entries that hold A's rows once its source moves on to the same or the
+  // next row: the row as first row of the pair, and as second row, which
+  // the plan uses when A's bytes lie in that row.
+  logic [AHEAD_ENTRIES-1:0] a_mask_on;
+  logic [AHEAD_ENTRIES-1:0] a_second_on;
+  logic [AHEAD_ENTRIES-1:0] b_mask_on;
+  logic [AHEAD_ENTRIES-1:0] b_second_on;
+  logic                     a_next_row;
+  logic                     b_next_row;
+
+  assign a_next_row  = (a_source[4:0] >= a_lit[4:0]);
+  assign b_next_row  = (6'(queue[0].source[4:0]) + b_match_room >= 6'd32);
+  assign a_mask_on   = a_next_row ? a_moved[1] : a_moved[0];
+  assign a_second_on = a_next_row ? a_moved[0] : a_moved[2];
+  assign b_mask_on   = b_next_row ? b_moved[1] : b_moved[0];
+  assign b_second_on = b_next_row ? b_moved[0] : b_moved[2];
+
   always_ff @(posedge clk) begin
+    a_mask        <= a_mask_marked;
+    a_mask_second <= a_second_marked;
     if (clear) begin
       a_valid <= 1'b0;
       a_fill  <= 1'b0;
@@ -560,6 +805,8 @@ module copy_planner #(
         a_lit        <= 7'd0;
         a_rest       <= a_rest_less_32;
         a_source     <= a_source_on;
+        a_mask       <= a_mask_on;
+        a_mask_second <= a_second_on;
         a_lit_full   <= 1'b0;
         a_rest_small <= (a_rest <= 18'd64);
       end
@@ -579,12 +826,16 @@ module copy_planner #(
           a_rest_small <= queue[0].match_small;
         end
         a_source <= b_match_ok ? b_source_on : queue[0].source;
+        a_mask   <= b_match_ok ? b_mask_on : queue_marked[0].ahead;
+        a_mask_second <= b_match_ok ? b_second_on : '0;
       end
       else if (load_second) begin
         a_lit        <= second.lit;
         a_rest       <= 18'(second.length);
         a_offset     <= 17'(second.offset);
         a_source     <= second.source;
+        a_mask       <= second.ahead;
+        a_mask_second <= '0;
         a_lit_full   <= second.lit_full;
         a_rest_small <= second.length_small;
         a_fill       <= 1'b0;
@@ -594,6 +845,8 @@ module copy_planner #(
         a_rest       <= 18'(first.length);
         a_offset     <= 17'(first.offset);
         a_source     <= first.source;
+        a_mask       <= first.ahead;
+        a_mask_second <= '0;
         a_lit_full   <= first.lit_full;
         a_rest_small <= first.length_small;
         a_fill       <= 1'b0;
@@ -609,6 +862,8 @@ module copy_planner #(
       a_rest       <= 18'(first.length);
       a_offset     <= 17'(first.offset);
       a_source     <= first.source;
+      a_mask       <= first.ahead;
+      a_mask_second <= '0;
       a_lit_full   <= first.lit_full;
       a_rest_small <= first.length_small;
       a_fill       <= 1'b0;
@@ -619,6 +874,8 @@ module copy_planner #(
       a_rest       <= 18'(6'd32 - 6'(pos[4:0]));
       a_offset     <= 17'h10000;
       a_source     <= pos - 18'h10000;
+      a_mask       <= '0;
+      a_mask_second <= '0;
       a_lit_full   <= 1'b0;
       a_rest_small <= 1'b1;
       a_fill       <= 1'b1;
@@ -651,11 +908,12 @@ module copy_planner #(
       load       = 1'b1;
       next_entry = queue[entry];
       if (entry + int'(used) < int'(queue_count)) begin
+        next_entry = queue_marked[entry];
         if (used == 2'd1) begin
-          next_entry = queue[(entry + 1 < QUEUE_DEPTH) ? entry + 1 : entry];
+          next_entry = queue_marked[(entry + 1 < QUEUE_DEPTH) ? entry + 1 : entry];
         end
         else if (used == 2'd2) begin
-          next_entry = queue[(entry + 2 < QUEUE_DEPTH) ? entry + 2 : entry];
+          next_entry = queue_marked[(entry + 2 < QUEUE_DEPTH) ? entry + 2 : entry];
         end
       end
       else if (inbox_move && entry + int'(used) == int'(queue_count)) begin
@@ -705,22 +963,41 @@ module copy_planner #(
     end
   end
 
-  // The tag is dropped when the write of its row + 2,048 replaces the SRAM row.
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      ahead_valid <= 1'b0;
-    end
-    else if (ahead_go) begin
-      ahead_valid <= 1'b1;
-    end
-    else if (write_go && written_rows == ahead_row + 13'd2048) begin
-      ahead_valid <= 1'b0;
-    end
-  end
+  // An entry is dropped when the write of either of its rows + 2,048 is
+  // issued. A high pair can be read after the first of them was written.
+  for (genvar entry = 0; entry < AHEAD_ENTRIES; entry++) begin : g_ahead
+    logic port0_load;
+    logic port1_load;
 
-  always_ff @(posedge clk) begin
-    if (ahead_go) begin
-      ahead_row <= target.source[17:5];
+    assign port0_load = port0_go && port0_entry[entry];
+    assign port1_load = port1_go && port1_entry[entry];
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        ahead_valid[entry] <= 1'b0;
+      end
+      else if (port0_load || port1_load) begin
+        ahead_valid[entry] <= 1'b1;
+      end
+      else if (write_go && (written_rows == ahead_row[entry] + 13'd2048 || written_rows == ahead_row[entry] + 13'd2049)) begin
+        ahead_valid[entry] <= 1'b0;
+      end
+    end
+
+    // The tag is stored from the mark a cycle later and forwarded until
+    // then, which keeps the late port 1 enable off the tag registers.
+    always_comb begin
+      ahead_row[entry] = ahead_stored[entry];
+      if (mark_valid[0] && mark_entry[0][entry]) begin
+        ahead_row[entry] = mark_row[0];
+      end
+      else if (mark_valid[1] && mark_entry[1][entry]) begin
+        ahead_row[entry] = mark_row[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      ahead_stored[entry] <= ahead_row[entry];
     end
   end
 
@@ -793,7 +1070,7 @@ module copy_planner #(
     else begin
       plan_valid <= plan;
       lit_pop    <= plan ? chunk_literals : 6'd0;
-      win_rd_en  <= {(plan && b_match_ok && b_fetch && !b_share) || ahead_go, plan && a_fetch};
+      win_rd_en  <= {(plan && b_match_ok && b_fetch && !b_share) || port1_go, (plan && a_fetch) || port0_go};
       win_wr_en  <= write_go;
     end
   end
@@ -814,11 +1091,13 @@ module copy_planner #(
     plan_row_a        <= a_pair_row;
     plan_row_b        <= b_pair_row;
     plan_share        <= b_match_ok && b_share;
-    plan_ahead        <= {b_match_ok && b_ahead, a_ahead};
-    plan_read_ahead   <= ahead_go;
+    plan_ahead[0]     <= a_ahead ? a_entry : '0;
+    plan_ahead[1]     <= (b_match_ok && b_ahead) ? b_entry : '0;
+    plan_read_ahead[0] <= port0_go ? port0_entry : '0;
+    plan_read_ahead[1] <= port1_go ? port1_entry : '0;
     plan_complete     <= completes;
-    win_rd_row[0]     <= a_pair_row[10:0];
-    win_rd_row[1]     <= ahead_go ? target.source[15:5] : b_pair_row[10:0];
+    win_rd_row[0]     <= port0_go ? port0_row[10:0] : a_pair_row[10:0];
+    win_rd_row[1]     <= port1_go ? port1_row[10:0] : b_pair_row[10:0];
     win_wr_row        <= written_rows[10:0];
   end
 

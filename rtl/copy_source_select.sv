@@ -1,17 +1,18 @@
 // Arrival register of one match window. Each lane decodes its source from
 // the window start and bounds: the row pair (the window's own read, A's read
-// or the read-ahead buffer), a ring row, the accumulator, or, marked for the
-// assembly stage, the previous chunk.
+// or an entry of the read-ahead buffer), a ring row, the accumulator, or,
+// marked for the assembly stage, the previous chunk.
 module copy_source_select #(
-  parameter int RING_ROWS = 4
+  parameter int RING_ROWS = 4,
+  parameter int AHEAD_ENTRIES = 4
 ) (
   input  logic                             clk,
 
   input  logic [511:0]                     read_data,
   input  logic [511:0]                     shared_data,
   input  logic                             share,
-  input  logic [511:0]                     ahead_data,
-  input  logic                             ahead,
+  input  logic [AHEAD_ENTRIES-1:0][511:0] ahead_data,
+  input  logic [AHEAD_ENTRIES-1:0]        ahead,
   input  logic [255:0]                     acc_row,
   input  logic [RING_ROWS-1:0][255:0]      ring_row,
 
@@ -74,13 +75,16 @@ module copy_source_select #(
       in_forward = !in_sram && forward_lanes[lane];
       half       = second_lanes[lane] ? second_half : first_half;
       slot       = second_lanes[lane] ? second_slot : first_slot;
-      window_next[lane] = ({8{in_sram && half[0] && !share && !ahead}} & read_data[8 * lane +: 8])
-                        | ({8{in_sram && half[1] && !share && !ahead}} & read_data[256 + 8 * lane +: 8])
-                        | ({8{in_sram && half[0] && ahead}} & ahead_data[8 * lane +: 8])
-                        | ({8{in_sram && half[1] && ahead}} & ahead_data[256 + 8 * lane +: 8])
+      window_next[lane] = ({8{in_sram && half[0] && !share && ahead == '0}} & read_data[8 * lane +: 8])
+                        | ({8{in_sram && half[1] && !share && ahead == '0}} & read_data[256 + 8 * lane +: 8])
                         | ({8{in_sram && half[0] && share}} & shared_data[8 * lane +: 8])
                         | ({8{in_sram && half[1] && share}} & shared_data[256 + 8 * lane +: 8])
                         | ({8{in_forward && slot[RING_ROWS]}} & acc_row[8 * lane +: 8]);
+      for (int entry = 0; entry < AHEAD_ENTRIES; entry++) begin
+        window_next[lane] = window_next[lane]
+                          | ({8{in_sram && half[0] && ahead[entry]}} & ahead_data[entry][8 * lane +: 8])
+                          | ({8{in_sram && half[1] && ahead[entry]}} & ahead_data[entry][256 + 8 * lane +: 8]);
+      end
       for (int row = 0; row < RING_ROWS; row++) begin
         window_next[lane] = window_next[lane] | ({8{in_forward && slot[row]}} & ring_row[row][8 * lane +: 8]);
       end

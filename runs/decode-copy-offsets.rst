@@ -155,3 +155,90 @@ fails that check.
 
 The 256*k* + 32 to 40 section and the bank-defeating group were not worked on
 in this attempt. They still need a read-ahead deeper than one row pair.
+
+Third attempt
+-------------
+
+The group with offsets drawn from 256*k* + 32 to 256*k* + 40 stayed at 15.62
+bytes a cycle because B's rows lay on another line of a bank of A's pair, and
+the one-pair read-ahead almost never found its target's banks free of A's. We
+replaced it with a buffer of four row pairs. Each queued command and A carry
+an entry mask, formed by registered tag compares (at the inbox, one cycle
+after each read-ahead, and when A's source moves on), so the plan reads mask
+bits only. Both ports may read ahead, port 0 when A reads nothing and port 1
+when B reads nothing, for the first queued commands after the chunk whose mask
+is empty. A trace of the unit bench showed that the long match fills the
+buffer with the next group's first four sequences, and that the compares at
+the inbox find many later sources in rows already held, because the row part
+of each offset is a multiple of eight rows. An entry is cleared by the write of
+row *t* + 2,048 or *t* + 2,049 (the second covers a high pair read after the
+first of those writes), and by ``dec_start`` and ``dec_abort``.
+
+Two first versions were dropped. Marking the masks in the plan cycle gave
+17.35 on the section but placed the mask and queue registers at -230 ps,
+because the mark waited for port 1's enable and the queue shift. Masks that
+named only the command read for gave 15.37, below the old design, because
+later commands with the same source row missed the buffer. The kept version
+marks one cycle later with the new tag forwarded. The worktree is 7b5cca7 with
+the changed ``rtl/copy_planner.sv``, ``rtl/copy_engine.sv``,
+``rtl/copy_lane_control.sv``, ``rtl/copy_source_select.sv`` and the unit bench.
+Figures are ``DEC_BYTES / DEC_CYCLES`` from ``make bench``.
+
+====================================================  =========  =========
+testbench section (bytes a cycle)                     before     after
+====================================================  =========  =========
+R2-3 at offsets 256k+32 to 256k+40                    15.62      17.35
+R2-3 at offsets 256k+32 to 256k+64                    16.94      17.82
+(4,4) and (4,20)                                      26.44      27.06
+fifteen (1,4) and one (1,180)                         19.25      19.52
+(4,4) and (4,20) on the banks being written           23.44      23.84
+bank defeat (bound 15.58, floor 11.6)                 13.11      13.44
+workload                                              22.46      22.48
+====================================================  =========  =========
+
+Every other section of the twelve runs gives the same figure as before, and
+all twelve runs now pass (``test=offsets`` was open before). The rehash takes
+14,979 cycles and the lookup latency is 11 cycles, as before.
+
+``make synth place NUM_CORES=4`` gave the following, on the unchanged worktree
+and with the change. The placement figures of this flow move by tens of
+picoseconds between runs of similar netlists: the unchanged worktree placed at
+-194.2 ps with its worst path in the parser, not at the +15 to +23 ps of
+earlier runs with other thread counts, so only the copy engine's endpoints are
+compared here.
+
+==========================================  =========  =========
+run                                         before     after
+==========================================  =========  =========
+cells after synthesis                       115,781    124,709
+registers                                   19,696     21,383
+logic cells after placement                 128,886    145,441
+setup WNS at placement (ps)                 -194.2     -9.9
+worst copy-engine endpoint (ps)             -72.8      -7.7
+hold WNS at placement (ps)                  -3.0       +0.3
+==========================================  =========  =========
+
+The worst copy-engine endpoints after the change are port 1's read row
+(``win_rd_row[13]`` -7.7 ps, ``win_rd_row[16]`` -7.0 ps), whose select waits
+for B's bank choice, then ``intake_pos[17]`` at -6.5 ps. The change therefore
+misses the rule of +5 ps at placement and should not go in as it stands. A
+port 1 enable that does not wait for B's choice (read ahead only when B wants
+no read of its own) took the select off that path but lowered the section
+(4,4) and (4,20) on the banks being written to 21.80, and was dropped.
+
+The unit bench of the copy engine gained a case ``ahead``: a decode that hits
+all four entries, a second decode that writes new bytes over the rows of the
+first one's last entries and reads them, and a third that reads its last
+entries' rows again 256 KB later. It also checks that every buffer hit lies
+2 to 2,048 rows behind the newest written row, and that the ``ahead`` case
+hits all four entries. All cases pass (``make`` in ``tests/unit/copy_engine``),
+and the offsets from 256*k* + 32 to 64 give 18.55 against 16.97 before. A copy
+of the planner without the clear by row writes fails ``ahead`` at row 8,295,
+one without the clear on ``dec_start`` fails it at row 192, and a demand for
+five entries fails the entry check.
+
+Still open: the bank-defeating group takes 39 cycles against its bound of 33,
+and the streams that the specification now lists as missing 16 without being
+bank-bound have no testbench section. Both need the read-ahead to reach past
+the four queued commands. A directed unit test of a high pair read after the
+write of row *t* + 2,048 was not written.

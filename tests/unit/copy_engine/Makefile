@@ -28,8 +28,10 @@ OFFSETS_FLOOR   := 1900
 CLUSTERED_FLOOR := 1600
 # every decode of fifteen (1,4) and one (1,180) at offsets 1 to 31
 NEARBY_FLOOR    := 1900
+# every read-ahead entry is hit in the case that checks the buffer
+AHEAD_ENTRIES   := 4
 
-CASES := directed random geometric alternating groups long offsets clustered aliasing short repeat nearby
+CASES := directed random geometric alternating groups long offsets clustered aliasing short repeat nearby ahead
 
 .PHONY: all run build cases throughput abort corrupt floor
 
@@ -66,6 +68,7 @@ throughput: build cases
 	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(OFFSETS_FLOOR) +case=$(BUILD)/cases/offsets +name=offsets
 	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(CLUSTERED_FLOOR) +case=$(BUILD)/cases/clustered +name=clustered
 	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +decode_floor=$(NEARBY_FLOOR) +case=$(BUILD)/cases/nearby +name=nearby
+	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +min_entries=$(AHEAD_ENTRIES) +case=$(BUILD)/cases/ahead +name=ahead
 
 # each long decode is first aborted part way, then run in full
 abort: build cases
@@ -77,7 +80,9 @@ abort: build cases
 corrupt: build cases
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +corrupt +case=$(BUILD)/cases/directed +name=corrupt
 
-# the floor check must fail on a floor that no decode reaches
+# the floor checks must fail on a floor that no decode reaches, and the
+# entry check on more entries than the buffer has
 floor: build cases
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +floor=3300 +case=$(BUILD)/cases/offsets +name=floor
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +decode_floor=2100 +case=$(BUILD)/cases/nearby +name=decode-floor
+	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +min_entries=5 +case=$(BUILD)/cases/ahead +name=entries

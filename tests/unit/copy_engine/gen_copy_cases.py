@@ -308,6 +308,58 @@ def workload_aliasing(rng):
     return [dec]
 
 
+def clustered_offset(rng, produced, low=32, high=40):
+    return min(produced, 256 * rng.randrange(1, 8) + rng.randrange(low, high + 1))
+
+
+def ahead_groups(rng, dec, groups):
+    """Groups with offsets from 256k + 32 to 256k + 40, then a long match and
+    four (1,4) that the read-ahead takes during it. Returns their sources."""
+    for index in range(16 * groups):
+        dec.add(1, 180 if index % 16 == 15 else 4, clustered_offset(rng, len(dec.out) + 1))
+    dec.add(1, 180, clustered_offset(rng, len(dec.out) + 1))
+    sources = []
+    for _ in range(4):
+        offset = clustered_offset(rng, len(dec.out) + 1)
+        sources.append(len(dec.out) + 1 - offset)
+        dec.add(1, 4, offset)
+    return sources
+
+
+def workload_ahead(rng):
+    """The read-ahead buffer byte by byte. The first decode fills every entry
+    many times. The second writes new bytes over the rows of the first one's
+    last entries and then reads them, so entries kept across dec_start would
+    return old bytes. The third reads its last entries' rows again 256 KB
+    later, after output that reads no SRAM row, so entries kept past the write
+    of their row + 2,048 would return old bytes."""
+    first = Decode(rng)
+    first.add(64, 0, 1)
+    while len(first.out) < 2100:
+        first.add(64, 0, 1)
+    sources = ahead_groups(rng, first, 16)
+    first.finish()
+
+    second = Decode(rng)
+    while len(second.out) < max(sources) + 256:
+        second.add(64, 0, 1)
+    for source in sources:
+        second.add(1, 4, len(second.out) + 1 - source)
+    second.add(2, 0, 1)
+    second.finish()
+
+    third = Decode(rng)
+    while len(third.out) < 2100:
+        third.add(64, 0, 1)
+    sources = ahead_groups(rng, third, 4)
+    third.add(0, max(sources) + 262144 + 512 - len(third.out), 3)
+    for source in sources:
+        third.add(1, 4, len(third.out) + 1 - (source + 262144))
+    third.add(2, 0, 1)
+    third.finish()
+    return [first, second, third]
+
+
 def workload_random(rng, count):
     decodes = []
     for _ in range(count):
@@ -349,7 +401,8 @@ def write_case(folder, decodes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["geometric", "alternating", "groups", "directed", "random",
-                                         "offsets", "clustered", "aliasing", "short", "repeat", "nearby"])
+                                         "offsets", "clustered", "aliasing", "short", "repeat", "nearby",
+                                         "ahead"])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--size", type=int, default=150000)
@@ -376,6 +429,8 @@ def main():
         decodes = workload_nearby(rng, 4096)
     elif args.case == "aliasing":
         decodes = workload_aliasing(rng)
+    elif args.case == "ahead":
+        decodes = workload_ahead(rng)
     else:
         decodes = workload_random(rng, args.count)
     write_case(args.folder, decodes)

@@ -249,6 +249,37 @@ module tb_copy_engine;
     end
   end
 
+  // Read-ahead hits: the entries used, and the rows of each hit pair, which
+  // must both be written and both still be in the SRAM.
+  logic [31:0] entries_hit;
+  int          min_entries;
+
+  initial begin
+    entries_hit = '0;
+  end
+
+  task automatic check_ahead_row(input logic [12:0] row);
+    logic [12:0] behind;
+    behind = u_copy.u_planner.written_rows - row;
+    if (behind < 13'd2 || behind > 13'd2048) begin
+      $error("read-ahead pair at row %0d with %0d rows written", row, u_copy.u_planner.written_rows);
+      errors++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (u_copy.u_planner.running && u_copy.u_planner.plan) begin
+      if (u_copy.u_planner.a_ahead) begin
+        entries_hit <= entries_hit | 32'(u_copy.u_planner.a_entry);
+        check_ahead_row(u_copy.u_planner.a_entry_row);
+      end
+      if (u_copy.u_planner.b_match_ok && u_copy.u_planner.b_ahead) begin
+        entries_hit <= entries_hit | 32'(u_copy.u_planner.b_entry);
+        check_ahead_row(u_copy.u_planner.b_entry_row);
+      end
+    end
+  end
+
   // planner statistics
   longint stat_plan;
   longint stat_idle;
@@ -448,6 +479,10 @@ module tb_copy_engine;
     if (!$value$plusargs("floor=%d", floor)) begin
       floor = 0;
     end
+    // read-ahead entries that must see a hit, 0 for no check
+    if (!$value$plusargs("min_entries=%d", min_entries)) begin
+      min_entries = 0;
+    end
     load_case();
 
     errors       = 0;
@@ -574,6 +609,10 @@ module tb_copy_engine;
     if (floor != 0 && sum_bytes * 100 < longint'(floor) * sum_cycles) begin
       $error("throughput %0.2f bytes a cycle is below the floor of %0.2f",
              real'(sum_bytes) / real'(sum_cycles), real'(floor) / 100.0);
+      errors++;
+    end
+    if ($countones(entries_hit) < min_entries) begin
+      $error("read-ahead hits in %0d entries (mask %b), fewer than %0d", $countones(entries_hit), entries_hit, min_entries);
       errors++;
     end
     $display("%0d rows checked", checks);
