@@ -176,17 +176,22 @@ RC_FIT_RUN ?= the final layout of commit $(shell git rev-parse --short HEAD)
 RC_CHECK_DIR := $(BUILD)/rc_check
 
 # Sign-off's extraction and timing of the final layout alone, kept apart from the whole run
-# (which empties its own folder first), so that the RC fit, the RC check and the drift table,
-# and their planted faults, always find it.
-EXTRACT_OUT := build/signoff/extract
+# (which empties its own folder first) and outside build/signoff, so that the RC fit, the RC
+# check and the drift table, and their planted faults, always find it.
+EXTRACT_OUT := build/extract
+EXTRACT_SPEF := build/extract_spef
 
+# The SPEF files are linked out of the run's folder, because the copies of the project that
+# the planted faults run in take only the report from a sign-off run's folder.
 extract: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack --out $(EXTRACT_OUT) -j $(SIGNOFF_JOBS)
+	rm -rf $(EXTRACT_SPEF) && mkdir -p $(EXTRACT_SPEF)
+	ln $(EXTRACT_OUT)/parasitics/SS.spef $(EXTRACT_OUT)/parasitics/FF.spef $(EXTRACT_SPEF)/
 
 rc-fit:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_lengths.tcl RUN_LOG_NAME_STEM=rc_lengths \
 	  RC_LENGTHS=$(CURDIR)/$(BUILD)/rc_lengths.tsv
-	$(PYTHON) flow/scripts/rc_fit.py --def $(FINAL_DEF) --spef $(EXTRACT_OUT)/parasitics/SS.spef \
+	$(PYTHON) flow/scripts/rc_fit.py --def $(FINAL_DEF) --spef $(EXTRACT_SPEF)/SS.spef \
 	  --signoff-report $(EXTRACT_OUT)/report.json --lengths $(BUILD)/rc_lengths.tsv --lef $(TECH_LEF) \
 	  --run "$(RC_FIT_RUN)" --out $(RC_TABLE) --report $(BUILD)/rc_fit.txt
 
@@ -194,7 +199,7 @@ rc-fit:
 rc-check:
 	rm -rf $(RC_CHECK_DIR)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_check.tcl RUN_LOG_NAME_STEM=rc_check \
-	  RC_CHECK_SPEF=$(CURDIR)/$(EXTRACT_OUT)/parasitics/SS.spef RC_CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc \
+	  RC_CHECK_SPEF=$(CURDIR)/$(EXTRACT_SPEF)/SS.spef RC_CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc \
 	  RC_CHECK_DIR=$(CURDIR)/$(RC_CHECK_DIR) || echo "rc check: the timing run stopped"
 	$(PYTHON) flow/scripts/rc_check.py --folder $(RC_CHECK_DIR) --def $(FINAL_DEF) \
 	  --signoff-report $(EXTRACT_OUT)/report.json
@@ -209,7 +214,7 @@ drift: $(FINAL_DEF)
 	@mkdir -p $(DRIFT_DIR)
 	@rm -f $(DRIFT_DIR)/*.tsv
 	@for corner in slow fast; do \
-	  spef=$(DRIFT_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  spef=$(EXTRACT_SPEF)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
 	  libs="$$([ $$corner = slow ] && echo $(TECH_SLOW_LIB_FILES) || echo $(TECH_FAST_LIB_FILES))"; \
 	  DRIFT_STAGE=signoff DRIFT_CORNER=$$corner DRIFT_LIBS="$$libs" DRIFT_SPEF=$$spef \
 	  DRIFT_LEFS="$(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)" DRIFT_DEF=$(FINAL_DEF) \
@@ -277,9 +282,9 @@ FINAL_CHECKS := check-floorplan-final scan-shift-final xcheck check-views
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory extract || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory rc-check || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory drift || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed)"; \

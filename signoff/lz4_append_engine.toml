@@ -172,7 +172,7 @@ patch = "tests/faults/rc_table_double_capacitance.patch"
 command = "make rc-check NUM_CORES=4"
 says = "out of bounds"
 needs = ["build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb", "build/flow/lz4_append_engine_final.def",
-  "build/signoff/extract/parasitics/SS.spef", "build/signoff/extract/report.json"]
+  "build/extract_spef/SS.spef", "build/extract/report.json"]
 
 # The drift table's own reading of the signed-off layout must equal sign-off's worst figures.
 [[fault]]
@@ -184,5 +184,5 @@ needs = ["build/flow/lz4_append_engine_final.def",
   "build/flow/layout/results/asap7/lz4_append_engine/base/3_place.odb",
   "build/flow/layout/results/asap7/lz4_append_engine/base/4_cts.odb",
   "build/flow/layout/results/asap7/lz4_append_engine/base/5_1_grt.odb",
-  "build/signoff/extract/parasitics/SS.spef", "build/signoff/extract/parasitics/FF.spef",
-  "build/signoff/extract/report.json"]
+  "build/extract_spef/SS.spef", "build/extract_spef/FF.spef",
+  "build/extract/report.json"]
