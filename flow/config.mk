@@ -31,13 +31,13 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_table.tcl
 
 # floorplan
-# Bounding box 403.2 x 268.8 um (3:2), upper-right quarter removed. The outline of the first
-# freeze (382.8 x 255.2 um) gave 57.8% over its L core after placement of the changed decode
-# RTL, outside 51.5 to 52.5%, so scripts/derive_outline.py sized it again at 3:2 for 52% (see
-# the specification, Floorplan). The core corners lie on the site and row grid from
-# (1.08, 1.08), 1.1 to 1.3 um inside every edge of the L.
-export DIE_AREA = 0 0 403.2 0 403.2 134.4 201.6 134.4 201.6 268.8 0 268.8
-export CORE_AREA = 1.08 1.08 402.084 1.08 402.084 133.11 200.448 133.11 200.448 267.57 1.08 267.57
+# Bounding box 412.8 x 275.2 um (3:2), upper-right quarter removed. The RTL frozen again with
+# the four-entry read-ahead placed at 54.4% over the L core of the 403.2 x 268.8 um outline,
+# outside 51.5 to 52.5%, so scripts/derive_outline.py sized it again at 3:2 for 52% (see the
+# specification, Floorplan). The core corners lie on the site and row grid from (1.08, 1.08),
+# 1.1 to 1.3 um inside every edge of the L.
+export DIE_AREA = 0 0 412.8 0 412.8 137.6 206.4 137.6 206.4 275.2 0 275.2
+export CORE_AREA = 1.08 1.08 411.696 1.08 411.696 136.35 205.254 136.35 205.254 274.05 1.08 274.05
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
