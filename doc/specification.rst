@@ -807,7 +807,8 @@ Size
    corrected plan. The decode changes after the first freeze (a 256-byte literal
    queue and wider steps in the parser, the ring, read-ahead and byte-source
    stages of the copy engine) then took synthesis to 115,781 cells and
-   placement to 128,886, which the outline was sized again for.
+   placement to 128,886, and the four-entry read-ahead to 124,709 and
+   145,441, which the outline was sized again for.
 
 Timing
    At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
@@ -827,12 +828,14 @@ Timing
    low ones.
    The copy planner closes one loop a cycle: the chunk cut from
    A's remaining length, the row sources and banks of A and B, the write, the
-   pending-row count and the read-ahead tag. Its inputs are registers, the
-   queued commands carry their source positions and bank masks from intake,
-   and the bank choice works on one-hot masks of eight banks, so the loop is a
-   few levels of compare and select behind the 18-bit position adders. After
-   placement at SS its longest paths arrive at about 0.83 ns and end 23 to 25 ps
-   inside the required time. The assembly stage forwards the previous chunk,
+   pending-row count and the read-ahead entries. Its inputs are registers, the
+   queued commands carry their source positions, bank masks and read-ahead
+   entry masks from intake, and the bank choice works on one-hot masks of
+   eight banks, so the loop is a few levels of compare and select behind the
+   18-bit position adders. With the four-entry read-ahead, its longest paths
+   end at port 1's read row, whose select waits for B's bank choice, about
+   8 ps outside the required time after placement, which the repairs after the
+   clock tree close. The assembly stage forwards the previous chunk,
    rotates the windows, selects each chunk byte from up to 64 literals and
    window bytes and rotates the chunk into lanes. Its selects come from
    registers, because the source of every chunk byte is worked out in the two
@@ -952,12 +955,14 @@ outline under test, and the outline is kept while that lies between 51.5% and
 52.5%. It was first fixed at 382.8 by 255.2 um, where the first frozen netlist
 placed at 51.8%. The decode changes after that freeze (see RTL freeze) placed
 at 57.8% on it, so ``scripts/derive_outline.py`` sized the outline again at
-3:2 for 52%: 403.2 um by 268.8 um, with the notch from x = 201.6 um and y =
-134.4 um. The bounding box covers 108,380 um2 and the core inside the L (1.1
-to 1.3 um in from every edge, on the site and row grid) 79,752 um2. Placed on
-the new outline, standard cells take 17,996 um2, taps 235 um2 and the macros
-22,906 um2 (eight window macros of 33.25 by 84 um and two hash macros of 8.36
-by 33.6 um), which is 51.6% of the L-shaped core. Sign-off counts the bounding
+3:2 for 52%, to 403.2 um by 268.8 um. The four-entry read-ahead then placed
+at 54.4% on that outline (standard cells 20,270 um2, taps 235 um2 and the
+macros 22,906 um2 over an L core of 79,752 um2), and the outline was sized
+again in the same way: 412.8 um by 275.2 um, with the notch from x = 206.4 um
+and y = 137.6 um. The bounding box covers 113,603 um2 and the core inside the
+L (1.1 to 1.3 um in from every edge, on the site and row grid) 83,659 um2,
+which the script expects to fill to 51.9%. The macros are eight window macros
+of 33.25 by 84 um and two hash macros of 8.36 by 33.6 um. Sign-off counts the bounding
 box for ``die_area_um2`` and ``utilisation_pct``, so our floorplan check
 measures utilization over the L-shaped core. The locked die-area goal still
 holds the first outline's 97,691 um2.
@@ -1016,7 +1021,7 @@ RTL freeze
 The RTL was first frozen at commit 27fca70. It was reopened because the
 decode sections of the testbench showed literal-heavy, stored and
 constant-offset streams below 16 bytes a cycle, and it is frozen again at
-commit 446cd10, which holds the changes below. From a freeze on, an RTL change
+commit 6897de0, which holds the changes below. From a freeze on, an RTL change
 needs a reason from a report, a review or a failing test, and the change is
 listed here with its reason and commit.
 
@@ -1032,12 +1037,18 @@ bytes from the first one's row pair when    decoded at 12.2 to 15.0 bytes a cycl
 they lie in it, a ring of eight unwritten   offsets and at 14.6 with offsets drawn from
 rows, and a read-ahead buffer of one row    256\ *k* + 32 to 256\ *k* + 64, against 16
 pair for a later command
+copy engine: a read-ahead buffer of four    the same group with offsets drawn from
+row pairs, filled on both idle ports, with  256\ *k* + 32 to 256\ *k* + 40 decoded at 15.6
+entry masks formed outside the plan cycle   bytes a cycle, because the one-pair read-ahead
+                                            seldom found its target's banks free
 ==========================================  ===================================================
 
 The parser change is commit ef6446a. The copy engine's shared row pairs, ring
 and read-ahead are commit 2a8756a, and its repeats of bytes of the same chunk
 are commit 446cd10, because the fifteen (1, 4) and one (1, 180) group still
-decoded at 12.2 to 16.0 bytes a cycle at offsets 1 to 9.
+decoded at 12.2 to 16.0 bytes a cycle at offsets 1 to 9. The four-entry
+read-ahead is commit 6897de0, and it lifts the 256\ *k* + 32 to 40 group to
+17.3 bytes a cycle.
 
 Verification
 ------------
