@@ -8,11 +8,11 @@ west edge, and APB, scan, clocks and resets are on the south edge. The block
 has its own clock tree, power grid up to M9 and scan chains, and its sign-off
 timing is the flat timing of this one level.
 
-Unless a figure says otherwise, it comes from the sign-off run recorded in
-``runs/signoff-release.rst`` (``make signoff`` on commit 36f541d, recorded on
-commit 7f9f0b0) or from ``make views`` and ``make check-views`` on that same
-build, which ``runs/views-check.rst`` records. These figures will be taken
-again from the final run.
+Unless a figure says otherwise, it comes from the layout built on commit
+678feb9 and from ``make views`` and ``make check-views`` on that build, which
+``runs/release-1.0.rst`` records. The clock, power and drop tables below are
+still those of the first freeze's sign-off run (commit 36f541d), because the
+whole run of this layout stopped before it wrote its report.
 
 Outline and pins
 ----------------
@@ -20,9 +20,9 @@ Outline and pins
 ==========================  ==============================================
 item                        value
 ==========================  ==============================================
-bounding box                382.8 x 255.2 um, origin at its lower left
-notch                       x from 191.4 to 382.8 um, y from 127.6 to 255.2 um
-area of the L               73,268 um2 (bounding box 97,691 um2)
+bounding box                412.8 x 275.2 um, origin at its lower left
+notch                       x from 206.4 to 412.8 um, y from 137.6 to 275.2 um
+area of the L               85,203 um2 (bounding box 113,603 um2)
 core                        1.1 to 1.3 um inside every edge of the L
 signal layers               M1 to M7, pins on M4 (vertical edges) and M5
                             (horizontal edges)
@@ -160,27 +160,30 @@ are the requirements at the pin against the clock edge at the block's clock
 pin, without clock uncertainty, which the top adds. Clock to output is the
 arrival at the pin with the 5% derate that the top applies to the model's
 arcs. ``make check-views`` finds every port of these figures within 0.5 ps
-of the flat block on the unsafe side. On the safe side, six APB inputs ask up
-to 10.8 ps more setup in the model than in the flat block.
+of the flat block on the unsafe side but one: the late clock to output of
+``cand_data[39]`` at SS lies 0.51 ps under the flat block's, and the check
+fails on it. The cause of that difference inside the written model was not
+traced. On the safe side,
+APB inputs ask up to 12.5 ps more setup in the model than in the flat block.
 
 =========  ======  ==========  =========  =====================  ======================
 ports      corner  setup (ps)  hold (ps)  clock to output, late  clock to output, early
 =========  ======  ==========  =========  =====================  ======================
-cmp_t*     SS      81.0        141.4      548.5                  434.9
-new_t*     SS      137.2       203.6      582.9                  467.9
-cand_*     SS      149.2       163.4      602.0                  343.8
-apb_p*     SS      461.4       -8.8       392.7                  151.9
-cmp_t*     FF      29.5        96.1       324.0                  248.4
-new_t*     FF      72.3        125.2      340.9                  268.6
-cand_*     FF      65.2        107.4      352.2                  201.1
-apb_p*     FF      243.5       1.6        220.7                  86.5
+cmp_t*     SS      77.2        159.4      597.2                  497.9
+new_t*     SS      125.4       181.9      595.9                  509.7
+cand_*     SS      219.1       137.4      689.6                  358.2
+apb_p*     SS      439.1       -22.9      291.0                  154.8
+cmp_t*     FF      15.7        112.0      360.9                  287.5
+new_t*     FF      54.5        114.0      353.3                  303.3
+cand_*     FF      108.6       102.9      397.6                  216.8
+apb_p*     FF      227.6       -4.0       156.4                  86.8
 =========  ======  ==========  =========  =====================  ======================
 
-With the budgets above and the flow's extraction, the worst port slack in
-``func`` is +52.3 ps for setup at SS (``cmp_t*``) and +19.5 ps for hold at FF
-(``apb_p*``). The block should keep at least 6 ps of hold at FF for the flat
-timing of the top. Its ports keep that, but an internal path has only +2.3 ps
-at FF at sign-off, so this margin is not met yet.
+With the budgets above and sign-off's extraction, the worst port slack in
+``func`` is +25.6 ps for setup at SS (``cmp_t*``) and +23.5 ps for hold at FF
+(``apb_p*``). The block keeps +11.3 ps of hold at FF inside it at sign-off,
+which covers the 6 ps that flat timing at the top has read worse than the
+block alone on this kit.
 
 Power and IR drop
 -----------------
@@ -247,7 +250,7 @@ counted from the clock pins, for the clock arrival at that corner, because the
 tree's arrival differs by about 100 ps between SS and FF and no single number
 holds at both. Their header names the register and the arrivals used. Input
 budgets give the same slack as the mode's own constraints. Output budgets are
-up to 10.2 ps (SS) and 5.5 ps (FF) more pessimistic, since a number counted
+up to 12.4 ps (SS) and 6.6 ps (FF) more pessimistic, since a number counted
 from the clock pin gets no credit for the clock path that the launching
 register shares with the reference register.
 
@@ -271,7 +274,7 @@ tie              ``TIEHIx1``, ``TIELOx1`` (LVT)
 filler           ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to ``DECAPx10``, LVT and
                  SLVT
 tap              ``TAPCELL_ASAP7_75t_L``
-Vt               LVT and SLVT, SLVT 17.2% of the placed cells
+Vt               LVT and SLVT, SLVT 22.4% of the cells in the final layout
 ===============  ==================================================================
 
 The per-layer resistance and capacitance for the estimates are in

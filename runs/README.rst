@@ -182,3 +182,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - not routed
      - 120,147 (105,426 synthesized)
      - decode-copy-offsets
+   * - four-entry read-ahead, outline 412.8 x 275.2 um (commit 678feb9)
+     - sign-off (stopped before its verdict)
+     - +8.2
+     - 0
+     - +11.3 (FF)
+     - not read
+     - 0 (router)
+     - 159,277 (124,709 synthesized)
+     - release-1.0
