@@ -49,9 +49,10 @@ They and the views check's planted fault stand in ``signoff/pending``. An ECO
 of the routed database for them is not written.
 
 The release run (``signoff run signoff/lz4_append_engine.toml --release``)
-had passed every check up to power, with the same transition failure, when
-this state was submitted, and it was ended by that submission. Its verdict is
-not recorded, and ``runs/signoff.csv`` still holds the first freeze's figures.
+passed every check up to the IR drop, with the same transition failure, and
+was then stopped before its end to free the machine for a check of the test
+command on a clean checkout. Its verdict is not recorded, and
+``runs/signoff.csv`` still holds the first freeze's figures.
 
 The project's own checks on the final layout:
 

@@ -23,7 +23,8 @@ recorded. The whole sign-off run of that layout passed every check it reached
 except the transition limit (electrical), with the die-area goal open, and it
 was then stopped by the machine running out of memory during its planted
 faults, before its verdict and record (runs/release-1.0.rst). The release run
-was started after it and had not finished when this state was submitted. The
+was started after it, passed every check up to the IR drop with the same
+transition failure, and was stopped before its end. The
 checks that passed include the bench, coverage, mutants, gate-level
 simulation, equivalence, setup and hold in both modes at every corner, clocks,
 constraints, DRC, LVS, routing, power and IR drop.
