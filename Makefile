@@ -136,15 +136,21 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_route.odb
 
-# final: extraction and reports, the DEF and netlist, and the GDS merged from the routed database
-FINAL_SCRIPTS := $(addprefix flow/scripts/,final_setup.tcl slvt_share.tcl sram_inputs.tcl stage_report.tcl)
+# final: the transition ECO on the routed database, then the extraction and reports, the DEF
+# and netlist, and the GDS merged from the repaired database
+# The ECO's routing depends on the thread count, so the stamp holds it, as the layout stages do.
+FINAL_SCRIPTS := $(addprefix flow/scripts/,eco_slew.tcl final_setup.tcl slvt_share.tcl sram_inputs.tcl stage_report.tcl)
+ECO_HOLD_MARGIN := 8
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(RC_TABLE) $(FINAL_SCRIPTS),)
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(RC_TABLE) $(FINAL_SCRIPTS),$(NUM_CORES))
 
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_ODB) &: $(STAMPS)/final
 	rm -f $(RESULTS)/6_*
-	$(LAYOUT_MAKE) do-finish
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -s $(RESULTS)/6_1_fill.odb
+	$(LAYOUT_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(LAYOUT_MAKE) do-gds
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=6_report_stage STAGE=6_final
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
