@@ -348,7 +348,7 @@ F-1 onwards.
        design's derived figure, not against 16. A deeper command queue would
        let the long match carry more read-aheads, but the queue registers are
        the copy engine's longest paths.
-     - the bank-defeat section of ``test=offsets`` (13.4 against the floor
+     - the bank-defeat section of ``test=alternating`` (13.4 against the floor
        of 11.6)
    * - R4-5
      - Groups of 23 (1, 4) sequences on 23 lines of bank 0 and one (1, 284)
@@ -357,4 +357,6 @@ F-1 onwards.
      - serious
      - Open. The specification lists the stream as a miss of 16. It needs the
        read-ahead to reach past the four queued commands.
-     - no testbench section yet (open)
+     - ``test=offsets``, section "23 (1,4) on 23 lines of bank 0 and (1,284)
+       at offset 8": 14.14 bytes a cycle against 16 (bank bound 19.4), a
+       listed miss that sign-off's goal on the lowest figure fails (open)

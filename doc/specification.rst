@@ -704,8 +704,12 @@ the requirement in this design. For example, groups of 23 (1, 4) sequences
 with their sources on 23 distinct lines of bank 0 and one (1, 284) at offset
 8 need about 368 accesses of bank 0 for 6,000 output bytes, fewer than the 375
 of the bank bound, yet by the rules above a group takes 27 or 28 chunks for
-400 bytes (14.2 to 14.8 bytes a cycle). No testbench section holds such a
-stream yet.
+400 bytes (14.2 to 14.8 bytes a cycle). The ``offsets`` run of the testbench
+holds such a stream to 16 as a listed miss: 100 groups after an 8 KB stored
+lead-in decode at 14.14 bytes a cycle against a bank bound of 19.4. The
+section is printed as a miss and enters the run's figure, which sign-off holds
+to 16, but it does not fail the run, because the mutation and gate-level
+checks need every run to pass.
 
 Rehash unit and hash table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

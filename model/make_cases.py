@@ -114,6 +114,7 @@ SECTION_HELD = 0
 SECTION_INPUT = 1
 SECTION_BANKS = 2
 SECTION_SHOWN = 3
+SECTION_LISTED = 4
 HELD_MILLI = 16000
 
 # The requirement's 16 bytes a cycle applies when tokens average 8 bytes or
@@ -246,8 +247,14 @@ class Case:
             piece = data[start:start + 12].ljust(12, b"\0")
             self.op(OP_LABEL, *(int.from_bytes(piece[k:k + 4], "big") for k in (0, 4, 8)))
 
-    def decode_section(self, name, packet, result, bank_bound=None, correctness=False):
-        """The throughput check of the run just made, chosen from its r."""
+    def decode_section(self, name, packet, result, bank_bound=None, correctness=False, bank_accesses=None,
+                       listed_miss=None):
+        """The throughput check of the run just made, chosen from its r. A
+        stream held to 16 may give its busiest bank's accesses, which the
+        bench prints as its bank bound. A listed miss (its design review row)
+        is measured and held like the others, and enters the run's figure, but
+        its shortfall is printed rather than failed, so that the run still
+        passes for the checks that need every run to pass."""
         decoded = result.decoded
         compressed = len(packet)
         self.label(name)
@@ -258,6 +265,14 @@ class Case:
             bound = math.ceil(bank_bound * 1000)
             self.op(OP_SECTION, compressed, bound, BANK_FLOOR_MILLI, SECTION_BANKS)
             check = "bank bound %.3f, floor %.3f" % (bound / 1000, BANK_FLOOR_MILLI / 1000)
+        elif decoded >= compressed and bank_accesses is not None:
+            assert 16 * bank_accesses <= decoded, (name, bank_accesses, decoded)
+            self.op(OP_SECTION, compressed, HELD_MILLI, bank_accesses,
+                    SECTION_HELD if listed_miss is None else SECTION_LISTED)
+            check = "held to 16, busiest bank %d accesses, bank bound %.3f" % (
+                bank_accesses, decoded / bank_accesses)
+            if listed_miss is not None:
+                check += ", listed miss %s" % listed_miss
         elif decoded >= compressed:
             self.op(OP_SECTION, compressed, HELD_MILLI, 0, SECTION_HELD)
             check = "held to 16"
@@ -721,6 +736,67 @@ def bank_defeat_packet(rng, groups, lead=9216):
     return builder, bound
 
 
+def bank_accesses(decoded, spans):
+    """Accesses of each window bank by the rule of the specification (Copy
+    engine, Streams bound by one bank): every row written once, and in each
+    span each distinct line that holds a match source byte 512 or more bytes
+    behind the byte it produces. A span is a list of (position, offset,
+    length) matches of at most 512 output bytes. Lines are counted distinct
+    within a span and added over the spans, as the specification counts its
+    bank-bound groups."""
+    accesses = [0] * 8
+    for row in range((decoded + 31) // 32):
+        accesses[row % 8] += 1
+    for span in spans:
+        lines = set()
+        for position, offset, length in span:
+            if offset < 512:
+                continue
+            for source in range(position - offset, position - offset + length):
+                lines.add(((source >> 5) & 7, source >> 8))
+        for bank, _ in lines:
+            accesses[bank] += 1
+    return accesses
+
+
+def bank_spread_packet(rng, groups, lead=8192, block_groups=40):
+    """A stored lead-in, then groups of 23 (1,4) sequences and one (1,284) at
+    offset 8.
+
+    Each 4-byte match lies inside one row of bank 0 at least 1 KB back, on a
+    line that none of the 22 matches before it reads. A group gives 400 output
+    bytes from 98 compressed bytes and needs 23 reads of bank 0, which with
+    its share of row writes stays under one access for every 16 bytes.
+    Returns the builder, the sequences after the lead-in and each bank's
+    accesses."""
+    builder = lz4.StreamBuilder(rng)
+    builder.stored(random_bytes(rng, lead))
+    sequences = []
+    spans = []
+    recent = []
+    for group in range(groups):
+        start = builder.decoded()
+        lines = [line for line in range(start // 256)
+                 if start - 60000 <= 256 * line and 256 * line + 32 <= start - 1024]
+        span = []
+        for _ in range(23):
+            line = rng.choice([line for line in lines if line not in recent])
+            recent = (recent + [line])[-22:]
+            source = 256 * line + rng.randrange(0, 29)
+            position = builder.decoded() + 1
+            sequences.append(lz4.Sequence(random_bytes(rng, 1), 4, position - source))
+            span.append((position, position - source, 4))
+            builder.add(sequences[-1].literals, 4, position - source)
+        sequences.append(lz4.Sequence(random_bytes(rng, 1), 284, 8))
+        span.append((builder.decoded() + 1, 8, 284))
+        builder.add(sequences[-1].literals, 284, 8)
+        spans.append(span)
+        if group % block_groups == block_groups - 1:
+            builder.close_block()
+    builder.close_block()
+    return builder, sequences, bank_accesses(builder.decoded(), spans)
+
+
 def case_alternating():
     case = Case("alternating", 103)
     rng = case.rng
@@ -800,6 +876,29 @@ def literal_run_packet(rng, match_low, match_high, rounds, block_bytes=16384):
     return builder
 
 
+def extension_step_packet(rng):
+    """One sequence for each count of 255s, 4 to 19, in its literal length.
+
+    The header step takes the token and four 255s and each counting step up
+    to sixteen more, so the last counting step of the sequence with 4 + r
+    255s ends its run at r. Where r is 11 or less, the literals put 255, 255
+    and 0 at positions 12 to 14 of that step, where a wrong end of run would
+    read them as extension bytes."""
+    builder = lz4.StreamBuilder(rng)
+    builder.add(random_bytes(rng, 32), 4, 32)
+    for run in range(16):
+        last = rng.randrange(0, 255)
+        literals = bytearray(random_bytes(rng, 15 + 255 * (4 + run) + last))
+        for position in range(len(literals)):
+            if literals[position] == 0xFF:
+                literals[position] = rng.randrange(0, 255)
+        if run <= 11:
+            literals[11 - run:14 - run] = b"\xff\xff\x00"
+        builder.add(bytes(literals), rng.randrange(4, 40), rng.randrange(1, builder.decoded() + len(literals) + 1))
+    builder.close_block(random_bytes(rng, 3))
+    return builder
+
+
 def case_lengths():
     case = Case("lengths", 104)
     rng = case.rng
@@ -853,6 +952,10 @@ def case_lengths():
                                  lambda available: spread_offset(rng, available), block_bytes=block_bytes)
         sections.append((name, builder))
     run_sections(case, sections)
+
+    # the last counting step of a literal length ending at each position
+    builder = extension_step_packet(rng)
+    case.run(builder.packet, bytes(builder.output[-200:]) + repeating_new_data(rng, builder.output, 100))
     return case
 
 
@@ -1354,6 +1457,31 @@ def case_offsets():
             case.decode_section(name, builder.packet, result, correctness=True)
 
         case.run(builder.packet, new_data, figure=figure)
+
+    # A stream that is not bank-bound and still misses 16 bytes a cycle (design
+    # review R4-5). The records see only the last few kilobytes of history, so
+    # the new data starts with a copy of the last group, and the generator
+    # checks that each (1,4) of that group read from a later line of bank 0
+    # changes them.
+    lead = 8192
+    builder, sequences, accesses = bank_spread_packet(rng, 100, lead)
+    new_data = bytes(builder.output[-400:]) + repeating_new_data(rng, builder.output, 100, repeat=0.95)
+    clean = records_of(builder.output, new_data)
+    for index in range(len(sequences) - 24, len(sequences) - 1):
+        for step in (256, 512, 768):
+            wrong = list(sequences)
+            wrong[index] = lz4.Sequence(wrong[index].literals, 4, wrong[index].offset - step)
+            output = lz4.apply_sequences(bytearray(builder.output[:lead]), wrong)
+            if output != builder.output:
+                assert records_of(output, new_data) != clean, index
+                break
+    name = "23 (1,4) on 23 lines of bank 0 and (1,284) at offset 8"
+
+    def figure(result):
+        case.decode_section(name, builder.packet, result, bank_accesses=max(accesses), listed_miss="R4-5")
+
+    case.run(builder.packet, new_data, figure=figure)
+    case.notes.append("section %s: accesses of banks 0 to 7 %s" % (name, " ".join(str(count) for count in accesses)))
     return case
 
 

@@ -53,6 +53,7 @@ module lz4_append_engine_tb;
   localparam int SECTION_INPUT = 1;
   localparam int SECTION_BANKS = 2;
   localparam int SECTION_SHOWN = 3;
+  localparam int SECTION_LISTED = 4;
 
   localparam int EXPECT_OK     = 0;
   localparam int EXPECT_SLVERR = 1;
@@ -492,6 +493,7 @@ module lz4_append_engine_tb;
     real ratio;
     real bound;
     real floor;
+    real bank_bound;
     string line;
     reg_read(ADDR_DEC_BYTES, bytes);
     reg_read(ADDR_DEC_CYCLES, cycles);
@@ -500,13 +502,33 @@ module lz4_append_engine_tb;
     line = $sformatf("section %s: %0d bytes in %0d cycles, %0.3f bytes a cycle, %0d compressed bytes, r %0.4f",
                      section_label, bytes, cycles, ratio, compressed, real'(bytes) / real'(compressed));
     case (kind)
-      SECTION_HELD: begin
-        $display("%s, held to %0.2f", line, bound);
+      SECTION_HELD, SECTION_LISTED: begin
+        if (extra == 0) begin
+          $display("%s, held to %0.2f", line, bound);
+        end else if (16 * extra > bytes) begin
+          $display("%s, held to %0.2f, busiest bank %0d accesses (bank-bound above %0d), bank-bound", line, bound,
+                   extra, bytes / 16);
+          section_misses.push_back($sformatf("section %s: bank-bound, so 16 bytes a cycle is the wrong bar",
+                                             section_label));
+        end else begin
+          bank_bound = real'(bytes) / real'(extra);
+          $display("%s, held to %0.2f, busiest bank %0d accesses (bank-bound above %0d), bank bound %0.3f, %s",
+                   line, bound, extra, bytes / 16, bank_bound, "not bank-bound");
+          if (ratio > bank_bound) begin
+            section_misses.push_back($sformatf(
+                "section %s: %0.3f bytes a cycle, above its bank bound %0.3f, so the stream or the bound is wrong",
+                section_label, ratio, bank_bound));
+          end
+        end
         if (held_sections == 0 || ratio < held_lowest) begin
           held_lowest = ratio;
         end
         held_sections++;
-        if (ratio < bound) begin
+        // A listed miss (design review R4-5) is measured and enters the figure, which sign-off holds to 16,
+        // but it does not fail the run, because mutation and gate-level runs need every run to pass.
+        if (ratio < bound && kind == SECTION_LISTED) begin
+          $display("LISTED MISS section %s: %0.3f bytes a cycle, below %0.2f", section_label, ratio, bound);
+        end else if (ratio < bound) begin
           section_misses.push_back($sformatf("section %s: %0.3f bytes a cycle, below %0.2f", section_label, ratio,
                                              bound));
         end
