@@ -1,6 +1,9 @@
 # Sign-off configuration of the flat block; the limits come from the specification
 include = "signoff/lz4_append_engine.limits.toml"
 design = "design.json"
+# The timing audit behind sdc, constrained, exceptions and clocks took more than the default
+# hour at SS on the 160,000-cell final layout, with other checks beside it.
+patience = 3
 
 [files]
 synth = "build/flow/synth/lz4_append_engine.v"
