@@ -8,38 +8,12 @@ west edge, and APB, scan, clocks and resets are on the south edge. The block
 has its own clock tree, power grid up to M9 and scan chains, and its sign-off
 timing is the flat timing of this one level.
 
-Unless a figure says otherwise, it comes from the layout built on commit
-678feb9 and from ``make views`` and ``make check-views`` on that build, which
-``runs/release-1.0.rst`` records. The clock, power and drop tables below are
-still those of the first freeze's sign-off run (commit 36f541d), because the
-whole run of this layout stopped before it wrote its report.
-
-Outline and pins
-----------------
-
-==========================  ==============================================
-item                        value
-==========================  ==============================================
-bounding box                412.8 x 275.2 um, origin at its lower left
-notch                       x from 206.4 to 412.8 um, y from 137.6 to 275.2 um
-area of the L               85,203 um2 (bounding box 113,603 um2)
-core                        1.1 to 1.3 um inside every edge of the L
-signal layers               M1 to M7, pins on M4 (vertical edges) and M5
-                            (horizontal edges)
-supply                      ``VDD`` and ``VSS`` as 35 M9 straps each
-==========================  ==============================================
-
-The notch is free of cells, rows and metal on every layer, and the LEF
-abstract is an L, so the encoder and its wiring can use all of it. The
-candidate pins stand 0.1 um inside the notch's edges, because a line end on M4
-or M5 needs that room from the edge, so the encoder's wires reach 0.1 um into
-the block to meet them. The block keeps no other metal within 0.1 um of the
-notch.
-
-The table below is generated from the final DEF by ``scripts/pin_table.py``
-(``make pin-table``). A pin's centre lies 0.042 um inside the outline on the
-west and south edges. Buses run from their lowest bit upwards, so on the west
-edge ``cmp_tdata[0]`` is the lowest pin.
+Unless a figure says otherwise, it comes from the layout that ``make final
+NUM_CORES=14`` built on commit 87933ca, from ``make extract``, ``make views``
+and ``make check-views`` on that build, and from the whole sign-off run of
+it, which ``runs/release-1.0.rst`` records. The clock arrival table below is
+still that of the first freeze's sign-off run (commit 36f541d), because the
+clock check of this layout did not finish (see the release record).
 
 .. include:: pin_map.rst
 
@@ -161,27 +135,31 @@ pin, without clock uncertainty, which the top adds. Clock to output is the
 arrival at the pin with the 5% derate that the top applies to the model's
 arcs. ``make check-views`` finds every port of these figures within 0.5 ps
 of the flat block on the unsafe side but one: the late clock to output of
-``cand_data[39]`` at SS lies 0.51 ps under the flat block's, and the check
-fails on it. The cause of that difference inside the written model was not
-traced. On the safe side,
-APB inputs ask up to 12.5 ps more setup in the model than in the flat block.
+``cand_data[42]`` at SS lies 0.58 ps under the flat block's, and the check
+fails on it. The earlier layout failed on ``cand_data[39]`` by 0.51 ps. Both
+ports belong to the candidate link's high word, whose output buffers stand
+beside the notch's west edge, 38 to 39 um of wire from their pins on the south
+edge, and these are the longest output nets of the block. We take the error to
+come from the model's load-indexed tables on such resistive nets, but did not
+trace it inside the model writer. On the safe side, APB inputs ask up to
+12.5 ps more setup in the model than in the flat block.
 
 =========  ======  ==========  =========  =====================  ======================
 ports      corner  setup (ps)  hold (ps)  clock to output, late  clock to output, early
 =========  ======  ==========  =========  =====================  ======================
-cmp_t*     SS      77.2        159.4      597.2                  497.9
-new_t*     SS      125.4       181.9      595.9                  509.7
-cand_*     SS      219.1       137.4      689.6                  358.2
-apb_p*     SS      439.1       -22.9      291.0                  154.8
-cmp_t*     FF      15.7        112.0      360.9                  287.5
-new_t*     FF      54.5        114.0      353.3                  303.3
-cand_*     FF      108.6       102.9      397.6                  216.8
-apb_p*     FF      227.6       -4.0       156.4                  86.8
+cmp_t*     SS      78.3        158.2      607.7                  496.3
+new_t*     SS      119.5       179.1      601.0                  518.6
+cand_*     SS      221.3       135.2      693.2                  359.3
+apb_p*     SS      440.5       -22.4      289.5                  154.4
+cmp_t*     FF      16.2        111.5      363.6                  286.5
+new_t*     FF      51.9        112.4      356.6                  306.0
+cand_*     FF      108.8       101.6      399.1                  217.4
+apb_p*     FF      228.1       -3.5       156.0                  86.6
 =========  ======  ==========  =========  =====================  ======================
 
 With the budgets above and sign-off's extraction, the worst port slack in
-``func`` is +25.6 ps for setup at SS (``cmp_t*``) and +23.5 ps for hold at FF
-(``apb_p*``). The block keeps +11.3 ps of hold at FF inside it at sign-off,
+``func`` is +25.4 ps for setup at SS (``cmp_t*``) and +22.9 ps for hold at FF
+(``apb_p*``). The block keeps +12.2 ps of hold at FF inside it at sign-off,
 which covers the 6 ps that flat timing at the top has read worse than the
 block alone on this kit.
 
@@ -191,19 +169,19 @@ Power and IR drop
 =============================  ============================================
 figure                         value
 =============================  ============================================
-power on the workload, TT      122.65 mW (estimate)
+power on the workload, TT      133.9 mW (estimate)
 of which SRAM macros           81.8 mW (estimate)
-registers and combinational    21.2 mW and 10.8 mW
-clock tree                     8.9 mW
-leakage                        1.6 mW
-static drop, VDD               1.29% (9.06 mV), at a hash macro (estimate)
-static drop, VSS               0.94% (6.57 mV) (estimate)
+registers and combinational    25.4 mW and 15.1 mW
+clock tree                     11.7 mW
+leakage                        1.9 mW
+static drop, VDD               1.33% (9.28 mV), at a hash macro (estimate)
+static drop, VSS               1.61% (11.3 mV), at a hash macro (estimate)
 =============================  ============================================
 
 The drop is measured with ideal supplies on the block's M9 straps. The
 specification allows 3% per rail in all, and drops of the levels add, so the
-top's grid, from its bumps to the block's straps, may drop at most 1.71% on
-VDD (about 12 mV) and 2.06% on VSS (about 14 mV) while this block draws the
+top's grid, from its bumps to the block's straps, may drop at most 1.67% on
+VDD (about 12 mV) and 1.39% on VSS (about 10 mV) while this block draws the
 workload's power.
 
 Estimates
@@ -249,10 +227,10 @@ The stand-alone SDCs source nothing. Their port budgets are plain numbers
 counted from the clock pins, for the clock arrival at that corner, because the
 tree's arrival differs by about 100 ps between SS and FF and no single number
 holds at both. Their header names the register and the arrivals used. Input
-budgets give the same slack as the mode's own constraints. Output budgets are
-up to 12.4 ps (SS) and 6.6 ps (FF) more pessimistic, since a number counted
-from the clock pin gets no credit for the clock path that the launching
-register shares with the reference register.
+budgets give the same slack as the mode's own constraints. Output budgets
+are up to 12.5 ps (SS) and 17.8 ps (FF) more pessimistic, since a number
+counted from the clock pin gets no credit for the clock path that the
+launching register shares with the reference register.
 
 Flow baseline
 -------------
@@ -280,4 +258,8 @@ Vt               LVT and SLVT, SLVT 22.4% of the cells in the final layout
 The per-layer resistance and capacitance for the estimates are in
 ``flow/rc_table.tcl``, and the setup margins of placement, clock tree and
 global route are the stage margins in the stage scripts. Both belong to the
-baseline, and their figures and derivation stand with them.
+baseline, and their figures and derivation stand with them. The global route
+takes half the capacity in a small box below the notch's inner corner
+(``flow/scripts/grt_setup.tcl``), and the final stage begins with a transition
+ECO on the routed database, timed on its extraction
+(``flow/scripts/eco_slew.tcl``, ``runs/route-corner-eco.rst``).

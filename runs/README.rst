@@ -191,3 +191,39 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (router)
      - 159,277 (124,709 synthesized)
      - release-1.0
+   * - rebuild of the 678feb9 flow on a new machine (deeb7ec)
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 3 tracks over after the first global route; the corner gcell 24 wires on 18 tracks
+     - 28, then 20 after the hook's first round
+     - 159,484
+     - route-corner-eco
+   * - corner box at half capacity, transition ECO (87933ca)
+     - final
+     - +2.5 (-1.1 before the ECO)
+     - 0
+     - +12.6 (FF; +12.7 before)
+     - at the corner box only
+     - 0 (router, and both ECO routes)
+     - 159,496
+     - route-corner-eco
+   * - the same layout, sign-off's extraction (``make extract``)
+     - sign-off timing
+     - +10.2 (SS)
+     - 0
+     - +12.2 (FF)
+     - not read
+     - not read
+     - 159,496
+     - release-1.0
+   * - whole sign-off run with ``--record`` (e93892b, layout of 87933ca)
+     - sign-off, SIGNOFF FAIL (timing audit timed out; goals and faults open)
+     - +10.2 (SS)
+     - 0
+     - +12.2 (FF)
+     - not read
+     - 0 (routing and DRC pass)
+     - 159,496 (124,699 synthesized)
+     - release-1.0

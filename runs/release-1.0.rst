@@ -1,81 +1,115 @@
 Release 1.0: the layout of the RTL frozen at 6897de0
 ====================================================
 
-The layout was built by ``make final NUM_CORES=14`` on commit 678feb9
-(synthesis to GDS). Detailed routing stopped at the router's 20-minute limit
-with one M2 short below the notch corner, and the route stage's hook, which
-now reroutes every net named in the router's report, cleared it in one round.
-The flow's own extraction then read setup -6.0 ps at SS and hold +12.4 ps at
-FF. A ``make signoff`` with ``NUM_CORES=8`` found the stage stamps changed
-(they hold the thread count) and began the flow again from the floorplan, so
-it was stopped. The final files outside the flow's work folder were kept, the
-stages up to global route were rebuilt with 14 threads (the global-route
-database is identical to the one the final layout was routed from, by its
-checksum), and the routed database, GDS and constraints were put back from
-those copies. The steps of ``make signoff`` then ran one by one with the
-final files held as they were.
+The layout was built from synthesis by ``make final NUM_CORES=14`` on commit
+87933ca, on a new build machine. The stages up to the clock tree came out as
+before (143,312 placed cells, 51.6% over the L core). The detailed route first
+stalled below the notch's inner corner, and the global route now takes half
+the capacity there. The final stage begins with the new transition ECO. Both
+are described in ``runs/route-corner-eco.rst``. The layout has 159,496 cells,
+53.4% over the L core, SLVT 22.4%.
 
-Sign-off's extraction and timing alone (``make extract``) read:
+Sign-off's extraction and timing (``make extract``):
 
 =============  ==========  ==========  ==========
 mode, check    SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-func, setup    +8.2        +142.5      +204.4
-func, hold     +19.7       +13.2       +11.3
-shift, setup   +4,984.7    +5,132.6    +5,214.5
-shift, hold    +19.7       +13.2       +11.3
+func, setup    +10.2       +140.7      +204.0
+func, hold     +21.7       +14.5       +12.2
+shift, setup   +4,983.6    +5,131.9    +5,214.0
+shift, hold    +21.7       +14.5       +12.2
 =============  ==========  ==========  ==========
 
-The whole run (``signoff run signoff/lz4_append_engine.toml --record``)
-printed these verdicts before the machine ran out of memory during its planted
-faults, when the release run, the drift table and the scan shift simulation
-had been started beside it. Its verdict line and its record were not written.
+Whole sign-off run
+------------------
+
+``signoff run signoff/lz4_append_engine.toml --record`` on commit e93892b
+(the same layout), with 8 jobs, alone on the machine but for the drift table
+in its first minutes and the run of the audit checks in its last half hour:
 
 ::
 
-   PASS  lock, size, bench (16 of 16), structure, placement, design, grid, crossings,
-         coverage, equiv, lvs, rtl, gatesim (24 of 24), macros, parasitics, slack (36 of 36),
-         corners, mutants, power, drc, ir, routing, exceptions, constrained, clocks, sdc
-   FAIL  electrical   7 of 13 items passed, 1061 s
-         fail slew/func/SS: 33 pins over; worst remap29675/A2 0.4279 ns (at most 0.32),
-              rebuffer17902/A 0.3995 ns (at most 0.32)
-         fail slew/func/TT, slew/func/FF: 3 pins over (and the same in shift)
-   OPEN  goals        4 of 5 items passed
-         fail die_area_um2: 1.136e+05 (at most 97691)
+   PASS  lock, size, design, bench (16 of 16), structure, placement, grid, coverage,
+         crossings, equiv, rtl, lvs, macros, electrical (13 of 13), parasitics,
+         slack (36 of 36), corners, gatesim (24 of 24), power, ir, mutants, routing, drc
+   ERROR sdc, exceptions, clocks, constrained: openroad had not finished after
+         60 minutes (timing/func/SS/audit.log)
+   OPEN  goals        3 of 5 items passed
+         fail bench_min_decode_bytes_per_cycle: 14.14 (at least 16) [open: ...R4-5]
+         fail die_area_um2: 1.136e+05 (at most 97691) [open: ...]
+   OPEN  faults       6 of 7 items passed
+         error fast_model_at_slow_corner: the command fails without the fault
+         (check-views) [open: ...]
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL lz4_append_engine (not signed off): 23 passed; failed: clocks, sdc,
+         constrained, exceptions; open: goals, faults
 
-The transition failures are new with this layout: the flow's slew repair
-works on its own estimate, and sign-off's extraction reads these nets slower.
-They and the views check's planted fault stand in ``signoff/pending``. An ECO
-of the routed database for them is not written.
+Figures of the run: coverage 97.55% of lines and 97.59% of branches; mutants
+28 of 30 and 18 of 20 in control logic (survivors: the match finder's age stop
+twice, the control's in_decode qualifier, bit 2 of the parser's free literal
+count); power 133.9 mW on the workload at TT (macros 81.8, clock 11.7,
+leakage 1.9 mW); static drop 1.33% on VDD and 1.61% on VSS, both at hash bank
+1; 1,891,734 um of signal wire; 159,496 placed cells.
 
-The release run (``signoff run signoff/lz4_append_engine.toml --release``)
-passed every check up to the IR drop, with the same transition failure, and
-was then stopped before its end to free the machine for a check of the test
-command on a clean checkout. Its verdict is not recorded, and
-``runs/signoff.csv`` still holds the first freeze's figures.
+The four timing-audit checks (``sdc``, ``constrained``, ``exceptions`` and
+``clocks``) share one audit session for each mode and corner. At ``func`` SS it
+had not finished after sign-off's time-out of 60 minutes, and the four checks
+were ended as errors. They passed on the earlier layout of 678feb9. The
+configuration now sets ``patience = 3``, and a run of these four checks alone
+(``--only sdc,constrained,exceptions,clocks --record``) was started beside the
+end of the whole run. Its audit at ``func`` SS began after the timing sessions
+and had not finished when the round ended, so the run was stopped and these
+four checks are not judged on this layout.
 
-The project's own checks on the final layout:
+The release run (``--release``) was not made on this layout in this round. It
+takes as long as the whole run, and with the die-area goal and the decode goal
+open it could only end in a failure of the release bars.
+
+The project's own checks on the final layout
+--------------------------------------------
 
 ==============================  ==========================================================
 check                           result
 ==============================  ==========================================================
-``make check-floorplan-final``  every target passes; 53.5% over the L core of 83,659 um2,
-                                SLVT 22.4% of 159,277 cells
+``make check-floorplan-final``  every target passes; 53.4% over the L core of 83,659 um2,
+                                SLVT 22.4% of 159,496 cells
 ``make check-floorplan``        51.6% over the L core after placement, 143,312 cells
-``make scan-shift-final``       8 chains of up to 3,043 flip-flops, pass
+``make scan-shift-final``       8 chains of up to 3,043 flip-flops, pass (212 s)
 ``make xcheck``                 pass
 ``make check-abstract``         pass
 ``make check-views``            FAIL: the SS model's late clock to output of
-                                ``cand_data[39]`` is 0.51 ps under the flat block's,
+                                ``cand_data[42]`` is 0.58 ps under the flat block's,
                                 against 0.5 ps. The stand-alone SDCs are within bounds.
-``make rc-check``               pass: median +0.59% net capacitance, +0.52% path delay
-``make drift``                  margins derived 0, 3 and 0 ps (committed 6, 21 and 4 ps)
+``make rc-check``               pass: median +0.62% net capacitance, +0.40% path delay
+                                over the 1,000 worst setup paths
+``make drift``                  margins derived 0, 7 and 1 ps for setup at placement,
+                                clock tree and global route, 2 ps for hold (committed 6,
+                                21 and 4 ps)
 ==============================  ==========================================================
 
-A whole run of the layout before the read-ahead change (commit c28402f,
-outline 403.2 x 268.8 um) finished with setup +20.5 ps at SS and hold
-+10.1 ps at FF, and every layout check passing. Its planted faults could not
-run, because the copies of the project take only the report from a sign-off
-run's folder and the views were built after the run. Commit d8f01a1 moved the
-extraction's SPEF out of that folder and the views ahead of the run, and a
-faults-only run then passed six of the seven faults.
+These ran one by one with ``NUM_CORES=14`` on the built layout (the targets
+that ``make signoff`` runs after the whole run), before it, not from a clean
+checkout.
+
+Drift table (``make drift``, sign-off slack minus the stage's, over the
+endpoints within 50 ps of the stage's worst):
+
+=============  =====  ======  =====  =====  ======  ======
+stage          check  worst   count  P10    min     margin
+=============  =====  ======  =====  =====  ======  ======
+placement      setup  -44.9   218    +30.1  +20.3   0
+clock tree     setup  +4.8    2147   -6.6   -26.6   7
+global route   setup  +1.0    2254   -0.4   -17.7   1
+clock tree     hold   +14.0   38442  -1.2   -40.2   2
+global route   hold   +13.6   38435  -1.1   -39.9   2
+=============  =====  ======  =====  =====  ======  ======
+
+The SRAM clocks arrive 4.9 to 28.6 ps ahead of the mean of their input
+registers (the flow's final report). The flow inserted 11,451 hold buffers,
+and the final netlist has 14,795 delay cells.
+
+Not run
+-------
+
+The release run, and ``make signoff`` as one command from a clean checkout:
+its steps ran separately on the built layout as listed above.

@@ -10,7 +10,7 @@ L-shaped outline. Configuration and counters are on APB at 100 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of commit 678feb9: a 412.8 x 275.2 um
+The picture is the routed layout of commit 87933ca: a 412.8 x 275.2 um
 bounding box with the notch at the upper right, the even window banks in the
 left leg, the odd banks in the bottom band and the hash macros beside the
 notch, with the signal wires on M2 to M7 (power hidden).
@@ -18,16 +18,19 @@ notch, with the signal wires on M2 to M7 (power hidden).
 
 ## Status
 
-Not signed off, and no verdict of a whole run of the final layout is
-recorded. The whole sign-off run of that layout passed every check it reached
-except the transition limit (electrical), with the die-area goal open, and it
-was then stopped by the machine running out of memory during its planted
-faults, before its verdict and record (runs/release-1.0.rst). The release run
-was started after it, passed every check up to the IR drop with the same
-transition failure, and was stopped before its end. The
-checks that passed include the bench, coverage, mutants, gate-level
-simulation, equivalence, setup and hold in both modes at every corner, clocks,
-constraints, DRC, LVS, routing, power and IR drop.
+Not signed off. The whole sign-off run of the final layout
+(`signoff run signoff/lz4_append_engine.toml --record`, commit e93892b with
+the layout of `make final NUM_CORES=14` on commit 87933ca) gave SIGNOFF FAIL.
+23 checks passed, among them the bench, coverage, mutants, gate-level
+simulation, equivalence, LVS, DRC, routing, the transition limit, setup and
+hold at every corner, power and IR drop. The goals and the planted faults were
+open on their pending rows (below). The four timing-audit checks (clocks, sdc,
+constrained, exceptions) failed because sign-off's audit at `func` SS had not
+finished after its 60-minute time-out; they passed on the earlier layout of
+678feb9. The configuration now sets `patience = 3`, but a run of those four
+checks alone did not finish in this round, so they stay unjudged on this
+layout. The release run (`--release`) was not made, so release 1.0 has no
+release verdict yet ([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 The RTL was reopened after the first full pass for decode throughput and is
 frozen again at commit 6897de0 (see the specification, RTL freeze). The token
@@ -37,39 +40,44 @@ pairs ahead into a buffer of four entries on both idle ports and repeats bytes
 of its own chunk at short offsets. The outline was sized again for that
 netlist at 412.8 x 275.2 um. The flow takes its wire estimates from an RC
 table fitted to sign-off's extraction (`flow/rc_table.tcl`), repairs each
-stage with setup margins derived from per-endpoint drift, and clocks each SRAM
-by arrival.
+stage with setup margins derived from per-endpoint drift, clocks each SRAM
+by arrival, takes half the global-route capacity just below the notch's inner
+corner, and ends with a transition ECO on the routed database
+([runs/route-corner-eco.rst](runs/route-corner-eco.rst)).
 
-Unless a figure names another run, it comes from the layout that `make final
-NUM_CORES=14` built on commit 678feb9, and from the whole sign-off run of that
-layout (`signoff run signoff/lz4_append_engine.toml --record`, stopped before
-its record), both described in
-[runs/release-1.0.rst](runs/release-1.0.rst).
+Unless a figure names another run, it comes from that layout, from
+`make extract` and the project's own checks on it, and from the whole
+sign-off run, all described in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 Open, with figures in `signoff/pending`:
 
-- Transition: 33 pins over the 0.32 ns limit at SS (3 at TT and FF), worst
-  `remap29675/A2` at 0.428 ns. The flow's slew repair works on its own
-  estimate, and sign-off's extraction reads these nets slower. An ECO stage on
-  the routed database is not written yet.
+- Decode throughput on the stream of design review R4-5: groups of 23 (1, 4)
+  sequences on 23 lines of bank 0 and one (1, 284) at offset 8 decode at
+  14.14 bytes a cycle against 16 (bank bound 19.4, so not bank-bound). The
+  `offsets` run holds it as a listed miss, so the lowest decode figure
+  (`bench_min_decode_bytes_per_cycle`) is 14.14. The copy engine's read-ahead
+  reaches only its four queued commands.
 - The views check fails on one port: the SS model's late clock to output of
-  `cand_data[39]` lies 0.51 ps on the unsafe side of the flat block, against
-  the check's 0.5 ps, so the check's planted fault cannot be judged.
+  `cand_data[42]` lies 0.58 ps on the unsafe side of the flat block, against
+  the check's 0.5 ps, so the check's planted fault cannot be judged. The port
+  is one of the high word's outputs, whose buffers stand 38 to 39 um of wire
+  from their pins.
 - The die area is 113,603 um2 against the locked 97,691 um2, the first
   freeze's outline. The requirements ask for 52% utilization at RTL freeze,
   and the decode changes placed above that on each earlier outline.
 
-Also open, outside the pending list because no check holds them:
+Also open, outside the pending list:
 
-- A stream that is not bank-bound can still decode below 16 bytes a cycle:
-  groups of 23 (1, 4) sequences on 23 lines of bank 0 and one (1, 284) give at
-  most 14.2 to 14.8 bytes a cycle by the specification's rules (design review
-  R4-5). No testbench section holds it yet.
+- The timing-audit checks (clocks, sdc, constrained, exceptions) failed in the
+  whole run on a time-out and are not judged on this layout. They cannot stand
+  in `signoff/pending`, because the early run on the placed layout passes them
+  and sign-off fails a pending row under which nothing fails.
 - The bank-defeat stream decodes at 13.4 bytes a cycle against its bound of
   15.6 (floor 11.6, R4-4).
-- Five mutants survive (below).
+- Four mutants survive (below).
 - A directed 256 KB decode of the read-ahead case R4-1 is not written; the
   unit bench's hit-range check stands in.
+- The release run has not been made on this layout.
 
 ## Targets and results
 
@@ -80,65 +88,66 @@ typical-only views with a 10% derate.
 
 | target | required | measured | state |
 |---|---|---|---|
-| decode throughput, lowest run (`bench_min_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 16.07 (bench `test=alternating`, the (200, 5) section) | met |
+| decode throughput, lowest run (`bench_min_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 14.14 (bench `test=offsets`, the R4-5 section, a listed miss); 16.07 without it (`test=alternating`, the (200, 5) section) | missed (pending) |
 | decode throughput, workload (`bench_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 22.47 (bench `test=workload`) | met |
 | full rehash, random 64 KB (`bench_rehash_cycles`) | at most 18,000 cycles | 14,979 with 4 lanes | met |
 | lookup latency (`bench_lookup_latency_cycles`) | at most 12 cycles | 11 | met |
-| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +8.2 ps at SS, +142.5 ps at TT, +204.4 ps at FF | met |
-| hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +19.7 ps at SS, +13.2 ps at TT, +11.3 ps at FF | met |
-| `shift` mode | both clocks at 10 ns | setup +4.985 ns at SS, hold +11.3 ps at FF | met |
-| transition | at most 0.32 ns | 33 pins over at SS, worst 0.428 ns | missed (pending) |
-| clocks | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival | check passes (16 of 16 items); figures not recorded, the run stopped before its report | met |
-| SRAM clocks | at or up to about 30 ps before the mean of their input registers | 5.4 to 29.0 ps before (flow's final report) | met |
-| static IR drop | at most 3% per rail | check passes (2 of 2 items); figure not recorded, the run stopped before its report | met |
-| power | reported on the workload | check passes (4 of 4 items); figure not recorded, the run stopped before its report | reported |
-| routing and DRC | no router or deck violation, signals on M1 to M7 | 0 router violations after the route stage's repair of one short; routing 6 of 6 and DRC 3 of 3 items pass | met |
+| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +10.2 ps at SS, +140.7 ps at TT, +204.0 ps at FF | met |
+| hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +21.7 ps at SS, +14.5 ps at TT, +12.2 ps at FF | met |
+| `shift` mode | both clocks at 10 ns | setup +4.984 ns at SS, hold +12.2 ps at FF | met |
+| transition | at most 0.32 ns | electrical passes (13 of 13 items) after the transition ECO | met |
+| clocks, constraints, exceptions | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival; nothing unconstrained; every exception with a reason | not judged on this layout: sign-off's timing audit at `func` SS did not finish in its 60-minute time-out (passed on the layout of 678feb9) | open |
+| SRAM clocks | at or up to about 30 ps before the mean of their input registers | 4.9 to 28.6 ps before (flow's final report) | met |
+| static IR drop | at most 3% per rail | ir passes (2 of 2 items), 1.33% on VDD (9.3 mV) and 1.61% on VSS (11.3 mV), at a hash macro (estimates) | met |
+| power | reported on the workload | 133.9 mW on the workload at TT (macros 81.8 mW, clock 11.7 mW, leakage 1.9 mW; an estimate) | reported |
+| routing and DRC | no router or deck violation, signals on M1 to M7 | 0 router violations; routing 6 of 6 and DRC 3 of 3 items pass | met |
 | LVS | every pin on its net | met: ASAP7 has no LVS deck, so sign-off traces metal and vias to the cells' pins (the SRAMs are black boxes) | met as far as checked |
-| equivalence | final netlist equal to the synthesized one and to the RTL | proved, functional mode (scan held off) | met |
-| gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 runs pass | met |
+| equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6 items, functional mode (scan held off); final netlist proved equal to the RTL (rtl 6 of 6 items: 21,383 registers, 101 outputs, 2,428 macro inputs) | met |
+| gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 runs pass, each from three random starts and from all ones | met |
 | coverage | 90% of lines and branches | 97.6% of lines, 97.6% of branches | met |
-| mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 17 of 20 caught | met, 5 survivors (below) |
+| mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 caught | met, 4 survivors (below) |
 | size (locked) | at most 1.5 times the planned 100,000 cells, synthesized | 124,709 (21,383 registers) | met |
-| placed cells | about 100,000 placed and 90,000 synthesized (the corrected plan, see the specification, Budgets) | 143,312 after placement, 159,277 in the final layout | over the plan, by the decode changes |
+| placed cells | about 100,000 placed and 90,000 synthesized (the corrected plan, see the specification, Budgets) | 143,312 after placement, 159,496 in the final layout | over the plan, by the decode changes |
 | die area (locked goal) | at most 97,691 um2 | 113,603 um2 | missed (pending) |
-| utilization over the L | 52% at RTL freeze | 51.6% after placement, 53.5% in the final layout (`scripts/check_floorplan.py`) | met |
+| utilization over the L | 52% at RTL freeze | 51.6% after placement, 53.4% in the final layout (`scripts/check_floorplan.py`) | met |
 | SLVT share | at most 25% of cells | 22.4% in the final layout | met |
 | floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass on the final DEF | met |
 | scan shift | a pattern through every chain of the routed netlist | 8 chains of up to 3,043 flip-flops, pass (`make scan-shift-final`) | met |
 | four-state reset | no unknown at the outputs after reset | pass | met |
-| RC table | estimate within 5% (capacitance) and 3% (path delay) of extraction | median +0.59% net capacitance, +0.52% path delay over the 1,000 worst setup paths (global route, `make rc-check`) | met |
-| hand-off views | LEF as an L, Liberty within 0.5 ps on the unsafe side | LEF abstract passes; one port 0.51 ps on the unsafe side | missed by 0.01 ps (pending) |
+| RC table | estimate within 5% (capacitance) and 3% (path delay) of extraction | median +0.62% net capacitance, +0.40% path delay over the 1,000 worst setup paths (global route, `make rc-check`) | met |
+| hand-off views | LEF as an L, Liberty within 0.5 ps on the unsafe side | LEF abstract passes; one port (`cand_data[42]`) 0.58 ps on the unsafe side | missed (pending) |
 
-Decode by bench section (bytes a cycle, `make bench` on commit 6897de0):
+Decode by bench section (bytes a cycle, `make bench` on commit 01c2adc):
 (33, 8) 17.7, (200, 5) 16.07, (200, 4) 16.0 at the input rate with no bubble,
 stored blocks of 1,000 to 8,000 bytes 15.98 with no bubble, a 64K literal-only
 block 16.0 with one bubble, literal runs 16 to 255 with 4-byte matches 15.99 at
 the input rate, constant offsets at every bank distance and at 100, 296 and
 1,000 between 19.6 and 19.7, offsets 256k + 32 to 64 at 17.8 and 256k + 32 to
 40 at 17.3, overlapped offsets 1 to 31 at 31.8 or more, the workload 22.47,
-and the bank-defeat stream 13.4 against its bound of 15.6.
+the bank-defeat stream 13.4 against its bound of 15.6, and the R4-5 stream
+14.14 against 16 (its bank bound is 19.4), a listed miss.
 
 Closure measurements of the final layout (`make drift` against sign-off's
 extraction, and the flow's reports):
 
 | stage | flow's worst setup (ps) | drift P10 (ps) | margin | flow's worst hold (ps) | drift P10 (ps) |
 |---|---|---|---|---|---|
-| placement (ideal clocks) | -44.7 | +33.6 | 0 | | |
-| clock tree | +4.8 | -2.0 | 3 | +14.0 | -1.2 |
-| global route | +0.9 | +2.5 | 0 | +13.7 | -1.1 |
-| final (flow's extraction) | -6.0 | | | +12.4 | |
+| placement (ideal clocks) | -44.9 | +30.1 | 0 | | |
+| clock tree | +4.8 | -6.6 | 7 | +14.0 | -1.2 |
+| global route | +1.0 | -0.4 | 1 | +13.6 | -1.1 |
+| final (flow's extraction, after the ECO) | +2.3 | | | +12.7 | |
 
-Sign-off's extraction reads the final layout at +8.2 ps setup (SS) and
-+11.3 ps hold (FF). The committed stage margins (6, 21 and 4 ps) stay above
-what this table derives, and the SRAM clock branches add 11,390 hold buffers
-in the flow's repairs (14,598 hold cells in the final netlist).
+Sign-off's extraction reads the final layout at +10.2 ps setup (SS) and
++12.2 ps hold (FF). The committed stage margins (6, 21 and 4 ps) stay above
+what this table derives (0, 7 and 1 ps, hold 2 ps), and the flow's repairs
+insert 11,451 hold buffers (14,795 delay cells in the final netlist).
 
-The five survivors of the mutation run (function group on commit 6897de0) are
-the stop of the lookup latency count at 31 in the match finder (two draws),
-the phase qualifier of the decode counters in the control, bit 2 of the
-parser's free literal count, and a stop term of the extension-byte scan in the
-parser. The first three are explained below. The last two have not been
-analysed yet, and no test catches them.
+The four survivors of the mutation run (the whole sign-off run on commit
+e93892b) are the stop of the lookup latency count at 31 in the match finder
+(two draws), the phase qualifier of the decode counters in the control, and
+bit 2 of the parser's free literal count. The fifth survivor of the earlier
+run, a stop term of the extension-byte scan, is now caught by the `lengths`
+run, whose literal lengths end their run of 255s at every position.
 
 The match finder's survivors cannot be seen at the ports: a record whose age
 the mutants change is always presented after an older record that reads 31 in
@@ -146,8 +155,14 @@ both designs. `tb/match_age_check.sv` checks the invariant behind that
 argument in every run of `make bench`. The decode-counter survivor adds to the
 decode byte and cycle counts the chunk that leaves the copy path in the cycle
 after a decode error, which stays within the bounds that the `errors` run
-checks.
-
+checks. The free-literal survivor overstates the literal budget of the
+extension scan by 4 when bit 2 of 223 minus the stored count is 0. That moves
+only where literal runs are cut into commands, which the interface leaves
+open, so output, records and every counter but `DEC_CYCLES` stay equal unless
+the literal queue would pass 255 bytes. Streams built to fill the queue
+reached 250 bytes with the mutant in place and passed; `DEC_CYCLES` differed
+by -4 to +1 cycles in 6 of 28 runs. Whether the overflow can be reached is not
+settled: a bounded proof reached depth 14 only and was stopped.
 
 ## Using the repository
 
@@ -183,7 +198,9 @@ floorplan on.
 
 Other targets: `make bench` runs the twelve testbench runs in Verilator;
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
-`make final` run the flow stage by stage; `make views` writes the hand-off
+`make final` run the flow stage by stage (`make final` begins with a
+transition ECO on the routed database, see
+[runs/route-corner-eco.rst](runs/route-corner-eco.rst)); `make views` writes the hand-off
 views from the final database (GDS, LEF abstract as an L, netlist, Liberty at
 SS and FF each in a session of its own, SPEF at SS, TT and FF, and a
 stand-alone SDC for each mode at SS and FF), and `make check-views` reads them
