@@ -5,7 +5,8 @@ The layout of the RTL frozen at 6897de0 was built again from synthesis on a new
 build machine with ``make final NUM_CORES=14`` (commit deeb7ec's flow). The
 stages up to global route ran as before, but the detailed route did not close.
 This record covers the cause, the global-route change that closed it (commit
-0c18568), and the ECO stage that now ends the flow (commit 87933ca).
+0c18568), the ECO stage that now ends the flow (commit 87933ca), and the
+ECO's first round, which moves output buffers to their pins.
 
 Detailed route at the inner corner
 ----------------------------------
@@ -75,6 +76,42 @@ The flow's timer reads the worst slew 22 ps higher than sign-off's on the same
 extraction (345 against 323 ps on ``remap29675/A2``, the pin that both
 named), so the flow's
 count of violations is the stricter one.
+
+Output buffers at their pins
+----------------------------
+
+The views check failed on this layout at one port: the SS model's late clock
+to output of ``cand_data[42]`` lay 0.58 ps below the flat block's, against the
+check's 0.5 ps. The model tables each output's delay against the load
+outside, counted from the block's own net behind the pin, which was 23.78 fF
+on that port. Its first two load points were 23.78 and 46.08 fF, and at the
+4 fF outside the linear reading between them (477.54 ps, 501.42 ps derated)
+fell short of the flat block's 502.00 ps. The nets were long because the
+output buffers of the candidate link stood beside the notch's west edge at
+y = 163 to 188 um, 20 to 49 um of wire from their pins on the notch's west
+and south edges.
+
+The ECO now begins with a round that moves each output buffer that stands
+more than 10 um from its pin onto the row site nearest the pin, and routes
+its two nets again. The scan outputs keep their buffers: they are timed in
+shift mode only, with nanoseconds of slack. On this layout (``make final
+NUM_CORES=14``, the ECO's summary in ``reports/eco_summary.txt``):
+
+===============================  ==============  ==============  ===============  ===============
+flow's timer on the extraction   before the ECO  after port round after slew round after timing round
+===============================  ==============  ==============  ===============  ===============
+slew violations                  7               7               0                0
+setup, slow corner               -1.1 ps         -0.8 ps         -0.8 ps          +2.5 ps
+hold, fast corner                +12.7 ps        +12.6 ps        +12.5 ps         +12.5 ps
+cells changed                                    58              22               1
+nets routed again                                116             36               3
+===============================  ==============  ==============  ===============  ===============
+
+The 58 buffers (``cand_data[55:0]``, ``cand_valid``, ``new_tready``) moved 16
+to 49 um; legalization moved them at most 2.4 um further. The incremental
+global route left an overflow of 16 and rerouted it with the nets around it;
+each of the three detailed routes closed with no violation. The whole ECO took
+about six minutes.
 
 Not checked here
 ----------------

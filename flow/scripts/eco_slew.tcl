@@ -3,6 +3,7 @@
 # them slower, so the routed database is extracted with the rules that sign-off uses and
 # repaired in two rounds: slew first, then the setup and hold that the first round cost. Each
 # round routes only the nets on changed cells again and extracts the whole block once more.
+# A first round moves output buffers that stand far from their pins to them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -124,9 +125,77 @@ proc eco_route {before label} {
   return [list $changed [dict size $touched]]
 }
 
+# Moves each output port's buffer that stands more than reach um from its pin onto the row
+# site nearest the pin, and returns the number moved.
+proc buffers_to_pins {reach skip} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || [string match $skip $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$distance <= [ord::microns_to_dbu $reach]} {
+      continue
+    }
+    # the row nearest the pin, and the site in it nearest the pin
+    set width [$master getWidth]
+    set best {}
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      set dx [expr {max([$rbox xMin] - $px, 0, $px - [$rbox xMax])}]
+      set dy [expr {max([$rbox yMin] - $py, 0, $py - [$rbox yMax])}]
+      if {$best eq "" || $dx + $dy < [lindex $best 0]} {
+        set best [list [expr {$dx + $dy}] $row]
+      }
+    }
+    set row [lindex $best 1]
+    set rbox [$row getBBox]
+    set x [expr {min(max($px - $width / 2, [$rbox xMin]), [$rbox xMax] - $width)}]
+    set x [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site_width) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$rbox yMin]
+    puts "port buffer [$inst getName] of $name moved [format %.1f [ord::dbu_to_microns $distance]] um to its pin"
+    incr moved
+  }
+  return $moved
+}
+
 eco_extract
 set summary [eco_summary "before eco"]
 remove_fillers
+
+# round 0: output buffers at their pins
+# A timing model tables an output's delay against the load outside, counted from the block's
+# own net behind the pin. The output buffers of the candidate link's high word stood 30 to
+# 50 um of wire from their pins round the notch's inner corner, about 24 fF, so the model's
+# first two load points lay 24 and 46 fF apart and it read up to 0.58 ps below the flat block
+# between them (views check, against its 0.5 ps). With each buffer moved to its pin, its
+# output net is short and the wire lies ahead of it, inside the block. The scan outputs are
+# timed in shift mode only, with nanoseconds to spare, and keep their buffers where they are.
+set before [cell_places]
+global_route -start_incremental
+set moved [buffers_to_pins 10.0 scan_*]
+lassign [eco_route $before ports] cells nets
+eco_extract
+lappend summary "port round: $moved buffers moved to their pins, $cells cells changed, $nets nets routed again" \
+  {*}[eco_summary "after port round"]
 
 # round 1: slew
 # The margin of 5% covers the difference between this timer and sign-off's on the same
