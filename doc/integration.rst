@@ -134,32 +134,29 @@ are the requirements at the pin against the clock edge at the block's clock
 pin, without clock uncertainty, which the top adds. Clock to output is the
 arrival at the pin with the 5% derate that the top applies to the model's
 arcs. ``make check-views`` finds every port of these figures within 0.5 ps
-of the flat block on the unsafe side but one: the late clock to output of
-``cand_data[42]`` at SS lies 0.58 ps under the flat block's, and the check
-fails on it. The earlier layout failed on ``cand_data[39]`` by 0.51 ps. Both
-ports belong to the candidate link's high word, whose output buffers stand
-beside the notch's west edge, 38 to 39 um of wire from their pins on the south
-edge, and these are the longest output nets of the block. We take the error to
-come from the model's load-indexed tables on such resistive nets, but did not
-trace it inside the model writer. On the safe side, APB inputs ask up to
+of the flat block on the unsafe side. Each output is driven by a buffer
+placed at its pin, so the model's load tables start near the outside load.
+The largest differences are +0.53 ps (the late clock to output of
+``cand_data[6]`` at SS, on the safe side) and -0.26 ps (the early clock to
+output of ``cand_data[9]`` at SS). On the safe side, APB inputs ask up to
 12.5 ps more setup in the model than in the flat block.
 
 =========  ======  ==========  =========  =====================  ======================
 ports      corner  setup (ps)  hold (ps)  clock to output, late  clock to output, early
 =========  ======  ==========  =========  =====================  ======================
 cmp_t*     SS      78.3        158.2      607.7                  496.3
-new_t*     SS      119.5       179.1      601.0                  518.6
-cand_*     SS      221.3       135.2      693.2                  359.3
+new_t*     SS      119.7       177.8      611.7                  528.7
+cand_*     SS      221.9       134.8      717.6                  388.1
 apb_p*     SS      440.5       -22.4      289.5                  154.4
 cmp_t*     FF      16.2        111.5      363.6                  286.5
-new_t*     FF      51.9        112.4      356.6                  306.0
-cand_*     FF      108.8       101.6      399.1                  217.4
+new_t*     FF      52.0        111.8      361.6                  309.8
+cand_*     FF      109.0       101.5      410.2                  231.0
 apb_p*     FF      228.1       -3.5       156.0                  86.6
 =========  ======  ==========  =========  =====================  ======================
 
 With the budgets above and sign-off's extraction, the worst port slack in
 ``func`` is +25.4 ps for setup at SS (``cmp_t*``) and +22.9 ps for hold at FF
-(``apb_p*``). The block keeps +12.2 ps of hold at FF inside it at sign-off,
+(``apb_p*``). The block keeps +11.5 ps of hold at FF inside it at sign-off,
 which covers the 6 ps that flat timing at the top has read worse than the
 block alone on this kit.
 
@@ -199,7 +196,11 @@ Hand-off views
 ``make views`` builds every view from the final database of the flow
 (``build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb``) into
 ``build/flow/views``, and ``make check-views`` reads them back against the
-block. No view is committed.
+block. No view is committed. From a clean checkout, ``make final
+NUM_CORES=14`` builds the layout first (about 40 minutes on 15 cores), then
+``make views NUM_CORES=14`` and ``make check-views NUM_CORES=14`` take a few
+minutes each. The layout stages record the thread count, so every later target
+must be given the same ``NUM_CORES``, or the layout is built again.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +261,7 @@ The per-layer resistance and capacitance for the estimates are in
 global route are the stage margins in the stage scripts. Both belong to the
 baseline, and their figures and derivation stand with them. The global route
 takes half the capacity in a small box below the notch's inner corner
-(``flow/scripts/grt_setup.tcl``), and the final stage begins with a transition
-ECO on the routed database, timed on its extraction
-(``flow/scripts/eco_slew.tcl``, ``runs/route-corner-eco.rst``).
+(``flow/scripts/grt_setup.tcl``), and the final stage begins with an ECO on
+the routed database, which moves output buffers to their pins and repairs
+transition on the extraction (``flow/scripts/eco_slew.tcl``,
+``runs/route-corner-eco.rst``).

@@ -1,95 +1,105 @@
 Release 1.0: the layout of the RTL frozen at 6897de0
 ====================================================
 
-The layout was built from synthesis by ``make final NUM_CORES=14`` on commit
-87933ca, on a new build machine. The stages up to the clock tree came out as
-before (143,312 placed cells, 51.6% over the L core). The detailed route first
-stalled below the notch's inner corner, and the global route now takes half
-the capacity there. The final stage begins with the new transition ECO. Both
-are described in ``runs/route-corner-eco.rst``. The layout has 159,496 cells,
-53.4% over the L core, SLVT 22.4%.
+The release is commit 5ec71bf. Its layout was built by ``make final
+NUM_CORES=14`` on that commit: the stages up to detailed route came out
+exactly as on 87933ca (the routed database has the same hash), and the final
+stage's ECO now moves 58 output buffers to their pins ahead of the
+transition repair (``runs/route-corner-eco.rst``). The layout has 159,495
+cells, 53.4% over the L core of 83,659 um2, SLVT 22.4%, in a die of
+113,603 um2.
 
-Sign-off's extraction and timing (``make extract``):
+Both sign-off commands ran from clean checkouts of 5ec71bf beside the locked
+limits, each with its own copy of the built layout (``build`` a link to a
+folder of its own), side by side with four jobs each:
+
+::
+
+   make signoff NUM_CORES=14 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record
+   signoff run signoff/lz4_append_engine.toml --release --out build/signoff/release -j 4
+
+Sign-off's extraction and timing (``make extract``, the first step of
+``make signoff``):
 
 =============  ==========  ==========  ==========
 mode, check    SS (ps)     TT (ps)     FF (ps)
 =============  ==========  ==========  ==========
-func, setup    +10.2       +140.7      +204.0
-func, hold     +21.7       +14.5       +12.2
+func, setup    +10.2       +141.9      +204.1
+func, hold     +21.7       +14.5       +11.5
 shift, setup   +4,983.6    +5,131.9    +5,214.0
-shift, hold    +21.7       +14.5       +12.2
+shift, hold    +21.7       +14.5       +11.5
 =============  ==========  ==========  ==========
 
-Whole sign-off run
-------------------
+The worst setup path at SS runs from ``u_copy.u_planner.a_rest_small`` to
+``u_copy.u_planner.win_rd_row[16]``; the worst hold at FF is a scan path
+between two bits of ``u_match.row_pair_q``.
 
-``signoff run signoff/lz4_append_engine.toml --record`` on commit e93892b
-(the same layout), with 8 jobs, alone on the machine but for the drift table
-in its first minutes and the run of the audit checks in its last half hour:
+Release run
+-----------
 
 ::
 
-   PASS  lock, size, design, bench (16 of 16), structure, placement, grid, coverage,
-         crossings, equiv, rtl, lvs, macros, electrical (13 of 13), parasitics,
-         slack (36 of 36), corners, gatesim (24 of 24), power, ir, mutants, routing, drc
-   ERROR sdc, exceptions, clocks, constrained: openroad had not finished after
-         60 minutes (timing/func/SS/audit.log)
-   OPEN  goals        3 of 5 items passed
+   PASS  lock, design, size, structure, placement, grid, coverage, crossings,
+         equiv, lvs, bench (16 of 16), rtl, electrical (13 of 13), parasitics,
+         slack (36 of 36), corners, power, macros, ir, exceptions (3 of 3),
+         constrained (19 of 19), clocks (16 of 16), sdc (21 of 21), routing,
+         gatesim (24 of 24), mutants, drc
+   FAIL  goals        3 of 5 items passed
          fail bench_min_decode_bytes_per_cycle: 14.14 (at least 16) [open: ...R4-5]
          fail die_area_um2: 1.136e+05 (at most 97691) [open: ...]
-   OPEN  faults       6 of 7 items passed
-         error fast_model_at_slow_corner: the command fails without the fault
-         (check-views) [open: ...]
-   N/A   record       12 figures were written to runs/signoff.csv, not compared
-   SIGNOFF FAIL lz4_append_engine (not signed off): 23 passed; failed: clocks, sdc,
-         constrained, exceptions; open: goals, faults
+   PASS  faults       7 of 7 items passed
+   FAIL  record       13 of 14 items passed
+         fail listed: 4 figures are not in runs/signoff.csv (--record writes them):
+         excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+   SIGNOFF FAIL lz4_append_engine (not signed off): 28 passed; failed: goals, record;
+         not applicable: frozen, antenna, rebuilt, levels
 
-Figures of the run: coverage 97.55% of lines and 97.59% of branches; mutants
-28 of 30 and 18 of 20 in control logic (survivors: the match finder's age stop
-twice, the control's in_decode qualifier, bit 2 of the parser's free literal
-count); power 133.9 mW on the workload at TT (macros 81.8, clock 11.7,
-leakage 1.9 mW); static drop 1.33% on VDD and 1.61% on VSS, both at hash bank
-1; 1,891,734 um of signal wire; 159,496 placed cells.
+Under the release bars an item on the pending list fails, so the two goals
+fail here where a plain run would read them as open.
 
-The four timing-audit checks (``sdc``, ``constrained``, ``exceptions`` and
-``clocks``) share one audit session for each mode and corner. At ``func`` SS it
-had not finished after sign-off's time-out of 60 minutes, and the four checks
-were ended as errors. They passed on the earlier layout of 678feb9. The
-configuration now sets ``patience = 3``, and a run of these four checks alone
-(``--only sdc,constrained,exceptions,clocks --record``) was started beside the
-end of the whole run. Its audit at ``func`` SS began after the timing sessions
-and had not finished when the round ended, so the run was stopped and these
-four checks are not judged on this layout.
+The four timing-audit checks were judged on this layout for the first time.
+With ``patience = 3`` the audit sessions of ``func`` and ``shift`` at SS took
+about 82 minutes each (06:14 to 07:36), beside the other run; the 60-minute
+time-out of the earlier run had stopped them.
 
-The release run (``--release``) was not made on this layout in this round. It
-takes as long as the whole run, and with the die-area goal and the decode goal
-open it could only end in a failure of the release bars.
+Figures of the run: power 133.92 mW on the workload at TT, setup +10.2 ps (SS), hold +11.5 ps (FF), 1,891,400 um of signal wire, cell area 21,541 um2; mutants 28 of 30 and 18 of 20 in control logic
+(survivors: the match finder's age stop twice, the control's in_decode
+qualifier, bit 2 of the parser's free literal count); static drop 1.33% on
+VDD (9.28 mV) and 1.61% on VSS (11.3 mV); DRC on 236 of the die's 1,176
+windows.
 
-The project's own checks on the final layout
---------------------------------------------
+``make signoff``
+----------------
+
+Its first step, ``make extract`` (sign-off's extraction and slack, four jobs),
+gave the table above. Its whole sign-off run passed lock to power in the same
+way as the release run, and was then stopped by the kernel for lack of memory
+58 minutes in (``Out of memory: Killed process ... (python3)``, 10.6 GB
+resident), while the release run's own process held 10 GB beside it. The
+README's note that the whole run needs about 36 GB held: two runs of four jobs
+each do not fit in 48 GB. The command went on with the own checks, which all
+passed, and ended with ``make signoff: a step failed``. No plain whole run
+was made again in this round, so ``runs/signoff.csv`` keeps the figures of
+the whole run on the 87933ca layout; the release run's ``record`` check
+compares them with this layout.
 
 ==============================  ==========================================================
-check                           result
+own check (``make signoff``)    result
 ==============================  ==========================================================
-``make check-floorplan-final``  every target passes; 53.4% over the L core of 83,659 um2,
-                                SLVT 22.4% of 159,496 cells
-``make check-floorplan``        51.6% over the L core after placement, 143,312 cells
-``make scan-shift-final``       8 chains of up to 3,043 flip-flops, pass (212 s)
-``make xcheck``                 pass
-``make check-abstract``         pass
-``make check-views``            FAIL: the SS model's late clock to output of
-                                ``cand_data[42]`` is 0.58 ps under the flat block's,
-                                against 0.5 ps. The stand-alone SDCs are within bounds.
-``make rc-check``               pass: median +0.62% net capacitance, +0.40% path delay
+``make check-abstract``         pass (467 signal pins; 34 on the notch's west edge, 32 on
+                                its south edge)
+``make rc-check``               pass: median +0.61% net capacitance, +0.40% path delay
                                 over the 1,000 worst setup paths
+``make check-floorplan-final``  every target passes; 53.4% over the L core of 83,659 um2,
+                                SLVT 22.4% of 159,495 cells
+``make scan-shift-final``       8 chains of up to 3,043 flip-flops, pass
+``make xcheck``                 pass
+``make check-views``            pass: largest differences +0.53 ps (safe side) and
+                                -0.26 ps (unsafe side), stand-alone SDCs within bounds
 ``make drift``                  margins derived 0, 7 and 1 ps for setup at placement,
                                 clock tree and global route, 2 ps for hold (committed 6,
                                 21 and 4 ps)
 ==============================  ==========================================================
-
-These ran one by one with ``NUM_CORES=14`` on the built layout (the targets
-that ``make signoff`` runs after the whole run), before it, not from a clean
-checkout.
 
 Drift table (``make drift``, sign-off slack minus the stage's, over the
 endpoints within 50 ps of the stage's worst):
@@ -101,15 +111,24 @@ placement      setup  -44.9   218    +30.1  +20.3   0
 clock tree     setup  +4.8    2147   -6.6   -26.6   7
 global route   setup  +1.0    2254   -0.4   -17.7   1
 clock tree     hold   +14.0   38442  -1.2   -40.2   2
-global route   hold   +13.6   38435  -1.1   -39.9   2
+global route   hold   +13.6   38435  -1.1   -40.6   2
 =============  =====  ======  =====  =====  ======  ======
 
-The SRAM clocks arrive 4.9 to 28.6 ps ahead of the mean of their input
+The SRAM clocks arrive 4.8 to 28.6 ps ahead of the mean of their input
 registers (the flow's final report). The flow inserted 11,451 hold buffers,
 and the final netlist has 14,795 delay cells.
 
 Not run
 -------
 
-The release run, and ``make signoff`` as one command from a clean checkout:
-its steps ran separately on the built layout as listed above.
+A plain whole sign-off run of this layout, and ``make signoff`` with a
+verdict of its own. The views were built in the working copy and copied with
+the layout into both checkouts, so they were not built from the clean
+checkouts themselves. DRC was judged only on the windows that sign-off draws.
+
+The ``record`` check failed because the timing audit, judged for the first
+time since the record was written, gives four figures that
+``runs/signoff.csv`` does not hold. The record is renewed only by a whole run
+with ``--record``, which was not made again (see above). Every one of the
+seven planted faults turned its check from pass to fail, the views check's
+among them, since the views check now passes on the clean layout.

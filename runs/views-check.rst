@@ -126,6 +126,37 @@ fault                           check                      printed
 By hand, the same check with the slow model copied over the fast one and
 ``cand_valid`` moved 0.1 um in the LEF also failed, on both.
 
+Long output nets
+----------------
+
+On the layout of 87933ca the check failed on one port. The SS model read the
+late clock to output of ``cand_data[42]`` 0.58 ps below the flat block
+(501.42 ps derated against 502.00 ps), and the layout before it had failed
+on ``cand_data[39]`` by 0.51 ps. The model's output tables count the load
+from the pin's own net, which was 23.78 fF of wire on that port, and their
+first two load points were 23.78 and 46.08 fF. At 4 fF outside, the linear
+reading between them falls below the flat block's delay. The high word's
+output buffers stood beside the notch's west edge, 30 to 49 um of wire from
+their pins.
+
+The final stage now moves each output buffer that stands more than 10 um
+from its pin to the pin (``runs/route-corner-eco.rst``). On the layout of
+5ec71bf (``make views`` and ``make check-views``, NUM_CORES=14) the check
+passes:
+
+=====================================  ==================  =================
+largest difference, model minus flat   87933ca             5ec71bf
+=====================================  ==================  =================
+clock to output, late, SS, ``cand_*``  -0.58               +0.53
+clock to output, early, SS, ``cand_*`` -0.49               -0.26
+clock to output, late, FF, ``cand_*``  +0.56               +0.50
+clock to output, early, FF, ``cand_*`` -0.26               -0.15
+=====================================  ==================  =================
+
+The candidate link's late clock to output rose from 692.9 to 717.3 ps at SS,
+since the wire now lies ahead of the buffer. Its setup slack under the mode's
+own constraints moved from +41.5 to +40.9 ps.
+
 Not checked
 -----------
 

@@ -10,7 +10,7 @@ L-shaped outline. Configuration and counters are on APB at 100 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of commit 87933ca: a 412.8 x 275.2 um
+The picture is the routed layout of commit 5ec71bf: a 412.8 x 275.2 um
 bounding box with the notch at the upper right, the even window banks in the
 left leg, the odd banks in the bottom band and the hash macros beside the
 notch, with the signal wires on M2 to M7 (power hidden).
@@ -18,19 +18,20 @@ notch, with the signal wires on M2 to M7 (power hidden).
 
 ## Status
 
-Not signed off. The whole sign-off run of the final layout
-(`signoff run signoff/lz4_append_engine.toml --record`, commit e93892b with
-the layout of `make final NUM_CORES=14` on commit 87933ca) gave SIGNOFF FAIL.
-23 checks passed, among them the bench, coverage, mutants, gate-level
-simulation, equivalence, LVS, DRC, routing, the transition limit, setup and
-hold at every corner, power and IR drop. The goals and the planted faults were
-open on their pending rows (below). The four timing-audit checks (clocks, sdc,
-constrained, exceptions) failed because sign-off's audit at `func` SS had not
-finished after its 60-minute time-out; they passed on the earlier layout of
-678feb9. The configuration now sets `patience = 3`, but a run of those four
-checks alone did not finish in this round, so they stay unjudged on this
-layout. The release run (`--release`) was not made, so release 1.0 has no
-release verdict yet ([runs/release-1.0.rst](runs/release-1.0.rst)).
+Release 1.0 is commit 5ec71bf. It is not signed off. The release run
+(`signoff run signoff/lz4_append_engine.toml --release`, from a clean
+checkout of 5ec71bf) gave SIGNOFF FAIL: 28 checks passed, and goals and record failed. Every check of the design
+passed in it, among them the bench, coverage, mutants, gate-level simulation,
+equivalence, LVS, DRC, routing, the transition limit, setup and hold at every
+corner, the timing audit (clocks, constraints, exceptions), power and IR drop.
+The two goals on the pending list (below) fail under the release bars, and
+the record check failed because the timing audit's four figures are not yet
+in `runs/signoff.csv`, which only a whole run with `--record` renews. Every
+planted fault of the own checks turned its check (faults 7 of 7). `make signoff` on a second clean checkout ran every own check
+to a pass, but its whole sign-off run was stopped by the kernel for lack of
+memory after 58 minutes, while the release run ran beside it, so that command
+ended with "a step failed" and gave no verdict of its own. The release run
+and the whole record are in [runs/release-1.0.rst](runs/release-1.0.rst).
 
 The RTL was reopened after the first full pass for decode throughput and is
 frozen again at commit 6897de0 (see the specification, RTL freeze). The token
@@ -42,12 +43,14 @@ netlist at 412.8 x 275.2 um. The flow takes its wire estimates from an RC
 table fitted to sign-off's extraction (`flow/rc_table.tcl`), repairs each
 stage with setup margins derived from per-endpoint drift, clocks each SRAM
 by arrival, takes half the global-route capacity just below the notch's inner
-corner, and ends with a transition ECO on the routed database
+corner, and ends with an ECO on the routed database that moves output buffers
+to their pins and repairs transition
 ([runs/route-corner-eco.rst](runs/route-corner-eco.rst)).
 
-Unless a figure names another run, it comes from that layout, from
-`make extract` and the project's own checks on it, and from the whole
-sign-off run, all described in [runs/release-1.0.rst](runs/release-1.0.rst).
+Unless a figure names another run, it comes from the layout of 5ec71bf, from
+`make extract` and the project's own checks on it (the steps of `make
+signoff`), and from the release run, all described in
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 Open, with figures in `signoff/pending`:
 
@@ -57,27 +60,19 @@ Open, with figures in `signoff/pending`:
   `offsets` run holds it as a listed miss, so the lowest decode figure
   (`bench_min_decode_bytes_per_cycle`) is 14.14. The copy engine's read-ahead
   reaches only its four queued commands.
-- The views check fails on one port: the SS model's late clock to output of
-  `cand_data[42]` lies 0.58 ps on the unsafe side of the flat block, against
-  the check's 0.5 ps, so the check's planted fault cannot be judged. The port
-  is one of the high word's outputs, whose buffers stand 38 to 39 um of wire
-  from their pins.
 - The die area is 113,603 um2 against the locked 97,691 um2, the first
   freeze's outline. The requirements ask for 52% utilization at RTL freeze,
   and the decode changes placed above that on each earlier outline.
 
 Also open, outside the pending list:
 
-- The timing-audit checks (clocks, sdc, constrained, exceptions) failed in the
-  whole run on a time-out and are not judged on this layout. They cannot stand
-  in `signoff/pending`, because the early run on the placed layout passes them
-  and sign-off fails a pending row under which nothing fails.
 - The bank-defeat stream decodes at 13.4 bytes a cycle against its bound of
   15.6 (floor 11.6, R4-4).
 - Four mutants survive (below).
 - A directed 256 KB decode of the read-ahead case R4-1 is not written; the
   unit bench's hit-range check stands in.
-- The release run has not been made on this layout.
+- `make signoff` has no verdict of its own for release 1.0 (its whole run
+  was stopped for memory, see above).
 
 ## Targets and results
 
@@ -92,11 +87,11 @@ typical-only views with a 10% derate.
 | decode throughput, workload (`bench_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 22.47 (bench `test=workload`) | met |
 | full rehash, random 64 KB (`bench_rehash_cycles`) | at most 18,000 cycles | 14,979 with 4 lanes | met |
 | lookup latency (`bench_lookup_latency_cycles`) | at most 12 cycles | 11 | met |
-| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +10.2 ps at SS, +140.7 ps at TT, +204.0 ps at FF | met |
-| hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +21.7 ps at SS, +14.5 ps at TT, +12.2 ps at FF | met |
-| `shift` mode | both clocks at 10 ns | setup +4.984 ns at SS, hold +12.2 ps at FF | met |
+| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +10.2 ps at SS, +141.9 ps at TT, +204.1 ps at FF | met |
+| hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +21.7 ps at SS, +14.5 ps at TT, +11.5 ps at FF | met |
+| `shift` mode | both clocks at 10 ns | setup +4.984 ns at SS, hold +11.5 ps at FF | met |
 | transition | at most 0.32 ns | electrical passes (13 of 13 items) after the transition ECO | met |
-| clocks, constraints, exceptions | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival; nothing unconstrained; every exception with a reason | not judged on this layout: sign-off's timing audit at `func` SS did not finish in its 60-minute time-out (passed on the layout of 678feb9) | open |
+| clocks, constraints, exceptions | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival; nothing unconstrained; every exception with a reason | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 items pass (release run, with `patience = 3`; the audit took about 82 minutes a mode) | met |
 | SRAM clocks | at or up to about 30 ps before the mean of their input registers | 4.9 to 28.6 ps before (flow's final report) | met |
 | static IR drop | at most 3% per rail | ir passes (2 of 2 items), 1.33% on VDD (9.3 mV) and 1.61% on VSS (11.3 mV), at a hash macro (estimates) | met |
 | power | reported on the workload | 133.9 mW on the workload at TT (macros 81.8 mW, clock 11.7 mW, leakage 1.9 mW; an estimate) | reported |
@@ -107,15 +102,15 @@ typical-only views with a 10% derate.
 | coverage | 90% of lines and branches | 97.6% of lines, 97.6% of branches | met |
 | mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 caught | met, 4 survivors (below) |
 | size (locked) | at most 1.5 times the planned 100,000 cells, synthesized | 124,709 (21,383 registers) | met |
-| placed cells | about 100,000 placed and 90,000 synthesized (the corrected plan, see the specification, Budgets) | 143,312 after placement, 159,496 in the final layout | over the plan, by the decode changes |
+| placed cells | about 100,000 placed and 90,000 synthesized (the corrected plan, see the specification, Budgets) | 143,312 after placement, 159,495 in the final layout | over the plan, by the decode changes |
 | die area (locked goal) | at most 97,691 um2 | 113,603 um2 | missed (pending) |
 | utilization over the L | 52% at RTL freeze | 51.6% after placement, 53.4% in the final layout (`scripts/check_floorplan.py`) | met |
 | SLVT share | at most 25% of cells | 22.4% in the final layout | met |
 | floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass on the final DEF | met |
 | scan shift | a pattern through every chain of the routed netlist | 8 chains of up to 3,043 flip-flops, pass (`make scan-shift-final`) | met |
 | four-state reset | no unknown at the outputs after reset | pass | met |
-| RC table | estimate within 5% (capacitance) and 3% (path delay) of extraction | median +0.62% net capacitance, +0.40% path delay over the 1,000 worst setup paths (global route, `make rc-check`) | met |
-| hand-off views | LEF as an L, Liberty within 0.5 ps on the unsafe side | LEF abstract passes; one port (`cand_data[42]`) 0.58 ps on the unsafe side | missed (pending) |
+| RC table | estimate within 5% (capacitance) and 3% (path delay) of extraction | median +0.61% net capacitance, +0.40% path delay over the 1,000 worst setup paths (global route, `make rc-check`) | met |
+| hand-off views | LEF as an L, Liberty within 0.5 ps on the unsafe side | LEF abstract passes; every port within bounds, largest +0.53 ps on the safe side and -0.26 ps on the unsafe side (`make check-views`) | met |
 
 Decode by bench section (bytes a cycle, `make bench` on commit 01c2adc):
 (33, 8) 17.7, (200, 5) 16.07, (200, 4) 16.0 at the input rate with no bubble,
@@ -135,15 +130,15 @@ extraction, and the flow's reports):
 | placement (ideal clocks) | -44.9 | +30.1 | 0 | | |
 | clock tree | +4.8 | -6.6 | 7 | +14.0 | -1.2 |
 | global route | +1.0 | -0.4 | 1 | +13.6 | -1.1 |
-| final (flow's extraction, after the ECO) | +2.3 | | | +12.7 | |
+| final (flow's extraction, after the ECO) | +2.3 | | | +12.5 | |
 
 Sign-off's extraction reads the final layout at +10.2 ps setup (SS) and
-+12.2 ps hold (FF). The committed stage margins (6, 21 and 4 ps) stay above
++11.5 ps hold (FF). The committed stage margins (6, 21 and 4 ps) stay above
 what this table derives (0, 7 and 1 ps, hold 2 ps), and the flow's repairs
 insert 11,451 hold buffers (14,795 delay cells in the final netlist).
 
-The four survivors of the mutation run (the whole sign-off run on commit
-e93892b) are the stop of the lookup latency count at 31 in the match finder
+The four survivors of the mutation run (the release run on commit
+5ec71bf) are the stop of the lookup latency count at 31 in the match finder
 (two draws), the phase qualifier of the decode counters in the control, and
 bit 2 of the parser's free literal count. The fifth survivor of the earlier
 run, a stop term of the extension-byte scan, is now caught by the `lengths`
