@@ -9,11 +9,11 @@ has its own clock tree, power grid up to M9 and scan chains, and its sign-off
 timing is the flat timing of this one level.
 
 Unless a figure says otherwise, it comes from the layout that ``make final
-NUM_CORES=14`` built on commit 87933ca, from ``make extract``, ``make views``
-and ``make check-views`` on that build, and from the whole sign-off run of
-it, which ``runs/release-1.0.rst`` records. The clock arrival table below is
-still that of the first freeze's sign-off run (commit 36f541d), because the
-clock check of this layout did not finish (see the release record).
+NUM_CORES=14`` built on commit 5ec71bf, from ``make extract``, ``make views``
+and ``make check-views`` on that build, and from the release run of it, which
+``runs/release-1.0.rst`` records. The clock arrival table below is still that
+of the first freeze's sign-off run (commit 36f541d): the clock check passed
+on this layout, but its arrivals were not read into this table.
 
 .. include:: pin_map.rst
 
