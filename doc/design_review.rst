@@ -8,7 +8,10 @@ freeze were reviewed in the same way from the requirements and the changed
 specification, and the copy engine's cases are R3-2 to R3-10 (the parser's are
 listed with their own numbers). The four-entry read-ahead of the copy engine,
 added after that, was reviewed from the requirements and the changed
-specification alone, which gave R4-1 to R4-5. Each row gives the failing case, its
+specification alone, which gave R4-1 to R4-5. A deeper read-ahead, tried for
+R4-5 and not taken into the design (see the run record of the read-ahead
+prototype), was reviewed in the same way, and its first case applies to the
+design as it stands, so it is entered here as R4-6. Each row gives the failing case, its
 severity, the fix that is now in the specification, and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -360,3 +363,15 @@ F-1 onwards.
      - ``test=offsets``, section "23 (1,4) on 23 lines of bank 0 and (1,284)
        at offset 8": 14.14 bytes a cycle against 16 (bank bound 19.4), a
        listed miss that sign-off's goal on the lowest figure fails (open)
+   * - R4-6
+     - Groups of 31 (1, 4) sequences on 31 lines of bank 0 and one (1, 380)
+       at offset 8, close to the largest group that the bank rule still holds
+       to 16, need the read-ahead to carry a whole group's sources across the
+       long match. Eight entries and an intake queue of six give 15.27 bytes
+       a cycle, four entries 14.01.
+     - serious
+     - Open, with the cause of R4-5. About sixteen read-ahead entries would
+       be needed, twice the prototype's, which already added 11% of cells.
+     - ``test=offsets``, section "31 (1,4) on 31 lines of bank 0 and (1,380)
+       at offset 8": 14.01 bytes a cycle against 16 (bank bound 21.9), a
+       listed miss (open)

@@ -7,7 +7,7 @@ module lz4_append_engine_tb;
 
   localparam int CMP_DEPTH    = 32768;
   localparam int NEW_DEPTH    = 8192;
-  localparam int RECORD_DEPTH = 32768;
+  localparam int RECORD_DEPTH = 65536;
   localparam int OP_DEPTH     = 8192;
 
   localparam logic [11:0] ADDR_STATUS         = 12'h00C;
