@@ -711,6 +711,14 @@ section is printed as a miss and enters the run's figure, which sign-off holds
 to 16, but it does not fail the run, because the mutation and gate-level
 checks need every run to pass.
 
+Groups of 31 (1, 4) sequences on 31 lines of bank 0 and one (1, 380) at offset
+8, close to the largest group that the bank rule still holds to 16, miss for
+the same reason (design review R4-6). The ``offsets`` run holds 60 such groups
+after a 12 KB lead-in as a second listed miss. They decode at 14.01 bytes a
+cycle against a bank bound of 21.9, and a read-ahead of eight entries would
+reach only 15.3 on them, so the depth that these streams need is about sixteen
+entries.
+
 Rehash unit and hash table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -227,3 +227,21 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (routing and DRC pass)
      - 159,496 (124,699 synthesized)
      - release-1.0
+   * - read-ahead prototype of eight entries, outline 412.8 x 275.2 um (branch from 5ec71bf)
+     - detailed placement
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 156,220 (138,387 synthesized), 54.2%
+     - read-ahead-prototype
+   * - the same at the outline 421.2 x 280.8 um sized for it
+     - detailed placement, stopped
+     - -59.6
+     - -8,333
+     - -8.3
+     - not routed
+     - not routed
+     - 161,260, 52.6%
+     - read-ahead-prototype

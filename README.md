@@ -54,12 +54,16 @@ signoff`), and from the release run, all described in
 
 Open, with figures in `signoff/pending`:
 
-- Decode throughput on the stream of design review R4-5: groups of 23 (1, 4)
-  sequences on 23 lines of bank 0 and one (1, 284) at offset 8 decode at
-  14.14 bytes a cycle against 16 (bank bound 19.4, so not bank-bound). The
-  `offsets` run holds it as a listed miss, so the lowest decode figure
-  (`bench_min_decode_bytes_per_cycle`) is 14.14. The copy engine's read-ahead
-  reaches only its four queued commands.
+- Decode throughput on the bank 0 group streams of design review R4-5 and
+  R4-6: groups of 31 (1, 4) sequences on 31 lines of bank 0 and one (1, 380)
+  at offset 8 decode at 14.01 bytes a cycle, and the groups of 23 with a
+  (1, 284) at 14.14, against 16 (bank bounds 21.9 and 19.4, so neither is
+  bank-bound). The `offsets` run holds both as listed misses, so the lowest
+  decode figure (`bench_min_decode_bytes_per_cycle`) is 14.01. The copy
+  engine's read-ahead reaches only its four queued commands. A prototype with
+  an intake queue of six commands and eight read-ahead entries reached 16.19
+  and 15.27 on the two streams for 11% more cells, and was not taken
+  ([runs/read-ahead-prototype.rst](runs/read-ahead-prototype.rst)).
 - The die area is 113,603 um2 against the locked 97,691 um2, the first
   freeze's outline. The requirements ask for 52% utilization at RTL freeze,
   and the decode changes placed above that on each earlier outline.
@@ -83,7 +87,7 @@ typical-only views with a 10% derate.
 
 | target | required | measured | state |
 |---|---|---|---|
-| decode throughput, lowest run (`bench_min_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 14.14 (bench `test=offsets`, the R4-5 section, a listed miss); 16.07 without it (`test=alternating`, the (200, 5) section) | missed (pending) |
+| decode throughput, lowest run (`bench_min_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 14.01 (bench `test=offsets`, the R4-6 section, a listed miss; 14.14 on the R4-5 section); 16.07 without them (`test=alternating`, the (200, 5) section) | missed (pending) |
 | decode throughput, workload (`bench_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 22.47 (bench `test=workload`) | met |
 | full rehash, random 64 KB (`bench_rehash_cycles`) | at most 18,000 cycles | 14,979 with 4 lanes | met |
 | lookup latency (`bench_lookup_latency_cycles`) | at most 12 cycles | 11 | met |
@@ -120,7 +124,9 @@ the input rate, constant offsets at every bank distance and at 100, 296 and
 1,000 between 19.6 and 19.7, offsets 256k + 32 to 64 at 17.8 and 256k + 32 to
 40 at 17.3, overlapped offsets 1 to 31 at 31.8 or more, the workload 22.47,
 the bank-defeat stream 13.4 against its bound of 15.6, and the R4-5 stream
-14.14 against 16 (its bank bound is 19.4), a listed miss.
+14.14 against 16 (its bank bound is 19.4), a listed miss. The R4-6 stream,
+added at commit ab831b6, decodes at 14.01 against 16 (bank bound 21.9), also a
+listed miss (`make bench` on ab831b6, all twelve runs in 32.9 s).
 
 Closure measurements of the final layout (`make drift` against sign-off's
 extraction, and the flow's reports):
