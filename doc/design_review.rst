@@ -370,8 +370,9 @@ F-1 onwards.
        long match. Eight entries and an intake queue of six give 15.27 bytes
        a cycle, four entries 14.01.
      - serious
-     - Open, with the cause of R4-5. About sixteen read-ahead entries would
-       be needed, twice the prototype's, which already added 11% of cells.
+     - Open, with the cause of R4-5. Sixteen read-ahead entries and sixteen
+       intake commands give 16.95, but add 38% of cells and miss the clock by
+       124 ps in synthesis (run record of the read-ahead prototype).
      - ``test=offsets``, section "31 (1,4) on 31 lines of bank 0 and (1,380)
        at offset 8": 14.01 bytes a cycle against 16 (bank bound 21.9), a
        listed miss (open)

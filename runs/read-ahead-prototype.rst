@@ -89,16 +89,45 @@ RA-11   note      Figures for the 256k offsets were not measured again (they wer
                   later: 19.67).
 ======  ========  ====================================================================
 
+Sixteen entries
+---------------
+
+To size the depth that the review's model asks for, the prototype was run
+again with sixteen read-ahead entries and an intake queue of sixteen
+commands, a change of two parameters and nothing else (``offsets`` and
+``alternating`` runs, then ``make synth NUM_CORES=4``):
+
+===================================================  ==========  ==========  ==========
+figure                                               design      8 entries   16 entries
+===================================================  ==========  ==========  ==========
+23 (1,4) groups of R4-5                              14.145      16.194      17.875
+31 (1,4) groups of R4-6                              14.013      15.274      16.945
+bank defeat (stated bound 15.58)                     13.440      15.138      16.472
+synthesized cells                                    124,709     138,387     172,253
+registers                                            21,383      24,182      29,572
+cell area, um2                                       39,874      42,006      46,937
+909 ps clock missed in the synthesis estimate, ps     19          30          124
+===================================================  ==========  ==========  ==========
+
+Both bank 0 group streams then decode above 16, but the bank-defeat section
+fails the bench: it decodes at 16.47, above the bound of 15.58 that the
+specification derives for it, and the bench stops on that as a wrong stream or
+a wrong bound. The bound assumes that at most 512 bytes of output are held
+outside the SRAM, and sixteen entries of 64 bytes hold 1 KB, which is the
+review's RA-9. Sixteen entries would also add 38% of cells and miss the clock
+by 124 ps in the synthesis estimate, with the planner's row select as the
+latest path, so this depth was not carried further.
+
 Outcome
 -------
 
 The prototype meets 16 on the R4-5 groups, but RA-1 shows that the depth was
 sized for that one group, and the bench confirms it at 15.27 on groups of 31.
+Sixteen entries meet 16 on both, at a size and a clock that the design cannot
+take.
 The goal on the lowest decode figure would therefore stay open, at a cost of
 11% more cells, a larger outline and 22 ps more setup to close at placement,
-with RA-2 still to settle in the specification. The reviewer's model holds 16
-on every group size with sixteen entries and sixteen intake commands, which
-would double the read-ahead storage again, since each entry holds a row pair
+with RA-2 still to settle in the specification. Each entry holds a row pair
 of 64 bytes. A short (1, 4) match needs only the 4 to 8 bytes around its
 source, so a store of those bytes alone, filled on port 0 while a long match
 runs, is the next attempt that we propose. It is not designed yet.
