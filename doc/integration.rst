@@ -11,9 +11,9 @@ timing is the flat timing of this one level.
 Unless a figure says otherwise, it comes from the layout that ``make final
 NUM_CORES=14`` built on commit 5ec71bf, from ``make extract``, ``make views``
 and ``make check-views`` on that build, and from the release run of it, which
-``runs/release-1.0.rst`` records. The clock arrival table below is still that
-of the first freeze's sign-off run (commit 36f541d): the clock check passed
-on this layout, but its arrivals were not read into this table.
+``runs/release-1.0.rst`` records. ``make views`` on a clean checkout of
+commit ab831b6 built every view again from that layout, and each came out
+byte for byte equal to the views of the release build.
 
 .. include:: pin_map.rst
 
@@ -32,20 +32,24 @@ Each clock pin drives the block's own tree. The budgets at the ports count
 from the mean clock arrival at the registers, and the registers on port paths
 sit close to that mean.
 
-==============  ======  ========================  ============================
-clock           corner  mean arrival (ps)         port registers
-==============  ======  ========================  ============================
-``core_clk``    SS      255.1                     553, within 7.6 ps of the mean
-``core_clk``    FF      155.5                     553, within 8.1 ps of the mean
-``apb_clk``     SS      68.7                      83, within 1.2 ps of the mean
-``apb_clk``     FF      40.8                      83, within 0.8 ps of the mean
-==============  ======  ========================  ============================
+==============  ======  ==================  ================================
+clock           corner  mean arrival (ps)   port registers
+==============  ======  ==================  ================================
+``core_clk``    SS      282.4               553, within 14.0 ps of the mean
+``core_clk``    TT      213.1               553, within 9.6 ps of the mean
+``core_clk``    FF      174.5               553, within 7.1 ps of the mean
+``apb_clk``     SS      68.1                83, within 0.5 ps of the mean
+``apb_clk``     TT      49.8                83, within 0.4 ps of the mean
+``apb_clk``     FF      39.5                83, within 0.5 ps of the mean
+==============  ======  ==================  ================================
 
-These are sign-off's figures, on its own extraction, with a ``BUFx2`` driving
-each clock pin. The timing models carry the tree as clock tree paths from the
-clock pin, from 225 to 413 ps at SS and from 138 to 245 ps at FF for
-``core_clk``. The latest sinks are the SRAM clock pins, which the tree reaches
-after the flip-flops.
+These are sign-off's figures (its clock check in the release run), on its own
+extraction, with a ``BUFx2`` driving each clock pin. The port skew limit is
+45.5 ps for ``core_clk`` in the ``func`` mode. The timing models carry the
+tree as clock tree paths from the clock pin. Over the input transitions of
+their tables, ``core_clk`` reaches its sinks in 240.7 to 299.2 ps (earliest)
+and 315.9 to 373.3 ps (latest) at SS, and in 153.8 to 194.6 ps and 192.8 to
+236.7 ps at FF.
 
 Resets
 ------
