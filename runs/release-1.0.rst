@@ -118,17 +118,61 @@ The SRAM clocks arrive 4.8 to 28.6 ps ahead of the mean of their input
 registers (the flow's final report). The flow inserted 11,451 hold buffers,
 and the final netlist has 14,795 delay cells.
 
+``make signoff`` on commit ab831b6
+----------------------------------
+
+Commit ab831b6 adds the R4-6 section to the bench (a second listed miss of
+the read-ahead depth) and changes nothing in the RTL, constraints or flow, so
+its layout is that of 5ec71bf. ``make signoff`` ran alone on a clean checkout
+of ab831b6 beside the locked limits, with the built layout copied in and the
+views deleted, so that the command built them again:
+
+::
+
+   make signoff NUM_CORES=14 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record
+
+It ended with ``make signoff: every step passed`` after 3 h 20 min (extraction
+29 min, the whole run about 2 h 25 min, then the own checks). The whole run's
+verdict:
+
+::
+
+   OPEN  goals        3 of 5 items passed, 0 s
+           fail bench_min_decode_bytes_per_cycle: 14.01 (at least 16) [open: ...]
+           fail die_area_um2: 1.136e+05 (at most 97691) [open: ...]
+   PASS  faults       7 of 7 items passed, 1723 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lz4_append_engine (not signed off): 28 passed; open: goals;
+     not applicable: frozen, antenna, rebuilt, levels, record
+
+Every check but goals passed, with the same figures as the release run:
+the timing audit (clocks 16/16, sdc 21/21, constrained 19/19, exceptions 3/3,
+all within 6,688 s), slack 36/36 with setup +10.2 ps at SS and hold +11.5 ps
+at FF, electrical 13/13, routing, drc, lvs, equiv, rtl, gatesim 24/24,
+coverage, mutants (the same four survivors), power 133.92 mW and IR. Only the
+two pending goals are open. ``runs/signoff.csv`` was written by this run and
+now holds the timing audit's four figures (212 excepted endpoints, 8
+exceptions, 10.909 ns of max delays, 90,492 timed endpoints), and the hold
+figure of this layout (0.011505 ns).
+
+The own checks of the command gave the same results as in the table above:
+``make rc-check`` +0.61% net capacitance and +0.40% path delay,
+``check-floorplan-final`` 53.4% and SLVT 22.4% of 159,495 cells,
+``scan-shift-final`` 8 chains, ``xcheck`` pass, ``check-views`` pass (largest
++0.53 ps and -0.26 ps), and ``make drift`` the same drift table. The views
+that ``make views`` built in this checkout are byte for byte equal to those of
+the release build.
+
 Not run
 -------
 
-A plain whole sign-off run of this layout, and ``make signoff`` with a
-verdict of its own. The views were built in the working copy and copied with
-the layout into both checkouts, so they were not built from the clean
-checkouts themselves. DRC was judged only on the windows that sign-off draws.
+A release run on commit ab831b6. Its checks would differ from the release run
+on 5ec71bf only in the bench figure that the goal reads (14.01 in place of
+14.14) and in the record, which the whole run above renewed. DRC was judged
+only on the windows that sign-off draws.
 
-The ``record`` check failed because the timing audit, judged for the first
-time since the record was written, gives four figures that
-``runs/signoff.csv`` does not hold. The record is renewed only by a whole run
-with ``--record``, which was not made again (see above). Every one of the
-seven planted faults turned its check from pass to fail, the views check's
-among them, since the views check now passes on the clean layout.
+On 5ec71bf, the ``record`` check of the release run failed because the timing
+audit, judged for the first time since the record was written, gave four
+figures that ``runs/signoff.csv`` did not hold. The whole run on ab831b6 wrote
+them. Every one of the seven planted faults turned its check from pass to
+fail, in both runs.

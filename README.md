@@ -18,20 +18,24 @@ notch, with the signal wires on M2 to M7 (power hidden).
 
 ## Status
 
-Release 1.0 is commit 5ec71bf. It is not signed off. The release run
-(`signoff run signoff/lz4_append_engine.toml --release`, from a clean
-checkout of 5ec71bf) gave SIGNOFF FAIL: 28 checks passed, and goals and record failed. Every check of the design
-passed in it, among them the bench, coverage, mutants, gate-level simulation,
-equivalence, LVS, DRC, routing, the transition limit, setup and hold at every
-corner, the timing audit (clocks, constraints, exceptions), power and IR drop.
-The two goals on the pending list (below) fail under the release bars, and
-the record check failed because the timing audit's four figures are not yet
-in `runs/signoff.csv`, which only a whole run with `--record` renews. Every
-planted fault of the own checks turned its check (faults 7 of 7). `make signoff` on a second clean checkout ran every own check
-to a pass, but its whole sign-off run was stopped by the kernel for lack of
-memory after 58 minutes, while the release run ran beside it, so that command
-ended with "a step failed" and gave no verdict of its own. The release run
-and the whole record are in [runs/release-1.0.rst](runs/release-1.0.rst).
+Release 1.0 is the layout of commit 5ec71bf. It is not signed off: two goals
+on the pending list stay open (below). `make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`, run alone on a clean checkout of commit ab831b6
+(which adds a bench section and changes nothing in the RTL or the flow, so
+the layout is the same), gave SIGNOFF OPEN: 28 checks passed, and only goals
+is open, on those two pending items. Every check of the design passed in it,
+among them the bench, coverage, mutants, gate-level simulation, equivalence,
+LVS, DRC, routing, the transition limit, setup and hold at every corner, the
+timing audit (clocks, constraints, exceptions), power, IR drop and the seven
+planted faults of the own checks. That run wrote `runs/signoff.csv`. The own
+checks of the command all passed, and the views that it built in the clean
+checkout equal those of the release build. The release run
+(`signoff run signoff/lz4_append_engine.toml --release`, on a clean checkout
+of 5ec71bf) gave SIGNOFF FAIL with 28 checks passed: goals failed under the
+release bars on the same two pending items, and record failed because
+`runs/signoff.csv` did not yet hold the timing audit's figures, which the run
+on ab831b6 then wrote. No release run was made on ab831b6. Both runs are in
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 The RTL was reopened after the first full pass for decode throughput and is
 frozen again at commit 6897de0 (see the specification, RTL freeze). The token
@@ -49,8 +53,10 @@ to their pins and repairs transition
 
 Unless a figure names another run, it comes from the layout of 5ec71bf, from
 `make extract` and the project's own checks on it (the steps of `make
-signoff`), and from the release run, all described in
-[runs/release-1.0.rst](runs/release-1.0.rst).
+signoff`), from the release run, and from the whole run of `make signoff` on
+ab831b6, which gave the same figures on the same layout, all described in
+[runs/release-1.0.rst](runs/release-1.0.rst). The bench figures are those of
+ab831b6.
 
 Open, with figures in `signoff/pending`:
 
@@ -75,8 +81,8 @@ Also open, outside the pending list:
 - Four mutants survive (below).
 - A directed 256 KB decode of the read-ahead case R4-1 is not written; the
   unit bench's hit-range check stands in.
-- `make signoff` has no verdict of its own for release 1.0 (its whole run
-  was stopped for memory, see above).
+- No release run (`--release`) was made on commit ab831b6, so the release
+  bars were last applied to 5ec71bf.
 
 ## Targets and results
 
@@ -95,7 +101,7 @@ typical-only views with a 10% derate.
 | hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +21.7 ps at SS, +14.5 ps at TT, +11.5 ps at FF | met |
 | `shift` mode | both clocks at 10 ns | setup +4.984 ns at SS, hold +11.5 ps at FF | met |
 | transition | at most 0.32 ns | electrical passes (13 of 13 items) after the transition ECO | met |
-| clocks, constraints, exceptions | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival; nothing unconstrained; every exception with a reason | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 items pass (release run, with `patience = 3`; the audit took about 82 minutes a mode) | met |
+| clocks, constraints, exceptions | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival; nothing unconstrained; every exception with a reason | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 items pass (release run and the run on ab831b6, with `patience = 3`; the audit took about 82 minutes a mode at four jobs) | met |
 | SRAM clocks | at or up to about 30 ps before the mean of their input registers | 4.9 to 28.6 ps before (flow's final report) | met |
 | static IR drop | at most 3% per rail | ir passes (2 of 2 items), 1.33% on VDD (9.3 mV) and 1.61% on VSS (11.3 mV), at a hash macro (estimates) | met |
 | power | reported on the workload | 133.9 mW on the workload at TT (macros 81.8 mW, clock 11.7 mW, leakage 1.9 mW; an estimate) | reported |
