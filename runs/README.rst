@@ -227,6 +227,15 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (routing and DRC pass)
      - 159,496 (124,699 synthesized)
      - release-1.0
+   * - ``make signoff`` with ``--record`` (ab831b6, layout of 5ec71bf)
+     - sign-off, SIGNOFF OPEN (28 passed; goals open on the two pending items)
+     - +10.2 (SS)
+     - 0
+     - +11.5 (FF)
+     - not read
+     - 0 (routing and DRC pass)
+     - 159,495 (124,699 synthesized)
+     - release-1.0
    * - read-ahead prototype of eight entries, outline 412.8 x 275.2 um (branch from 5ec71bf)
      - detailed placement
      - not read
