@@ -359,7 +359,9 @@ F-1 onwards.
        cycle or less by the rules.
      - serious
      - Open. The specification lists the stream as a miss of 16. It needs the
-       read-ahead to reach past the four queued commands.
+       read-ahead to reach past the four queued commands. A source store of
+       8-byte entries behind an intake queue reaches 16.27 at a depth of ten
+       but is not in the design (run record of the source-store prototype).
      - ``test=offsets``, section "23 (1,4) on 23 lines of bank 0 and (1,284)
        at offset 8": 14.14 bytes a cycle against 16 (bank bound 19.4), a
        listed miss that sign-off's goal on the lowest figure fails (open)
@@ -372,7 +374,10 @@ F-1 onwards.
      - serious
      - Open, with the cause of R4-5. Sixteen read-ahead entries and sixteen
        intake commands give 16.95, but add 38% of cells and miss the clock by
-       124 ps in synthesis (run record of the read-ahead prototype).
+       124 ps in synthesis (run record of the read-ahead prototype). The
+       source-store prototype gives 16.09 at a depth of ten for 7.6% more
+       cells, and missed setup by 263 ps at placement on a parser path (run
+       record of the source-store prototype).
      - ``test=offsets``, section "31 (1,4) on 31 lines of bank 0 and (1,380)
        at offset 8": 14.01 bytes a cycle against 16 (bank bound 21.9), a
        listed miss (open)
