@@ -376,8 +376,8 @@ F-1 onwards.
        intake commands give 16.95, but add 38% of cells and miss the clock by
        124 ps in synthesis (run record of the read-ahead prototype). The
        source-store prototype gives 16.09 at a depth of ten for 7.6% more
-       cells, and missed setup by 263 ps at placement on a parser path (run
-       record of the source-store prototype).
+       cells, but its placement repair stopped at -262.8 ps on parser paths
+       (run record of the source-store prototype).
      - ``test=offsets``, section "31 (1,4) on 31 lines of bank 0 and (1,380)
        at offset 8": 14.01 bytes a cycle against 16 (bank bound 21.9), a
        listed miss (open)

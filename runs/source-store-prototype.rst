@@ -106,29 +106,33 @@ The estimate does not show the planner's own worst path, so its slack with the
 store is not known until placement.
 
 The depth-10 netlist was placed once on the design's outline with the
-design's flow (``make place check-floorplan NUM_CORES=8``):
+design's flow (``make place check-floorplan NUM_CORES=8``). The design's
+column is the placement of the layout of 5ec71bf.
 
-==========================  ==============  ==============
-figure                      design          store 10
-==========================  ==============  ==============
-utilization over the L      51.6%           53.6%
-setup WNS after repair, ps  -38.0           -262.8
-setup TNS after repair, ps  -1,372          -347,697
-hold WNS (ideal clocks)     not read        -8.4
-==========================  ==============  ==============
+==============================  ==============  ==============
+figure                          design          store 10
+==============================  ==============  ==============
+utilization over the L          51.6%           53.6%
+setup WNS before repair, ps     -197.3          -275.5
+setup TNS before repair, ps     -219,086        -393,433
+endpoints failing before        3,262           3,543
+setup WNS after repair, ps      -38.0           -262.8
+setup TNS after repair, ps      -1,372          -347,697
+==============================  ==============  ==============
 
 Every other floorplan target passed (SLVT 22.0% of 153,351 cells, eight scan
 chains). The utilization lies above the window of 51.5 to 52.5%, so the
-outline would be sized again. The timing is far worse than the synthesis
-estimate suggested. The worst path at placement (-302.7 ps in the stock
-placement report, which times with the platform's wire values) runs inside
-the parser, from ``u_scan.head[3]`` to ``u_scan.head[4]``:
-``head[3]`` fans out through three buffers to about 50 loads, and the path
-then runs through a chain of four full adders whose last sum output switches
-in 180 ps. The parser's RTL is unchanged, so synthesis of the larger flat
-netlist mapped this path differently, and the placement repair could not
-recover it and kept its starting point. This has to be solved, in synthesis or
-in the parser, before the store can go through the flow.
+outline would be sized again. The placement's setup repair started 78 ps
+worse than the design's, judged after its first steps that the target was out
+of reach, stopped, and took its changes back, so the figures after repair are
+close to those before it. The worst paths run inside the parser, whose RTL is
+unchanged. The worst of them, from ``u_scan.head[3]`` to ``u_scan.head[4]``,
+fans ``head[3]`` out through three buffers to about 50 loads and then runs
+through a chain of four full adders whose last sum output switches in 180 ps
+(-302.7 ps in the stock placement report, which times with the platform's
+wire values), so synthesis of the larger flat netlist mapped this path
+differently. Neither the repair's settings nor the parser's mapping were
+changed in this round, and no further placement was run.
 
 Function checks
 ---------------
@@ -182,10 +186,11 @@ Outcome
 At depth 10 the store meets 16 on both bank 0 group streams (16.27 and
 16.09), keeps every other section, and costs 7.6% more cells with the same
 synthesis estimate as the design. It was not taken into the design in this
-round. Placed on the present outline it missed setup by 263 ps on a parser
-path that synthesis mapped differently in the larger netlist, the outline
-would have to grow for 53.6% utilization, and the whole flow, the stage
-margins and a sign-off run would follow.
+round. Placed on the present outline, it started the setup repair 78 ps
+worse than the design, on parser paths that synthesis mapped differently in
+the larger netlist, and the repair stopped without gain (WNS -262.8 ps).
+The outline would also have to grow for 53.6% utilization, and the whole
+flow, the stage margins and a sign-off run would follow.
 The goal on the lowest decode figure stays pending until then. The changed
 specification has not been reviewed again since the RTL settled SS-1 to SS-17,
 and ``model/make_cases.py`` copies the two depths from the RTL by hand.
