@@ -236,6 +236,15 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (routing and DRC pass)
      - 159,495 (124,699 synthesized)
      - release-1.0
+   * - ``make signoff`` with ``--release`` (bc86974, layout of 5ec71bf)
+     - sign-off, SIGNOFF FAIL under the release bars (29 passed; goals fail on the two pending items)
+     - +10.2 (SS)
+     - 0
+     - +11.5 (FF)
+     - not read
+     - 0 (routing and DRC pass)
+     - 159,495 (124,699 synthesized)
+     - release-1.0
    * - read-ahead prototype of eight entries, outline 412.8 x 275.2 um (branch from 5ec71bf)
      - detailed placement
      - not read
@@ -254,3 +263,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - not routed
      - 161,260, 52.6%
      - read-ahead-prototype
+   * - source-store prototype at a depth of ten, outline 412.8 x 275.2 um (branch from bc86974)
+     - detailed placement, repair stopped
+     - -262.8
+     - -347,697
+     - -8.4
+     - not routed
+     - not routed
+     - 161,681 (134,137 synthesized), 53.6%
+     - source-store-prototype

@@ -9,6 +9,57 @@ transition repair (``runs/route-corner-eco.rst``). The layout has 159,495
 cells, 53.4% over the L core of 83,659 um2, SLVT 22.4%, in a die of
 113,603 um2.
 
+The release run that this record closes on was made on commit bc86974, the
+last commit that changes the design, its bench or its records before the
+release notes; it has the layout of 5ec71bf and the bench of ab831b6 (next
+section). The runs on 5ec71bf and ab831b6 follow it.
+
+Release run on commit bc86974
+-----------------------------
+
+One command, alone on the machine, from a clean checkout of bc86974 beside the
+locked limits, with the built layout of 5ec71bf copied into its own ``build``
+folder, gave both the release verdict and every own check:
+
+::
+
+   make signoff NUM_CORES=14 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release
+
+Extraction took 22 minutes and the whole sign-off run 2 h 27 min, then the own
+checks 29 minutes. The whole run's verdict under the release bars:
+
+::
+
+   PASS  lock, design, size, structure, placement, grid, coverage, crossings,
+         equiv, lvs, bench (16 of 16), rtl, electrical (13 of 13), parasitics,
+         slack (36 of 36), corners, power, macros, ir, exceptions (3 of 3),
+         constrained (19 of 19), clocks (16 of 16), sdc (21 of 21), routing,
+         gatesim (24 of 24), mutants, drc
+   FAIL  goals        3 of 5 items passed
+           fail bench_min_decode_bytes_per_cycle: 14.01 (at least 16) [open: ...]
+           fail die_area_um2: 1.136e+05 (at most 97691) [open: ...]
+   PASS  faults       7 of 7 items passed, 2300 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL lz4_append_engine (not signed off): 29 passed; failed: goals;
+     not applicable: frozen, antenna, rebuilt, levels
+
+Only the two goals on the pending list fail, as the release bars require for
+an open item. The record now passes: every figure of the run equals
+``runs/signoff.csv`` as the ``--record`` run on ab831b6 wrote it. The figures
+are those of the earlier runs: setup +10.2 / +141.9 / +204.1 ps and hold
++21.7 / +14.5 / +11.5 ps in ``func`` at SS / TT / FF, shift setup +4,983.6 /
++5,131.9 / +5,214.0 ps, power 133.92 mW, static drop 1.61% (VSS), lines
+97.55%, branches 97.59%, mutants 28 of 30 (the same four survivors), DRC 0 on
+236 windows, and the bench's lowest decode figure 14.01. The command then
+printed ``make signoff: a step failed``, for the sign-off step alone. Its own
+checks all passed with the figures of the table below (rc-check +0.61% and
++0.40%, 53.4% and SLVT 22.4% of 159,495 cells, eight scan chains, xcheck,
+check-views within +0.53 / -0.26 ps, and the same drift table), and the views
+that it built are byte for byte equal to those of the run on ab831b6.
+
+Runs on 5ec71bf and ab831b6
+---------------------------
+
 Both sign-off commands ran from clean checkouts of 5ec71bf beside the locked
 limits, each with its own copy of the built layout (``build`` a link to a
 folder of its own), side by side with four jobs each:
@@ -166,13 +217,9 @@ the release build.
 Not run
 -------
 
-A release run on commit ab831b6. Its checks would differ from the release run
-on 5ec71bf only in the bench figure that the goal reads (14.01 in place of
-14.14) and in the record, which the whole run above renewed. DRC was judged
-only on the windows that sign-off draws.
-
-On 5ec71bf, the ``record`` check of the release run failed because the timing
-audit, judged for the first time since the record was written, gave four
-figures that ``runs/signoff.csv`` did not hold. The whole run on ab831b6 wrote
-them. Every one of the seven planted faults turned its check from pass to
-fail, in both runs.
+DRC was judged only on the windows that sign-off draws. On 5ec71bf, the
+``record`` check of the release run failed because the timing audit, judged
+for the first time since the record was written, gave four figures that
+``runs/signoff.csv`` did not hold. The whole run on ab831b6 wrote them, and
+the release run on bc86974 passed the record. Every one of the seven planted
+faults turned its check from pass to fail, in all three runs.

@@ -18,23 +18,22 @@ notch, with the signal wires on M2 to M7 (power hidden).
 
 ## Status
 
-Release 1.0 is the layout of commit 5ec71bf. It is not signed off: two goals
-on the pending list stay open (below). `make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`, run alone on a clean checkout of commit ab831b6
-(which adds a bench section and changes nothing in the RTL or the flow, so
-the layout is the same), gave SIGNOFF OPEN: 28 checks passed, and only goals
-is open, on those two pending items. Every check of the design passed in it,
-among them the bench, coverage, mutants, gate-level simulation, equivalence,
-LVS, DRC, routing, the transition limit, setup and hold at every corner, the
-timing audit (clocks, constraints, exceptions), power, IR drop and the seven
-planted faults of the own checks. That run wrote `runs/signoff.csv`. The own
-checks of the command all passed, and the views that it built in the clean
-checkout equal those of the release build. The release run
-(`signoff run signoff/lz4_append_engine.toml --release`, on a clean checkout
-of 5ec71bf) gave SIGNOFF FAIL with 28 checks passed: goals failed under the
-release bars on the same two pending items, and record failed because
-`runs/signoff.csv` did not yet hold the timing audit's figures, which the run
-on ab831b6 then wrote. No release run was made on ab831b6. Both runs are in
+Release 1.0 is the layout of commit 5ec71bf, released from commit bc86974
+(the same RTL, constraints and flow, with the bench of ab831b6). It is not
+signed off: two goals on the pending list stay open (below). `make signoff
+NUM_CORES=14 SIGNOFF_ARGS=--release`, run alone on a clean checkout of
+bc86974 beside the locked limits, gave SIGNOFF FAIL under the release bars
+with 29 checks passed: only goals failed, on those two pending items, which
+the release bars do not allow to stay open. Every check of the design passed
+in it, among them the bench, coverage, mutants, gate-level simulation,
+equivalence, LVS, DRC, routing, the transition limit, setup and hold at every
+corner, the timing audit (clocks, constraints, exceptions), power, IR drop,
+the seven planted faults of the own checks and the record (`runs/signoff.csv`,
+written by the `--record` run on ab831b6). The own checks of the command all
+passed, and the views that it built equal those of the earlier runs byte for
+byte. The plain whole run on ab831b6 (`make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`) gave SIGNOFF OPEN with 28 checks passed and goals open
+on the same two items. All runs are in
 [runs/release-1.0.rst](runs/release-1.0.rst).
 
 The RTL was reopened after the first full pass for decode throughput and is
@@ -52,11 +51,11 @@ to their pins and repairs transition
 ([runs/route-corner-eco.rst](runs/route-corner-eco.rst)).
 
 Unless a figure names another run, it comes from the layout of 5ec71bf, from
-`make extract` and the project's own checks on it (the steps of `make
-signoff`), from the release run, and from the whole run of `make signoff` on
-ab831b6, which gave the same figures on the same layout, all described in
+the release run on bc86974 (`make extract`, the whole sign-off run under the
+release bars and the project's own checks), which gave the same figures as
+the runs on 5ec71bf and ab831b6, all described in
 [runs/release-1.0.rst](runs/release-1.0.rst). The bench figures are those of
-ab831b6.
+ab831b6 and bc86974, which share the bench.
 
 Open, with figures in `signoff/pending`:
 
@@ -69,7 +68,15 @@ Open, with figures in `signoff/pending`:
   engine's read-ahead reaches only its four queued commands. A prototype with
   an intake queue of six commands and eight read-ahead entries reached 16.19
   and 15.27 on the two streams for 11% more cells, and was not taken
-  ([runs/read-ahead-prototype.rst](runs/read-ahead-prototype.rst)).
+  ([runs/read-ahead-prototype.rst](runs/read-ahead-prototype.rst)). A
+  second prototype reads the few source bytes of each short match into a
+  store of 8-byte entries behind an intake queue: at a depth of ten it
+  reached 16.27 and 16.09 for 7.6% more cells, with every bench run, coverage
+  and mutants passing on a corrected bank-defeat bound, but its placement
+  started the setup repair 78 ps worse than the design's, on parser paths
+  that synthesis mapped differently, and the repair stopped at -262.8 ps. It
+  is not in the design
+  ([runs/source-store-prototype.rst](runs/source-store-prototype.rst)).
 - The die area is 113,603 um2 against the locked 97,691 um2, the first
   freeze's outline. The requirements ask for 52% utilization at RTL freeze,
   and the decode changes placed above that on each earlier outline.
@@ -81,8 +88,10 @@ Also open, outside the pending list:
 - Four mutants survive (below).
 - A directed 256 KB decode of the read-ahead case R4-1 is not written; the
   unit bench's hit-range check stands in.
-- No release run (`--release`) was made on commit ab831b6, so the release
-  bars were last applied to 5ec71bf.
+- The bank-defeat bound of the specification assumes that every use of a
+  line costs a read. The source-store prototype showed that four row-pair
+  entries can save some reads on the bench's stream, and its record derives a
+  corrected stream and bound; the design's bench still has the old ones.
 
 ## Targets and results
 
