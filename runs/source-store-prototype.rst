@@ -125,14 +125,33 @@ chains). The utilization lies above the window of 51.5 to 52.5%, so the
 outline would be sized again. The placement's setup repair started 78 ps
 worse than the design's, judged after its first steps that the target was out
 of reach, stopped, and took its changes back, so the figures after repair are
-close to those before it. The worst paths run inside the parser, whose RTL is
-unchanged. The worst of them, from ``u_scan.head[3]`` to ``u_scan.head[4]``,
-fans ``head[3]`` out through three buffers to about 50 loads and then runs
-through a chain of four full adders whose last sum output switches in 180 ps
-(-302.7 ps in the stock placement report, which times with the platform's
-wire values), so synthesis of the larger flat netlist mapped this path
-differently. Neither the repair's settings nor the parser's mapping were
-changed in this round, and no further placement was run.
+close to those before it. Timed again on that placement with the RC table,
+the worst endpoints by unit were the parser's scan head (-262.8 ps), the copy
+assembler (-199.3 ps, about the design's worst before its repair) and, in the
+planner, the store's load enable (``plan_store_load``, -123.7 ps), a path the
+design does not have. The parser's RTL is unchanged. Its worst path, from
+``u_scan.head[3]`` to ``u_scan.head[4]``, fans ``head[3]`` out through three
+buffers to about 50 loads and then runs through a chain of four full adders
+whose last sum output switches in 180 ps (-302.7 ps in the stock placement
+report, which times with the platform's wire values). Both netlists were also
+timed, with the RC table, on their placements before the timing repair (after
+the transition repair):
+
+=============================  =========================  ===========================
+unit, worst endpoint           design (ps)                store 10 (ps)
+=============================  =========================  ===========================
+parser                         -158.4 (``second_shift``)  -306.2 (``u_scan.head[4]``)
+copy assembler                 -207.8                     -224.6
+planner                        -152.7 (``win_rd_row``)    -140.4 (``plan_store_load``)
+window sources                 +6.8                       -21.9
+=============================  =========================  ===========================
+
+The design's worst path into ``u_scan.head[4]`` (-145.3 ps) has no full
+adder, so synthesis of the larger flat netlist mapped the unchanged parser
+path differently, and that path, not the store's own logic, is what the
+repair gave up on. The planner's worst path is no worse than the design's.
+Neither the repair's settings nor the parser's mapping were changed in this
+round, and no further placement was run.
 
 Function checks
 ---------------
@@ -187,8 +206,9 @@ At depth 10 the store meets 16 on both bank 0 group streams (16.27 and
 16.09), keeps every other section, and costs 7.6% more cells with the same
 synthesis estimate as the design. It was not taken into the design in this
 round. Placed on the present outline, it started the setup repair 78 ps
-worse than the design, on parser paths that synthesis mapped differently in
-the larger netlist, and the repair stopped without gain (WNS -262.8 ps).
+worse than the design, on a parser path that synthesis mapped through four
+full adders in the larger netlist, and the repair stopped without gain (WNS
+-262.8 ps).
 The outline would also have to grow for 53.6% utilization, and the whole
 flow, the stage margins and a sign-off run would follow.
 The goal on the lowest decode figure stays pending until then. The changed
