@@ -29,6 +29,10 @@ set_design_rules -same_polarity
 # constraints of the functional mode, at 909 ps from the start
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Paths between registers are built 5% shorter than the clock asks. Without that room the
+# source store's netlist left a parser path through a ripple of full adders 306 ps late at
+# placement, which the placement repair could not recover.
+set_layout_estimate -figures {derate 0.05}
 synthesize -stages $out_dir/stages
 
 # results
