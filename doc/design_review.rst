@@ -11,7 +11,10 @@ added after that, was reviewed from the requirements and the changed
 specification alone, which gave R4-1 to R4-5. A deeper read-ahead, tried for
 R4-5 and not taken into the design (see the run record of the read-ahead
 prototype), was reviewed in the same way, and its first case applies to the
-design as it stands, so it is entered here as R4-6. Each row gives the failing case, its
+design as it stands, so it is entered here as R4-6. The intake queue and
+source store that close R4-5 and R4-6 were reviewed from the requirements and
+the changed specification alone, before the RTL was written, which gave SS-1
+to SS-17. Each row gives the failing case, its
 severity, the fix that is now in the specification, and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -347,24 +350,25 @@ F-1 onwards.
      - The bank-defeating group takes 39 cycles against its bound of 33
        (13.1 against 15.5 bytes a cycle by the rules).
      - serious
-     - None. The decode rule measures that stream against its bound and the
-       design's derived figure, not against 16. A deeper command queue would
-       let the long match carry more read-aheads, but the queue registers are
-       the copy engine's longest paths.
-     - the bank-defeat section of ``test=alternating`` (13.4 against the floor
-       of 11.6)
+     - The source store lets bank 0 read sources for commands beyond the
+       four queued ones during the long match, so the group takes about 34
+       cycles. The bound now subtracts the reads that the four row-pair
+       entries can save and those made during the lead-in, and the stream
+       reuses a line only after 230 sequences (see the specification,
+       Streams bound by one bank).
+     - the bank-defeat section of ``test=alternating``: 15.72 against the
+       bound of 15.91 and the floor of 11.6
    * - R4-5
      - Groups of 23 (1, 4) sequences on 23 lines of bank 0 and one (1, 284)
        at offset 8 are not bank-bound, yet decode at 14.2 to 14.8 bytes a
        cycle or less by the rules.
      - serious
-     - Open. The specification lists the stream as a miss of 16. It needs the
-       read-ahead to reach past the four queued commands. A source store of
-       8-byte entries behind an intake queue reaches 16.27 at a depth of ten
-       but is not in the design (run record of the source-store prototype).
+     - An intake queue of ten commands behind the command queue, and a source
+       store of ten 8-byte entries that port 0 fills with the source bytes of
+       short matches in the intake queue (see the specification, Intake queue
+       and source store).
      - ``test=offsets``, section "23 (1,4) on 23 lines of bank 0 and (1,284)
-       at offset 8": 14.14 bytes a cycle against 16 (bank bound 19.4), a
-       listed miss that sign-off's goal on the lowest figure fails (open)
+       at offset 8": 16.27 bytes a cycle, held to 16 (bank bound 19.4)
    * - R4-6
      - Groups of 31 (1, 4) sequences on 31 lines of bank 0 and one (1, 380)
        at offset 8, close to the largest group that the bank rule still holds
@@ -372,12 +376,125 @@ F-1 onwards.
        long match. Eight entries and an intake queue of six give 15.27 bytes
        a cycle, four entries 14.01.
      - serious
-     - Open, with the cause of R4-5. Sixteen read-ahead entries and sixteen
-       intake commands give 16.95, but add 38% of cells and miss the clock by
-       124 ps in synthesis (run record of the read-ahead prototype). The
-       source-store prototype gives 16.09 at a depth of ten for 7.6% more
-       cells, but its placement repair stopped at -262.8 ps on parser paths
-       (run record of the source-store prototype).
+     - The source store of R4-5. Sixteen read-ahead entries and sixteen
+       intake commands gave 16.95 but added 38% of cells and missed the clock
+       by 124 ps in synthesis (run record of the read-ahead prototype).
      - ``test=offsets``, section "31 (1,4) on 31 lines of bank 0 and (1,380)
-       at offset 8": 14.01 bytes a cycle against 16 (bank bound 21.9), a
-       listed miss (open)
+       at offset 8": 16.09 bytes a cycle, held to 16 (bank bound 21.9)
+   * - SS-1
+     - A command that already holds a store entry still qualified for a
+       row-pair read-ahead once it reached the command queue, so port 0 read
+       its source twice (a model of the text gave 14.46 bytes a cycle on the
+       31-group stream).
+     - serious
+     - A command that holds a store entry is no read-ahead candidate, in the
+       queue or at intake.
+     - ``test=offsets``, both bank 0 group sections (16.27 and 16.09)
+   * - SS-2
+     - The mask that a command takes from the compares at intake did not keep
+       its entry from being loaded with another tag, so a moved command could
+       name a reloaded entry and take wrong bytes.
+     - serious
+     - The intake head's masks are compared in the move cycle and count
+       among the masks that keep an entry busy.
+     - unit bench cases ``ahead``, ``clustered`` and ``store`` (byte checks
+       against the reference)
+   * - SS-3
+     - Port 1's read-ahead avoided only the banks of port 0's read-ahead, not
+       those of a store read, so both ports could take one bank.
+     - serious
+     - A store read is made only when neither port reads ahead, and each
+       port's qualification is its own test.
+     - the window's distinct-bank assertion in every bench run
+   * - SS-4
+     - A store read took the low pair only, so every ready write to the next
+       bank blocked it (15.76 and 15.67 bytes a cycle on the group streams).
+     - serious
+     - The store read takes the high pair when the low one is blocked.
+     - ``test=offsets``, both bank 0 group sections
+   * - SS-5
+     - The depth of 16 was not derived. The long match leaves bank 0 about
+       six store reads, not ten.
+     - moderate
+     - The depth is derived again and measured at 16, 12 and 10. Ten gives
+       the same throughput within 0.04 bytes a cycle for 8% fewer cells.
+     - top bench at each depth; unit bench ``bank0`` (at most nine busy
+       entries)
+   * - SS-6
+     - The text on streams bound by one bank still called both group
+       streams misses of 16.
+     - moderate
+     - Rewritten. The ``offsets`` run holds both sections to 16.
+     - ``test=offsets``
+   * - SS-7
+     - The size and timing budgets were not updated for the store.
+     - moderate
+     - Synthesized and placed, and the outline sized again (see the
+       specification, Budgets and Floorplan).
+     - the floorplan check and sign-off's timing of the final layout
+   * - SS-8
+     - The store entry number written in the plan cycle could be lost when the
+       command shifts in that cycle, which would leave the entry busy.
+     - moderate
+     - The number moves with its command, and the command queue and A carry
+       a store tag.
+     - unit bench: every use names a busy entry
+   * - SS-9
+     - No rule kept the intake queue from overflowing when the inbox moves as
+       a whole.
+     - minor
+     - The inbox moves only when its remainder fits, and the parser is
+       popped only when the inbox is empty or moves.
+     - unit bench ``store`` with full queues
+   * - SS-10
+     - The free and reload timing holds with one cycle to spare, which the
+       text did not state.
+     - note
+     - Stated: last use at plan *P*, reload planned at *P* + 1, loaded at the
+       end of *P* + 4, read at *P* + 3.
+     - unit bench ``store``: 669 reloads in the cycle after a release
+   * - SS-11
+     - The overwrite argument at offset 65,535 needed row *r* + 1 and a
+       definition of a written row.
+     - note
+     - Both are in the text ("written" means a write issued in an earlier
+       cycle).
+     - no directed case at offset 65,535
+   * - SS-12
+     - A store read planned just before ``dec_abort`` or ``dec_start`` still
+       loaded its entry after the clear.
+     - note
+     - The flush drops store loads in flight.
+     - unit bench ``store-abort`` (aborts with busy entries)
+   * - SS-13
+     - A stored B whose match goes on as A can start in the next row, and the
+       moved-source compares can keep buffer entries that A never uses.
+     - minor
+     - Entries are laid out by position mod 8, so the same entry serves A.
+       The second part is not settled.
+     - unit bench ``store``: 85 stored B matches went on as A
+   * - SS-14
+     - The bank bound's premise (512 bytes outside the SRAM) no longer held,
+       and the four row-pair entries could save reads on the bench's stream.
+     - note
+     - Premise reworded, and the stream and bound corrected (R4-4).
+     - the bank-defeat section of ``test=alternating``
+   * - SS-15
+     - Intake commands keep their literals in the literal queue, so the store
+       serves only streams of short literal runs.
+     - note
+     - Stated in the text.
+     - no (8, 4) group was run
+   * - SS-16
+     - Under registered room the inbox can go to the intake queue while two
+       command-queue slots are free.
+     - minor
+     - Stated in the text.
+     - no occupancy coverage
+   * - SS-17
+     - The intake compares missed a read-ahead made in the compare's cycle,
+       which wastes a read.
+     - minor
+     - The new tag is forwarded to the intake head compares from the cycle
+       after the plan.
+     - not measured

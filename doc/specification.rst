@@ -344,9 +344,9 @@ The copy engine keeps the output position *q*, starting at 0 when the decode
 starts. Each cycle it plans one output chunk of up to 32 bytes from the head
 commands: the rest of the head command (A) and, where it fits, the next one
 (B). Literal bytes come from the literal queue. Match bytes come from the
-window through row-pair reads or a read-ahead buffer when the SRAM holds them,
-and otherwise from the ring of rows not yet written, the partial row and the
-previous chunk. An offset below 32 repeats the last *d* bytes, which may lie
+window through row-pair reads, a read-ahead buffer or a store of the source
+bytes of short matches when the SRAM holds them, and otherwise from the ring
+of rows not yet written, the partial row and the previous chunk. An offset below 32 repeats the last *d* bytes, which may lie
 in the chunk being assembled. Full rows are written through the ring, and at the end of the decode the last partial row is
 merged with the SRAM row (read, merge, write) before ``copy_done``.
 
@@ -362,8 +362,9 @@ request     *P* + 1      row-pair reads and the row write reach the banks
 control     *P* + 2      rows of each window matched to the halves of their row pair; the
                          position of each chunk byte in its match modulo the offset
 arrival     *P* + 3      read data arrives; each window lane takes its byte from a row
-                         pair, the ring or the partial row; the read-ahead buffer loads;
-                         the source of each chunk byte is chosen
+                         pair, a store entry, the ring or the partial row; the
+                         read-ahead buffer and the source store load; the source of
+                         each chunk byte is chosen
 assembly    *P* + 4      previous chunk forwarded, windows rotated, each chunk byte takes
                          its source, partial row and ring updated, ``out_bytes``
 ==========  ===========  ==================================================================
@@ -373,10 +374,17 @@ structure              size                                 contents
 =====================  ===================================  ==============================================
 inbox                  2 commands                           commands taken from the parser this cycle
 command queue          4 commands                           commands after A, each with its first output
-                                                            position, source position and bank masks
+                                                            position, source position, bank masks and
+                                                            source-store tag
+intake queue           10 commands                          commands after the command queue, with the same
+                                                            fields but the entry mask, a source-store tag
+                                                            and a registered test that their source rows
+                                                            are written
 read-ahead buffer      four entries, each a row pair (512   row pairs read for later commands
                        bits), a 13-bit row tag and a valid
                        bit
+source store           10 entries, each 8 bytes and a busy  the source bytes of one short match each, read
+                       bit                                  ahead for commands of the intake queue
 entry masks            4 bits for A and for each queued     the valid or stale entries whose pair holds the
                        command                              rows of that command
 ring                   8 rows of 32 bytes                   completed rows from assembly until written
@@ -466,6 +474,7 @@ window's last byte. A match needs one row or two adjacent rows.
 =====================  ========================  ===========================================  ================
 row source             row pair                  allowed when                                 banks used
 =====================  ========================  ===========================================  ================
+source store           none                      the command holds a store entry              none
 read-ahead buffer      tag *t*, *t* + 1          the command's mask names a valid entry       none
 A's read (B only)      A's chosen pair           A reads this cycle and holds B's rows        none
 own read, low          *s*, *s* + 1              always                                       two
@@ -527,7 +536,9 @@ fourth when A ends in the chunk, and the first to the fourth when A goes on.
 A candidate with its source in row *s* qualifies when all of the following
 hold.
 
-- It has a match, its mask names no valid entry, and row *s* + 1 is written.
+- It has a match, holds no store entry, its mask names no valid entry, and
+  row *s* + 1 is written. A row is written when its write was issued in an
+  earlier cycle.
 - One of its pairs uses no bank of A's low or high pair (when A reads the
   SRAM) and not the bank of the ready row write. The pairs are the low pair
   *s*, *s* + 1, and the high pair *s* - 1, *s* when its first 32 match bytes
@@ -565,6 +576,160 @@ commands found in entries 0 and 1, and a fourth command with an empty mask.
 Only entry 2 is free. A reads nothing, so port 0 reads ahead the fourth queued
 command into entry 2 if one of its pairs avoids the ready write. B takes its
 rows from the buffer, so port 1 is free as well, but no entry is left for it.
+
+Intake queue and source store
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The read-ahead buffer reaches only the four queued commands. Streams whose
+short matches read many lines of one bank need reads for commands further
+back to be made during the long matches between them (see Read-ahead depth
+below), and a row pair of 64 bytes for each of them costs too much.
+A short match needs only its own few source bytes, so we keep a copy of those
+bytes alone for each command read ahead that far.
+
+The intake queue holds up to 10 commands behind the command queue. The command
+queue takes up to two commands a cycle, first from the intake queue and then
+from the inbox, as its registered room allows. The inbox moves as a whole,
+and what the command queue leaves of it goes to the intake queue. The inbox
+moves only when that remainder fits in the intake queue after this cycle's
+shift, and the parser is popped (``cmd_pop``) only in a cycle in which the
+inbox is empty or moves, so the intake queue never overflows and no command
+is dropped. A command therefore reaches A or the command queue as early as
+before whenever the intake queue is empty. The intake queue fills mostly
+while the command queue is full, but because the room is registered, the
+inbox can also go to the intake queue in the cycle after a chunk has taken
+two commands, while two slots of the command queue are free. The command
+queue takes commands from the intake queue again in the next cycle, but where
+every chunk takes two commands it can hold only two for a stretch, and the
+read-ahead then sees only those. The shifts depend on registers
+alone, so ``cmd_pop`` still depends on flip-flops and ``cmd_count`` only.
+
+A command's entry mask is formed by the compares at the inbox or, when it
+comes from the intake queue, by the same compares made in the cycle in which
+it moves. Only the first two commands of the intake queue can move in a
+cycle, so only they are compared, and only their masks count when the free
+entries of the read-ahead buffer are found. An entry that one of them names
+is therefore never loaded with another tag before the command has moved. The
+tag of a read-ahead reaches these compares in the cycle after its plan. A
+command that moved in the plan's own cycle is in the command queue by then,
+where the compare of the cycle after a read-ahead marks it.
+
+The source store has 10 entries of 8 bytes, each with a busy bit. An entry
+read for a command with its source at *s* holds the window bytes *s* to *s* +
+7, and window byte *p* is kept as byte *p* mod 8 of the entry. For example,
+with *s* = 1,000 (byte 8 of its row) the entry holds bytes 1,000 to 1,007 in
+order, and with *s* = 1,005 it holds 1,008 to 1,012 as its bytes 0 to 4 and
+1,005 to 1,007 as its bytes 5 to 7. A command of the intake queue is a store
+candidate when all of the following hold.
+
+- Its match has 1 to 8 bytes and its offset is 32 or more. This is decided at
+  the inbox and kept with the command.
+- It holds no store entry, and it does not move to the command queue in this
+  cycle.
+- Its source rows are in the SRAM: row *s* + 1 lies 1 to 2,046 rows behind the
+  next row to be written.
+- No command ahead of it (A, the command queue and the intake queue before it)
+  has 4,096 bytes or more left.
+- One of its pairs uses no bank of B's low or high pair when B would read a
+  pair of its own, and not the bank of the ready row write. The pairs are the
+  low pair *s*, *s* + 1, and the high pair *s* - 1, *s* when its match lies in
+  row *s* alone. The low pair is taken when both fit.
+- An entry is not busy.
+
+The first four tests come from registers. The row and length tests are
+registered themselves, so a command that has just entered the intake queue
+waits one cycle for them. The row test is modular, because positions and rows
+wrap at 256 KB, so a command queued behind long matches can name a row of the
+next lap that the test would take as written. The length test rules this out:
+with at most 20 commands ahead, each with less than 4,096 bytes left, a source
+lies less than 82 KB ahead of the output, and a row that the test takes as
+written would have to lie 192 KB or more ahead.
+
+Port 0 reads for the store when A reads nothing from the SRAM, neither port
+reads ahead into the buffer in this plan (no queued command passes port 0's
+or port 1's own tests above), and the plan is not the final partial-row
+merge. Port 1 can read ahead for a queued command that port 0 could not take
+because of B's banks, so the store read also waits for port 1's candidates,
+and port 1's choice stays as it was. A store read and a read-ahead on port 1
+therefore never meet in one plan, and port 1 needs no test against the
+store's banks. The store takes
+the first candidate in queue order and the lowest entry that is not busy. In
+the plan cycle it sets the entry's busy bit and gives the command the entry's
+number, which the command keeps as it shifts. At the arrival stage the entry
+loads the eight bytes from *s* on from port 0's data, with the high half of a
+high pair as row *s*. Bytes that a high pair does not reach are loaded with
+other data and never used. Port 1 never reads for the store.
+
+A command that holds an entry keeps it through the command queue, as A and as
+B. Its row source is then the store, ahead of every other source in the table
+of Row sources, and it uses no bank. A queued command that holds an entry is
+no candidate for the read-ahead buffer. At the arrival stage each window lane
+*j* of a stored match takes byte *j* mod 8 of the entry where its bytes lie in
+the SRAM, so the lanes need no shift and take the bytes as they take a row
+pair. When B's match goes on in the next chunk as A, the command keeps the
+entry, and its source moves on as for any other match. Because a byte's place
+in the entry depends only on its window position, this holds also when A's
+remaining bytes start in row *s* + 1, and the lanes need no second-row case.
+For example, a B of (1, 8) with *s*\ [4:0] = 28 that takes 4 match bytes goes
+on as A at *s* + 4, which is byte 0 of row *s* + 1, and its four bytes are
+entry bytes 0 to 3, where the load put them.
+
+The busy bit is cleared by the plan that completes the command's match, as A
+or as B, and one plan can clear two entries. An entry is read at the arrival
+stage and loaded by the register write that ends an arrival stage. With the
+last use planned at *P*, the earliest reload is planned at *P* + 1 and loads
+at the end of *P* + 4, while the last use reads the entry at *P* + 3, so the
+last use reads the old bytes with one cycle to spare. An entry needs no clear
+on row writes, unlike the read-ahead buffer, because a window byte never
+changes once written. The SRAM row *r* that holds the source is written again
+only as row *r* + 2,048, which starts at most 30 bytes before the command's
+first match byte (with the largest offset, 65,535) and ends after it, so it is
+written after the command's own match. Row *r* + 1, which the entry takes when
+*s*\ [4:0] is 25 or more, is written again later still. The read for the store
+is made before the command's match is planned. ``dec_start`` and ``dec_abort``
+clear every busy bit and drop the store loads still in flight, and the
+commands that named entries are discarded with the queues.
+
+Read-ahead depth
+^^^^^^^^^^^^^^^^
+
+The depth comes from the stream of groups of 31 (1, 4) sequences whose sources
+lie on 31 distinct lines of bank 0, each group followed by a (1, 380) at
+offset 8 (design review R4-6). A group gives 536 output bytes, so at 16 bytes
+a cycle it may take 33.5 cycles. Bank 0 serves its 31 reads and about 2.1 of
+its 16.8 row writes, 33.1 accesses, so it must be busy in almost every cycle
+of the group. The long match repeats bytes of its own chunks, reads no SRAM
+row and takes 12 chunks. In them bank 0 carries the group's row writes and the
+read-aheads of the four queued commands, one a cycle, so only about six store
+reads fit there. The other store reads are made in the short part, in chunks
+whose A and B both take their bytes from the buffer or the store, which leaves
+port 0 free for one read. The reads therefore need to reach only a few
+commands beyond the four queued ones at any time.
+
+The testbench measures this. In the unit testbench's copy of both streams, at
+most nine store entries are busy at once, with 16 entries and with 10. The
+top testbench gives the figures below for intake queues and stores of 16, 12
+and 10 (cells from synthesis). Ten gives the same throughput as 16 within
+0.04 bytes a cycle for 8% fewer cells, so the RTL has a depth of 10.
+
+=========================  =======  =======  =======
+intake queue and store     16       12       10
+=========================  =======  =======  =======
+23-group stream            16.23    16.29    16.27
+31-group stream            16.12    16.10    16.09
+bank-defeat stream         15.72    15.72    15.72
+synthesized cells          145,874  139,129  134,137
+=========================  =======  =======  =======
+
+The high pair matters here: every short match of these streams lies in one
+row of bank 0, and with the low pair alone the store read waits whenever the
+ready row write is on bank 1. The two group streams then decode at 15.76 and
+15.67 bytes a cycle with a depth of 16.
+
+The store serves streams of short literal runs. Commands in the intake queue
+keep their literals in the literal queue, which the parser stops filling near
+223 bytes, so the intake queue fills only behind commands of a few literals
+each, such as the groups above.
 
 Row writes and the ring
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -613,9 +778,10 @@ covers the banks of the next sources, so few read-aheads are made there. The
 sources of one group often share rows, though, because the row part of each
 offset is a multiple of eight rows and *q* moves about a third of a row a
 chunk, and the compares at the queue find those rows in the buffer. In the
-testbench's offsets run each pair read ahead serves about two matches. The
-group gives 17.82 bytes a cycle at 256*k* + 32 to 64 and 17.35 at 256*k* + 32
-to 40, against 16.94 and 15.62 with the one-pair read-ahead.
+testbench's offsets run each pair read ahead serves about two matches. With
+the buffer alone the group gave 17.82 bytes a cycle at 256*k* + 32 to 64 and
+17.35 at 256*k* + 32 to 40. The (1, 4) sequences are also store candidates,
+and with the source store both give 19.19.
 
 The same group at a constant offset of 1 to 31. Every byte of it repeats
 bytes of the chunk or of the chunk before, so no SRAM row is read. Each chunk
@@ -648,76 +814,91 @@ and offsets of 32 or more never meet this case.
 Streams bound by one bank
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Every window bank serves one read or one write a cycle. For a section of *N*
-output bytes, let *W*\ :sub:`b` be the number of rows of bank *b* that the
-section writes, and *R*\ :sub:`b` the number of distinct lines of bank *b*
-that hold match source bytes lying 512 bytes or more behind the byte they
-produce. Any design that keeps at most 512 bytes of output outside the SRAM
-must read each such line at least once and write each row once, so the
-section takes at least max\ :sub:`b` (*W*\ :sub:`b` + *R*\ :sub:`b`) cycles
-and decodes at most *N* / max\ :sub:`b` (*W*\ :sub:`b` + *R*\ :sub:`b`) bytes
-a cycle. A section is bank-bound when max\ :sub:`b` (*W*\ :sub:`b` +
-*R*\ :sub:`b`) > *N* / 16, that is when one bank needs more than one access
-for every 16 output bytes. A bank-bound section is held to this bound from
-above and to the design's own figure below. Every other stream whose
-sequences average 16 bytes or more is held to 16.
+Every window bank serves one read or one write a cycle. A match source byte
+that lies 512 bytes or more behind the byte it produces is no longer in the
+ring, the partial row or the previous chunk, so the engine obtains it only by
+reading its line from the SRAM, in the chunk itself or earlier into the
+read-ahead buffer or the source store. For a section of *N* output bytes cut
+into spans of at most 512 bytes, let *W*\ :sub:`b` be the number of rows of
+bank *b* that the section writes, and *R*\ :sub:`b` the number of distinct
+lines of bank *b* that hold such source bytes, counted in each span and added
+over the spans. A design that holds no line from one span to the next takes
+at least max\ :sub:`b` (*W*\ :sub:`b` + *R*\ :sub:`b`) cycles. A section is
+bank-bound when max\ :sub:`b` (*W*\ :sub:`b` + *R*\ :sub:`b`) > *N* / 16, that
+is when one bank needs more than one access for every 16 output bytes. Every
+stream whose sequences average 16 bytes or more and that is not bank-bound is
+held to 16. A bank-bound section is held to its own bound from above, derived
+for the stream and this design as below, and to the design's own figure
+below.
 
-The stream built to defeat the banks repeats a group of 31 (1, 4) sequences
-whose sources lie on 31 distinct lines of bank 0, and one (1, 356). A group
-gives 512 output bytes from 130 compressed bytes (31 times 4, and 6 for the
-long sequence with its two extension bytes, 255 and 82). It writes 16 rows,
-two of them in bank 0, and reads 31 lines of bank 0, so it needs at least 33
-cycles of bank 0 and decodes at most 512 / 33 = 15.5 bytes a cycle under any
-scheduler.
+The stream built to defeat the banks starts with a 60 KB stored block and
+then repeats 128 groups of 31 (1, 4) sequences and one (1, 356) at an offset
+of 1 to 16. A group gives 512 output bytes from 130 compressed bytes (31 times
+4, and 6 for the long sequence with its two extension bytes, 255 and 82). It
+writes 16 rows, two of them in bank 0. Each (1, 4) reads 4 bytes inside one
+line of bank 0 that lies 1 KB to 60,000 bytes behind the group. The lead-in
+is long enough that about 230 lines of bank 0 lie in that range from the first
+group on, and each (1, 4) draws its line at random from the eight of them that
+were used longest ago. A line therefore comes back only after at least
+*D* = 230 sequences, the figure that the generator finds for this stream and
+gives in the case's steps. A group then needs 31 reads and 2 writes of bank
+0, 33 cycles.
 
-This design takes 39 cycles a group when the (1, 356) repeats bytes at an
-offset of 1 to 16, as in the testbench. The long match reads no SRAM row, so
-port 0 reads ahead the four queued (1, 4) sequences during its chunks, one a
-cycle because all their pairs use bank 0. The group then takes
+A line can serve a second match without a second read only when the engine
+holds it between the two uses. A source store entry cannot, because it is
+loaded for one command and freed by that command's last plan. A's pair serves
+B of the same chunk only, and two sequences that share a chunk never share a
+line. That leaves the four entries of the read-ahead buffer, and each of them
+holds at most one line of bank 0, because a row pair spans two banks. An entry
+that serves a line again must have held it without a reload since the line's
+previous use, at least *D* sequences earlier, so each entry saves at most one
+read in every *D* sequences. From the first (1, 4) to the last the section
+spans 32 x 128 - 2 = 4,094 sequences, so the buffer saves at most
+4 x floor(4,094 / 230) = 68 reads. Reads made during the lead-in, before the
+first group is planned, are still held in the buffer or the store when the
+group starts, so at most 4 + 16 = 20 of them serve the groups.
 
-- one chunk with the last bytes of the previous long match (about ten) and the
-  first (1, 4), from the buffer,
-- one chunk with the second and third (1, 4), both from the buffer,
-- one chunk with the fourth (1, 4), from the buffer, and the fifth, which reads
-  its own pair on port 1 because A leaves bank 0 free,
-- 25 chunks for the sixth to the 30th (1, 4), because each B reads another
-  line of bank 0 and waits,
-- one chunk with the 31st (1, 4), the long sequence's literal and its first 26
-  match bytes, which repeat bytes of the same chunk,
-- 10 chunks of 32 bytes of the long match.
+``DEC_CYCLES`` therefore spans at least the lead-in's 3,840 input beats less
+one, then 33 cycles a group, less the two last row writes, which may follow
+the last byte, and less the 88 reads that the engine can save:
+3,839 + 4,224 - 2 - 68 - 20 = 7,973 cycles for 126,976 bytes, or 15.926
+bytes a cycle. The testbench holds the section to this bound from above, and
+to 512 / 44 = 11.6 bytes a cycle from below, over the whole section. The
+generator forms both allowances from ``AHEAD_ENTRIES`` and ``STORE_ENTRIES``,
+which it keeps in step with the RTL.
 
-That is 13.1 bytes a cycle. Bank 0's two rows wait through the short part and
-are written during the long match, and with rows completing about every six
-cycles in the short part at most about six rows are pending, so no write is
-forced. Each read-ahead that finds bank 0 taken by a row write, and each
-forced write, adds at most one cycle. The floor for the testbench is 44 cycles
-a group, 512 / 44 = 11.6 bytes a cycle, counted over the groups. A (1, 356)
-that reads the SRAM instead adds at most one cycle a group.
+The spacing of the lines matters. An earlier form of this stream followed a
+9 KB lead-in and kept a line away only from the 30 sequences after it, so a
+line could come back 32 sequences later, at the start of the next group.
+Once the store made most of the reads, the buffer's entries were reloaded
+less often and sometimes still held such a line, and the unit testbench's
+copy of that stream made 3,949 reads of bank 0 for 3,968 uses. The top
+testbench measured 15.609 bytes a cycle against that stream's bound of 15.584,
+which assumed that every use costs a read. With about 230 lines in turn the
+buffer would have to keep an entry through seven groups, and it does not: the
+design takes 8,076 cycles on the section (15.72 bytes a cycle), 15 more than
+the 8,061 of a design that saves no read at all. The bound keeps the
+allowances all the same, because they follow from the structures and not from
+the schedule.
 
-In the 11 cycles of the bank-defeating group's long match, bank 0 carries the
-four read-aheads and the group's two row writes and is idle in the other five,
-because the command queue holds only four commands to read ahead for. A deeper
-queue would lift the group toward its bound.
+During the long match, which reads no SRAM row, port 0 reads ahead the four
+queued (1, 4) sequences and then reads the sources of the intake queue's
+commands into the store, and bank 0 also carries the group's two row writes.
+In the short part each chunk whose A and B take their bytes from the buffer or
+the store leaves port 0 free for one more store read, so bank 0 stays busy
+through most of the group.
 
-The same limit leaves streams below 16 that are not bank-bound, and these miss
-the requirement in this design. For example, groups of 23 (1, 4) sequences
-with their sources on 23 distinct lines of bank 0 and one (1, 284) at offset
-8 need about 368 accesses of bank 0 for 6,000 output bytes, fewer than the 375
-of the bank bound, yet by the rules above a group takes 27 or 28 chunks for
-400 bytes (14.2 to 14.8 bytes a cycle). The ``offsets`` run of the testbench
-holds such a stream to 16 as a listed miss: 100 groups after an 8 KB stored
-lead-in decode at 14.14 bytes a cycle against a bank bound of 19.4. The
-section is printed as a miss and enters the run's figure, which sign-off holds
-to 16, but it does not fail the run, because the mutation and gate-level
-checks need every run to pass.
-
+The same bank limit kept streams below 16 that are not bank-bound before the
+store was added, and the ``offsets`` run holds two of them to 16. Groups of 23
+(1, 4) sequences with their sources on 23 distinct lines of bank 0 and one
+(1, 284) at offset 8 need about 368 accesses of bank 0 for 6,000 output bytes,
+fewer than the 375 of the bank bound. The run's 100 such groups after an 8 KB
+stored lead-in decode at 16.27 bytes a cycle against a bank bound of 19.4.
 Groups of 31 (1, 4) sequences on 31 lines of bank 0 and one (1, 380) at offset
-8, close to the largest group that the bank rule still holds to 16, miss for
-the same reason (design review R4-6). The ``offsets`` run holds 60 such groups
-after a 12 KB lead-in as a second listed miss. They decode at 14.01 bytes a
-cycle against a bank bound of 21.9, and a read-ahead of eight entries would
-reach only 15.3 on them, so the depth that these streams need is about sixteen
-entries.
+8, close to the largest group that the bank rule still holds to 16 (design
+review R4-6), decode at 16.09 bytes a cycle against a bank bound of 21.9 in
+60 groups after a 12 KB lead-in. With the read-ahead buffer alone they decoded
+at 14.14 and 14.01.
 
 Rehash unit and hash table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -820,7 +1001,14 @@ Size
    queue and wider steps in the parser, the ring, read-ahead and byte-source
    stages of the copy engine) then took synthesis to 115,781 cells and
    placement to 128,886, and the four-entry read-ahead to 124,709 and
-   145,441, which the outline was sized again for.
+   145,441, which the outline was sized again for. The source store with its
+   intake queue of 16 took synthesis to 145,874 cells (24,244 registers,
+   42,549 um2 of cell area), against 124,709 (21,383 registers, 39,874 um2)
+   without it, and a depth of 10 to 134,137 cells (23,205 registers,
+   41,209 um2), which the design takes. Synthesis now builds register paths
+   5% shorter than the clock (see Timing), which gives 134,919 cells
+   (41,328 um2), and placement 155,720 at 53.6% over the L of the
+   412.8 x 275.2 um outline, so the outline was sized again (see Floorplan).
 
 Timing
    At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
@@ -853,6 +1041,27 @@ Timing
    registers, because the source of every chunk byte is worked out in the two
    stages before it, and its endpoints end 31 ps or more inside the required
    time after placement. Figures that rest on the SRAM views are estimates.
+
+   The source store keeps its candidate tests off the planner's loop. Each
+   intake slot registers whether its command fits the store, whether its
+   source rows are written and whether every command ahead of it has less than
+   4,096 bytes left, so the candidate select sees one bit a slot, and only the
+   bank test against port 0's busy banks is made in the plan cycle. The last
+   of these tests guards against aliasing. Positions and rows wrap at 256 KB,
+   so the modular row test takes a row of the next lap as written when a
+   short command is queued behind a long match, and the store would load the
+   old bytes of that row. It is needed because the store, unlike the
+   read-ahead buffer, is not cleared by row writes. The unit testbench's
+   aliasing case returned old bytes (row 8,254) before the guard was added.
+
+   Synthesis estimates the layout, and where that estimate leaves a path just
+   inside the clock it may build the path from slow cells. The source
+   store's netlist at first placed 276 ps short before the repair, on a
+   parser path (``head`` to ``head``) through a ripple of four full adders
+   with a 171 ps sum output, and the repair gave up on it. Synthesis
+   therefore keeps a derate of 5% on paths between registers, beyond the 5%
+   OCV of the constraints. The same RTL then placed 228 ps short before the
+   repair and 14 ps inside the required time after it.
 
 Decode throughput
 -----------------
@@ -970,10 +1179,12 @@ at 57.8% on it, so ``scripts/derive_outline.py`` sized the outline again at
 3:2 for 52%, to 403.2 um by 268.8 um. The four-entry read-ahead then placed
 at 54.4% on that outline (standard cells 20,270 um2, taps 235 um2 and the
 macros 22,906 um2 over an L core of 79,752 um2), and the outline was sized
-again in the same way: 412.8 um by 275.2 um, with the notch from x = 206.4 um
-and y = 137.6 um. The bounding box covers 113,603 um2 and the core inside the
-L (1.1 to 1.3 um in from every edge, on the site and row grid) 83,659 um2,
-which the script expects to fill to 51.9%. The macros are eight window macros
+again in the same way, to 412.8 um by 275.2 um. The source store then placed
+at 53.6% there (standard cells 21,702 um2, taps 243 um2), and the outline was
+sized again: 418.8 um by 279.2 um, with the notch from x = 209.4 um and y =
+139.6 um. The bounding box covers 116,929 um2 and the core inside the L (1.1
+to 1.3 um in from every edge, on the site and row grid) 86,121 um2, which the
+script expects to fill to 52.1%. The placement on it measured 52.4%. The macros are eight window macros
 of 33.25 by 84 um and two hash macros of 8.36 by 33.6 um. Sign-off counts the bounding
 box for ``die_area_um2`` and ``utilisation_pct``, so our floorplan check
 measures utilization over the L-shaped core. The locked die-area goal still

@@ -4,6 +4,7 @@
 import math
 import os
 import random
+import re
 import struct
 import sys
 
@@ -135,6 +136,23 @@ FILL_CYCLES = 2
 # Floor of the bank-defeat stream: the specification's 44 cycles a 512-byte
 # group (Copy engine, Streams bound by one bank), 11.6 bytes a cycle.
 BANK_FLOOR_MILLI = 11600
+
+def rtl_localparam(name, path=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                            "..", "rtl", "copy_engine.sv")):
+    """Value of `localparam int NAME = N;` in the copy engine's RTL. A missing
+    or unparsed line stops the generator, so the bound cannot fall back to a
+    stale constant."""
+    with open(path) as handle:
+        found = re.findall(r"^\s*localparam\s+int\s+" + name + r"\s*=\s*(\d+)\s*;", handle.read(), re.M)
+    if len(found) != 1:
+        raise SystemExit(f"make_cases: localparam {name} found {len(found)} times in {path}")
+    return int(found[0])
+
+
+# Row-pair buffer and source store entries of the copy engine, read from
+# rtl/copy_engine.sv, for the bank-defeat bound's allowances
+AHEAD_ENTRIES = rtl_localparam("AHEAD_ENTRIES")
+STORE_ENTRIES = rtl_localparam("STORE_ENTRIES")
 
 MIN_RESET_PS = 40000
 
@@ -704,36 +722,58 @@ def records_of(history, new_data):
     return lz4.match(table, bytes(history) + bytes(new_data), len(history), len(new_data))
 
 
-def bank_defeat_packet(rng, groups, lead=9216):
+def bank_defeat_packet(rng, groups, lead=61440, pool=8):
     """A stored lead-in, then groups of 31 (1,4) sequences and one (1,356).
 
-    Each 4-byte match lies inside one row of bank 0 at least 1 KB back, on a
-    line that none of the 31 matches before it reads, and the long match
-    repeats the last few bytes. A group gives 512 output bytes from 130
-    compressed bytes but needs 31 reads and 2 row writes on bank 0, so no
-    schedule on single-port banks beats 33 cycles a group. Returns the
-    builder and the run's bound in bytes a cycle."""
+    Each 4-byte match lies inside one row of bank 0 at least 1 KB back, and
+    its line is drawn from the pool lines that were used longest ago, so a
+    line comes back only after about as many sequences as there are eligible
+    lines. The long match repeats the last few bytes. A group gives 512
+    output bytes from 130 compressed bytes but needs 31 reads and 2 row
+    writes on bank 0. The bound (specification, Copy engine, Streams bound
+    by one bank) allows for the reads that the engine can save with its
+    row-pair buffer and its store. Returns the builder, the run's bound in
+    bytes a cycle, and the reuse distance and allowances for the notes."""
     builder = lz4.StreamBuilder(rng)
     builder.stored(random_bytes(rng, lead))
-    recent = []
+    last_use = {}
+    distance = None
+    index = 0
     for group in range(groups):
         start = builder.decoded()
         rows = [row for row in range(0, start // 32, 8)
                 if start - 60000 <= 32 * row and 32 * row + 32 <= start - 1024]
         for _ in range(31):
-            row = rng.choice([row for row in rows if row not in recent])
-            recent = (recent + [row])[-31:]
+            oldest = sorted(rows, key=lambda row: last_use.get(row, -1))[:pool]
+            row = rng.choice(oldest)
+            if row in last_use:
+                gap = index - last_use[row]
+                distance = gap if distance is None else min(distance, gap)
+            last_use[row] = index
+            index += 1
             source = 32 * row + rng.randrange(0, 29)
             builder.add(random_bytes(rng, 1), 4, builder.decoded() + 1 - source)
         builder.add(random_bytes(rng, 1), 356, rng.randrange(1, 17))
+        index += 1
         if group % 16 == 15:
             builder.close_block()
     builder.close_block()
-    # DEC_CYCLES spans at least the lead-in's beats less one and then 33 cycles
-    # a group, less the two last row writes that may follow the last byte
+
+    # Only a row-pair entry can serve a line to a second command, and only
+    # after distance sequences without a reload, so each entry saves at most
+    # one read per distance sequences of the span from the first (1,4) to
+    # the last. Reads made during the lead-in are held in the buffer or the
+    # store when the first group starts.
+    span = 32 * groups - 2
+    reuse = AHEAD_ENTRIES * (span // distance)
+    early = AHEAD_ENTRIES + STORE_ENTRIES
+
+    # DEC_CYCLES spans at least the lead-in's beats less one and then 33
+    # cycles a group, less the two last row writes that may follow the last
+    # byte and the two allowances
     lead_beats = (lead + 4) // 16
-    bound = builder.decoded() / (lead_beats - 1 + 33 * groups - 2)
-    return builder, bound
+    bound = builder.decoded() / (lead_beats - 1 + 33 * groups - 2 - early - reuse)
+    return builder, bound, (distance, reuse, early)
 
 
 def bank_accesses(decoded, spans):
@@ -822,7 +862,9 @@ def case_alternating():
     run_sections(case, sections)
 
     # a stream that single-port banks cannot decode at 16 bytes a cycle
-    builder, bound = bank_defeat_packet(rng, 128)
+    builder, bound, (distance, reuse, early) = bank_defeat_packet(rng, 128)
+    case.notes.append("bank defeat: lines recur after %d sequences at the least, allowed %d reads saved by "
+                      "reuse and %d made before the first group" % (distance, reuse, early))
 
     def figure(result):
         case.decode_section("bank defeat", builder.packet, result, bank_bound=bound)
@@ -1459,12 +1501,12 @@ def case_offsets():
 
         case.run(builder.packet, new_data, figure=figure)
 
-    # Streams that are not bank-bound and still miss 16 bytes a cycle (design
-    # review R4-5). The records see only the last few kilobytes of history, so
-    # the new data starts with a copy of the last group, and the generator
-    # checks that each (1,4) of that group read from a later line of bank 0
-    # changes them. The group of 31 is the largest that the rule on bank 0
-    # still holds to 16, and a read-ahead of eight entries misses it too.
+    # Streams that are not bank-bound, whose short matches need the source
+    # store to reach 16 bytes a cycle (design review R4-5). The records see
+    # only the last few kilobytes of history, so the new data starts with a
+    # copy of the last group, and the generator checks that each (1,4) of
+    # that group read from a later line of bank 0 changes them. The group of
+    # 31 is the largest that the rule on bank 0 still holds to 16.
     for shorts, long_match, groups, block_groups, lead in ((23, 284, 100, 40, 8192), (31, 380, 60, 30, 12288)):
         builder, sequences, accesses = bank_spread_packet(rng, groups, lead, block_groups, shorts, long_match)
         group_bytes = 5 * shorts + long_match + 1
@@ -1481,7 +1523,7 @@ def case_offsets():
         name = "%d (1,4) on %d lines of bank 0 and (1,%d) at offset 8" % (shorts, shorts, long_match)
 
         def figure(result, name=name, builder=builder, accesses=accesses):
-            case.decode_section(name, builder.packet, result, bank_accesses=max(accesses), listed_miss="R4-5")
+            case.decode_section(name, builder.packet, result, bank_accesses=max(accesses))
 
         case.run(builder.packet, new_data, figure=figure)
         case.notes.append("section %s: accesses of banks 0 to 7 %s" % (name, " ".join(str(count) for count in accesses)))

@@ -1,7 +1,8 @@
 // Copy engine of the decode phase. A planner cuts the command stream into
 // chunks of up to 32 output bytes, at most two commands each, and reads the
 // match sources from the window, sharing one read between both matches where
-// it can and reading ahead for later commands on idle ports. Bytes that the
+// it can, reading ahead for later commands on idle ports and keeping the
+// source bytes of short matches further back in a source store. Bytes that the
 // SRAM cannot serve yet are forwarded from the ring of unwritten rows, the
 // partial row and the chunk of the cycle before. Whole rows are written, and
 // the last partial row is merged with its SRAM row before copy_done.
@@ -40,6 +41,9 @@ module copy_engine (
   localparam int RING_ROWS = 8;
   localparam int SLOT_BITS = $clog2(RING_ROWS);
   localparam int AHEAD_ENTRIES = 4;
+  localparam int INTAKE_DEPTH = 10;
+  localparam int STORE_ENTRIES = 10;
+  localparam int STORE_BITS = $clog2(STORE_ENTRIES);
 
   logic flush;
 
@@ -64,13 +68,21 @@ module copy_engine (
   logic                 plan_share;
   logic [1:0][AHEAD_ENTRIES-1:0] plan_ahead;
   logic [1:0][AHEAD_ENTRIES-1:0] plan_read_ahead;
+  logic [1:0]           plan_store;
+  logic [1:0][STORE_BITS-1:0] plan_store_entry;
+  logic                 plan_store_load;
+  logic [STORE_BITS-1:0] plan_store_load_entry;
+  logic [5:0]           plan_store_shift;
   logic                 plan_complete;
   logic [SLOT_BITS-1:0] write_slot;
   logic                 write_direct;
 
   copy_planner #(
     .RING_ROWS     (RING_ROWS),
-    .AHEAD_ENTRIES (AHEAD_ENTRIES)
+    .INTAKE_DEPTH  (INTAKE_DEPTH),
+    .AHEAD_ENTRIES (AHEAD_ENTRIES),
+    .STORE_ENTRIES (STORE_ENTRIES),
+    .STORE_BITS    (STORE_BITS)
   ) u_planner (
     .clk              (clk),
     .rst              (rst),
@@ -101,6 +113,11 @@ module copy_engine (
     .plan_share       (plan_share),
     .plan_ahead       (plan_ahead),
     .plan_read_ahead  (plan_read_ahead),
+    .plan_store       (plan_store),
+    .plan_store_entry (plan_store_entry),
+    .plan_store_load  (plan_store_load),
+    .plan_store_load_entry (plan_store_load_entry),
+    .plan_store_shift (plan_store_shift),
     .plan_complete    (plan_complete),
     .win_rd_en        (win_rd_en),
     .win_rd_row       (win_rd_row),
@@ -122,6 +139,11 @@ module copy_engine (
   logic                      source_share;
   logic [1:0][AHEAD_ENTRIES-1:0] source_ahead;
   logic [1:0][AHEAD_ENTRIES-1:0] source_read_ahead;
+  logic [1:0]                source_store;
+  logic [1:0][STORE_BITS-1:0] source_store_entry;
+  logic                      source_store_load;
+  logic [STORE_BITS-1:0]     source_store_load_entry;
+  logic [5:0]                source_store_shift;
   logic                      build_valid;
   logic                      build_fill;
   logic [5:0]                build_size;
@@ -136,7 +158,8 @@ module copy_engine (
 
   copy_lane_control #(
     .RING_ROWS     (RING_ROWS),
-    .AHEAD_ENTRIES (AHEAD_ENTRIES)
+    .AHEAD_ENTRIES (AHEAD_ENTRIES),
+    .STORE_BITS    (STORE_BITS)
   ) u_lane_control (
     .clk                (clk),
     .rst                (rst),
@@ -159,6 +182,11 @@ module copy_engine (
     .plan_share         (plan_share),
     .plan_ahead         (plan_ahead),
     .plan_read_ahead    (plan_read_ahead),
+    .plan_store         (plan_store),
+    .plan_store_entry   (plan_store_entry),
+    .plan_store_load    (plan_store_load),
+    .plan_store_load_entry (plan_store_load_entry),
+    .plan_store_shift   (plan_store_shift),
     .plan_complete      (plan_complete),
     .source_rotate      (source_rotate),
     .source_sram_end    (source_sram_end),
@@ -170,6 +198,11 @@ module copy_engine (
     .source_share       (source_share),
     .source_ahead       (source_ahead),
     .source_read_ahead  (source_read_ahead),
+    .source_store       (source_store),
+    .source_store_entry (source_store_entry),
+    .source_store_load  (source_store_load),
+    .source_store_load_entry (source_store_load_entry),
+    .source_store_shift (source_store_shift),
     .build_valid        (build_valid),
     .build_fill         (build_fill),
     .build_size         (build_size),
@@ -208,6 +241,37 @@ module copy_engine (
     end
   end
 
+  // Source store. Port 0's pair holds the entry's eight bytes from byte
+  // shift on, and each is kept as the byte of its position modulo 8, so that
+  // the lanes read the entry without a shift. A high pair read for a match
+  // near the end of its row has no bytes past the pair, and those entry
+  // bytes are never used.
+  logic [STORE_ENTRIES-1:0][63:0] store_data;
+  logic [63:0]                    store_load;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      logic [5:0] position;
+      position = {source_store_shift[5:3], 3'(index)} + ((3'(index) < source_store_shift[2:0]) ? 6'd8 : 6'd0);
+      store_load[8 * index +: 8] = win_rd_data[0][8 * position +: 8];
+    end
+  end
+
+  for (genvar entry = 0; entry < STORE_ENTRIES; entry++) begin : g_store
+    logic store_clock;
+
+    clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (source_store_load && source_store_load_entry == STORE_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (store_clock)
+    );
+
+    always_ff @(posedge store_clock) begin
+      store_data[entry] <= store_load;
+    end
+  end
+
   for (genvar port = 0; port < 2; port++) begin : g_window
     copy_source_select #(
       .RING_ROWS     (RING_ROWS),
@@ -219,6 +283,8 @@ module copy_engine (
       .share       (port == 1 && source_share),
       .ahead_data  (ahead_data),
       .ahead       (source_ahead[port]),
+      .store_data  (store_data[source_store_entry[port]]),
+      .store       (source_store[port]),
       .acc_row     (acc_row),
       .ring_row    (ring_row),
       .rotate      (source_rotate[port]),

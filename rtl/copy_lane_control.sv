@@ -1,7 +1,7 @@
 // Control pipeline from a chunk plan to the copy datapath. Each match reads
 // a 32-byte window that starts at the chunk position minus its offset. The
 // planner gives the window starts, the row pair of each window with its
-// source (own read, A's read or the read-ahead buffer) and the bounds of the
+// source (source store, own read, A's read or the read-ahead buffer) and the bounds of the
 // bytes the SRAM and the unwritten rows can serve. Here the rows of each
 // window are matched to the halves of its row pair and to the ring slots, and
 // the compact fields are carried to the arrival and assembly stages. In the
@@ -10,7 +10,8 @@
 // through the chunk to the byte that they repeat.
 module copy_lane_control #(
   parameter int RING_ROWS = 4,
-  parameter int AHEAD_ENTRIES = 4
+  parameter int AHEAD_ENTRIES = 4,
+  parameter int STORE_BITS = 4
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -34,6 +35,11 @@ module copy_lane_control #(
   input  logic              plan_share,
   input  logic [1:0][AHEAD_ENTRIES-1:0] plan_ahead,
   input  logic [1:0][AHEAD_ENTRIES-1:0] plan_read_ahead,
+  input  logic [1:0]        plan_store,
+  input  logic [1:0][STORE_BITS-1:0] plan_store_entry,
+  input  logic              plan_store_load,
+  input  logic [STORE_BITS-1:0] plan_store_load_entry,
+  input  logic [5:0]        plan_store_shift,
   input  logic              plan_complete,
 
   // arrival stage: window byte sources
@@ -47,6 +53,11 @@ module copy_lane_control #(
   output logic                             source_share,
   output logic [1:0][AHEAD_ENTRIES-1:0]   source_ahead,
   output logic [1:0][AHEAD_ENTRIES-1:0]   source_read_ahead,
+  output logic [1:0]                       source_store,
+  output logic [1:0][STORE_BITS-1:0]       source_store_entry,
+  output logic                             source_store_load,
+  output logic [STORE_BITS-1:0]            source_store_load_entry,
+  output logic [5:0]                       source_store_shift,
 
   // assembly stage
   output logic                             build_valid,
@@ -115,6 +126,11 @@ module copy_lane_control #(
   logic             s1_share;
   logic [1:0][AHEAD_ENTRIES-1:0] s1_ahead;
   logic [1:0][AHEAD_ENTRIES-1:0] s1_read_ahead;
+  logic [1:0]       s1_store;
+  logic [1:0][STORE_BITS-1:0] s1_store_entry;
+  logic             s1_store_load;
+  logic [STORE_BITS-1:0] s1_store_load_entry;
+  logic [5:0]       s1_store_shift;
   logic [5:0]       s1_lit_end_a;
   logic [5:0]       s1_match_end_a;
   logic [5:0]       s1_lit_end_b;
@@ -142,10 +158,12 @@ module copy_lane_control #(
     if (rst || flush) begin
       s1_valid       <= 1'b0;
       s1_read_ahead  <= '0;
+      s1_store_load  <= 1'b0;
     end
     else begin
       s1_valid       <= plan_valid;
       s1_read_ahead  <= plan_read_ahead;
+      s1_store_load  <= plan_store_load;
     end
   end
 
@@ -162,6 +180,10 @@ module copy_lane_control #(
     s1_fill        <= plan_fill;
     s1_share       <= plan_share;
     s1_ahead       <= plan_ahead;
+    s1_store       <= plan_store;
+    s1_store_entry <= plan_store_entry;
+    s1_store_load_entry <= plan_store_load_entry;
+    s1_store_shift <= plan_store_shift;
     s1_size        <= plan_size;
     s1_lit_end_a   <= plan_lit_a;
     s1_match_end_a <= plan_lit_a + plan_match_a;
@@ -195,10 +217,12 @@ module copy_lane_control #(
     if (rst || flush) begin
       s2_valid           <= 1'b0;
       source_read_ahead  <= '0;
+      source_store_load  <= 1'b0;
     end
     else begin
       s2_valid           <= s1_valid;
       source_read_ahead  <= s1_read_ahead;
+      source_store_load  <= s1_store_load;
     end
   end
 
@@ -212,6 +236,10 @@ module copy_lane_control #(
     source_second_slot <= s1_second_slot;
     source_share       <= s1_share;
     source_ahead       <= s1_ahead;
+    source_store       <= s1_store;
+    source_store_entry <= s1_store_entry;
+    source_store_load_entry <= s1_store_load_entry;
+    source_store_shift <= s1_store_shift;
     s2_fill            <= s1_fill;
     s2_size            <= s1_size;
     s2_rotate          <= s1_rotate;

@@ -1,16 +1,22 @@
 // Command intake and chunk planner of the copy engine. Raw commands are taken
 // from the parser into an inbox, then given absolute positions on their way
-// into the queue, or straight into the head when the queue is empty. Each
-// cycle the planner cuts one output chunk of up to 32 bytes from the rest of
-// the head command (A) and, where it fits, the next one (B). Each match takes
-// its row pair from the read-ahead buffer, from A's read when B lies inside
-// it, or from a read of its own, and the reads, read-aheads on idle ports
-// and the write of one finished row never use a bank twice. It also plans the
-// final partial-row merge, a copy from 65,536 bytes back that is not output.
+// into the queue, or straight into the head when the queue is empty. When the
+// queue is full they wait in an intake queue, where port 0 reads the source
+// bytes of short matches into a source store. Each cycle the planner cuts one
+// output chunk of up to 32 bytes from the rest of the head command (A) and,
+// where it fits, the next one (B). Each match takes its bytes from the source
+// store, its row pair from the read-ahead buffer, from A's read when B lies
+// inside it, or from a read of its own, and the reads, read-aheads on idle
+// ports and the write of one finished row never use a bank twice. It also
+// plans the final partial-row merge, a copy from 65,536 bytes back that is not
+// output.
 module copy_planner #(
   parameter int RING_ROWS = 4,
   parameter int QUEUE_DEPTH = 4,
-  parameter int AHEAD_ENTRIES = 4
+  parameter int INTAKE_DEPTH = 16,
+  parameter int AHEAD_ENTRIES = 4,
+  parameter int STORE_ENTRIES = 16,
+  parameter int STORE_BITS = $clog2(STORE_ENTRIES)
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -44,6 +50,11 @@ module copy_planner #(
   output logic              plan_share,
   output logic [1:0][AHEAD_ENTRIES-1:0] plan_ahead,
   output logic [1:0][AHEAD_ENTRIES-1:0] plan_read_ahead,
+  output logic [1:0]        plan_store,
+  output logic [1:0][STORE_BITS-1:0] plan_store_entry,
+  output logic              plan_store_load,
+  output logic [STORE_BITS-1:0] plan_store_load_entry,
+  output logic [5:0]        plan_store_shift,
   output logic              plan_complete,
 
   output logic [1:0]        win_rd_en,
@@ -58,6 +69,7 @@ module copy_planner #(
 
   localparam int SLOT_BITS = $clog2(RING_ROWS);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int INTAKE_BITS = $clog2(INTAKE_DEPTH + 1);
 
   // run state
   logic        running;
@@ -81,6 +93,9 @@ module copy_planner #(
     logic            length_small;
     logic            match_small;
     logic [1:0][7:0] banks;
+    logic            store_fit;
+    logic            stored;
+    logic [STORE_BITS-1:0] store_entry;
     logic [AHEAD_ENTRIES-1:0] ahead;
   } command_t;
 
@@ -94,10 +109,19 @@ module copy_planner #(
   logic [COUNT_BITS-1:0]          queue_count;
   command_t [QUEUE_DEPTH-1:0]     queue;
 
-  // The queue room for the inbox is registered, so that cmd_pop depends on
-  // flip-flops and cmd_count alone.
+  // The queue room is registered, so that cmd_pop depends on flip-flops and
+  // cmd_count alone.
   logic                           room_one;
   logic                           room_two;
+
+  // Intake queue between the inbox and the command queue. Its commands carry
+  // everything but their entry masks, which the two at its head compare anew
+  // every cycle.
+  localparam int INTAKE_WIDTH = $bits(command_t) - AHEAD_ENTRIES;
+
+  logic [INTAKE_BITS-1:0]                    intake_count;
+  logic [INTAKE_DEPTH-1:0][INTAKE_WIDTH-1:0] intake;
+  logic [INTAKE_DEPTH-1:0]                   store_ready;
 
   logic [17:0]                    intake_pos;
 
@@ -110,6 +134,8 @@ module copy_planner #(
   logic        a_fill;
   logic        a_lit_full;
   logic        a_rest_small;
+  logic        a_stored;
+  logic [STORE_BITS-1:0] a_store_entry;
 
   // output position and row bookkeeping
   logic [17:0] pos;
@@ -151,6 +177,14 @@ module copy_planner #(
     before_written = (13'(row - written) >= 13'h1000);
   endfunction
 
+  // A row 1 to 2,046 rows behind the next row to write is written and stays
+  // in the SRAM for one more cycle with the row before it. Positions wrap at
+  // 256 KB, so a command behind a long match can name a row far ahead that
+  // before_written would take as written.
+  function automatic logic recent_row(input logic [12:0] row, input logic [12:0] written);
+    recent_row = (13'(written - row - 13'd1) < 13'd2046);
+  endfunction
+
   // intake
   logic        inbox_move;
   logic        inbox_empty;
@@ -159,7 +193,28 @@ module copy_planner #(
 
   assign inbox_empty = (inbox_valid == 2'b00);
   assign inbox_size  = 2'(inbox_valid[0]) + 2'(inbox_valid[1]);
-  assign inbox_move  = inbox_valid[1] ? room_two : (inbox_valid[0] && room_one);
+
+  // The command queue takes up to two commands a cycle, first from the
+  // intake queue and then from the inbox. The inbox moves only as a whole,
+  // and what the command queue leaves of it goes to the intake queue. All of
+  // this depends on registers alone.
+  logic [1:0]             queue_room;
+  logic [1:0]             from_intake;
+  logic [1:0]             from_inbox;
+  logic [1:0]             to_intake;
+  logic [1:0]             move_size;
+  logic                   queue_move;
+
+  always_comb begin
+    queue_room  = room_two ? 2'd2 : (room_one ? 2'd1 : 2'd0);
+    from_intake = (32'(intake_count) < 32'(queue_room)) ? 2'(intake_count) : queue_room;
+    from_inbox  = (queue_room - from_intake < inbox_size) ? queue_room - from_intake : inbox_size;
+    to_intake   = inbox_size - from_inbox;
+    inbox_move  = !inbox_empty
+                  && (32'(intake_count) - 32'(from_intake) + 32'(to_intake) <= 32'(INTAKE_DEPTH));
+    move_size   = from_intake + (inbox_move ? from_inbox : 2'd0);
+    queue_move  = (move_size != 2'd0);
+  end
 
   always_comb begin
     take = 2'd0;
@@ -225,6 +280,10 @@ module copy_planner #(
       inbox_command[slot].match_small  = (inbox_match[slot] <= 16'd32);
       inbox_command[slot].banks[0]     = pair_banks(inbox_command[slot].source[7:5]);
       inbox_command[slot].banks[1]     = pair_banks(inbox_command[slot].source[7:5] - 3'd1);
+      inbox_command[slot].store_fit    = (inbox_match[slot] != 16'd0) && (inbox_match[slot] <= 16'd8)
+                                         && !inbox_command[slot].offset_small;
+      inbox_command[slot].stored       = 1'b0;
+      inbox_command[slot].store_entry  = '0;
       inbox_command[slot].ahead        = holding(inbox_command[slot].source[17:5],
                                                  inbox_command[slot].single && !inbox_command[slot].offset_small, ahead_row);
     end
@@ -239,25 +298,137 @@ module copy_planner #(
     end
   end
 
-  // Commands after A in order: the queue, then the inbox when it moves. A
-  // takes its next command from them, so a command can reach A straight from
-  // the inbox when the queue is empty.
+  // intake queue: shift and append
+  command_t [INTAKE_DEPTH-1:0] intake_command;
+
+  always_comb begin
+    for (int slot = 0; slot < INTAKE_DEPTH; slot++) begin
+      intake_command[slot] = command_t'({intake[slot], AHEAD_ENTRIES'(0)});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      intake_count <= '0;
+    end
+    else begin
+      intake_count <= INTAKE_BITS'(32'(intake_count) - 32'(from_intake) + (inbox_move ? 32'(to_intake) : 0));
+    end
+  end
+
+  // A command is a store candidate once it fits the store, holds no entry
+  // and the row after its source is written. The test is registered, so a
+  // command that has just come in waits a cycle for it. The command given an
+  // entry in this cycle takes the entry's number with it as it shifts.
+  //
+  // The row test is modular, and a command behind long matches can lie a
+  // whole 256 KB lap ahead of the output. A candidate therefore needs every
+  // command ahead of it to have less than 4,096 bytes left, which keeps its
+  // source less than 82 KB ahead of the output with 20 commands ahead.
+  logic [INTAKE_DEPTH-1:0]                   long_before;
+  logic [INTAKE_DEPTH-1:0]                   store_take;
+  logic [STORE_BITS-1:0]                     store_free_entry;
+  logic [INTAKE_DEPTH-1:0][INTAKE_WIDTH-1:0] intake_marked;
+  logic [INTAKE_DEPTH-1:0]                   store_ready_next;
+
+  always_comb begin
+    long_before[0] = a_valid && (a_rest >= 18'd4096);
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (COUNT_BITS'(slot) < queue_count && queue[slot].length >= 17'd4096) begin
+        long_before[0] = 1'b1;
+      end
+    end
+    for (int slot = 1; slot < INTAKE_DEPTH; slot++) begin
+      long_before[slot] = long_before[slot - 1] || (intake_command[slot - 1].length >= 17'd4096);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < INTAKE_DEPTH; slot++) begin
+      command_t marked;
+      marked = intake_command[slot];
+      if (store_take[slot]) begin
+        marked.stored      = 1'b1;
+        marked.store_entry = store_free_entry;
+      end
+      intake_marked[slot]    = marked[$bits(command_t)-1:AHEAD_ENTRIES];
+      store_ready_next[slot] = intake_command[slot].store_fit && !intake_command[slot].stored && !store_take[slot]
+                               && !long_before[slot]
+                               && recent_row(intake_command[slot].source[17:5] + 13'd1, written_rows);
+    end
+  end
+
+  for (genvar slot = 0; slot < INTAKE_DEPTH; slot++) begin : g_intake
+    localparam int NEXT = (slot + 1 < INTAKE_DEPTH) ? slot + 1 : slot;
+    localparam int AFTER = (slot + 2 < INTAKE_DEPTH) ? slot + 2 : slot;
+
+    always_ff @(posedge clk) begin
+      if (slot + int'(from_intake) < int'(intake_count)) begin
+        store_ready[slot] <= (from_intake == 2'd0) ? store_ready_next[slot]
+                             : (from_intake == 2'd1) ? store_ready_next[NEXT] : store_ready_next[AFTER];
+      end
+      else begin
+        store_ready[slot] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot + int'(from_intake) < int'(intake_count)) begin
+        intake[slot] <= (from_intake == 2'd0) ? intake_marked[slot]
+                        : (from_intake == 2'd1) ? intake_marked[NEXT] : intake_marked[AFTER];
+      end
+      else if (inbox_move && slot == int'(intake_count) - int'(from_intake)) begin
+        intake[slot] <= inbox_command[from_inbox[0]][$bits(command_t)-1:AHEAD_ENTRIES];
+      end
+      else if (inbox_move && slot == int'(intake_count) - int'(from_intake) + 1) begin
+        intake[slot] <= inbox_command[1][$bits(command_t)-1:AHEAD_ENTRIES];
+      end
+    end
+  end
+
+  // The next two commands for the command queue or A. Only these can move
+  // in this cycle, so only their entry masks are compared.
+  command_t [1:0] intake_head;
+  command_t [1:0] incoming;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      intake_head[slot]       = intake_command[slot];
+      intake_head[slot].ahead = holding(intake_command[slot].source[17:5],
+                                        intake_command[slot].single && !intake_command[slot].offset_small,
+                                        ahead_row);
+    end
+    incoming[0] = (intake_count != '0) ? intake_head[0] : inbox_command[0];
+    if (intake_count >= INTAKE_BITS'(2)) begin
+      incoming[1] = intake_head[1];
+    end
+    else if (intake_count == INTAKE_BITS'(1)) begin
+      incoming[1] = inbox_command[0];
+    end
+    else begin
+      incoming[1] = inbox_command[1];
+    end
+  end
+
+  // Commands after A in order: the queue, then the intake queue and the inbox
+  // as they move. A takes its next command from them, so a command can reach
+  // A straight from the inbox when both queues are empty.
   logic [COUNT_BITS:0] waiting;
   command_t            first;
   command_t            second;
 
-  assign waiting = (COUNT_BITS + 1)'(queue_count) + (inbox_move ? (COUNT_BITS + 1)'(inbox_size) : '0);
-  assign first   = (queue_count != '0) ? queue_marked[0] : inbox_command[0];
+  assign waiting = (COUNT_BITS + 1)'(queue_count) + (COUNT_BITS + 1)'(move_size);
+  assign first   = (queue_count != '0) ? queue_marked[0] : incoming[0];
 
   always_comb begin
     if (queue_count >= COUNT_BITS'(2)) begin
       second = queue_marked[1];
     end
     else if (queue_count == COUNT_BITS'(1)) begin
-      second = inbox_command[0];
+      second = incoming[0];
     end
     else begin
-      second = inbox_command[1];
+      second = incoming[1];
     end
   end
 
@@ -290,7 +461,7 @@ module copy_planner #(
   assign a_reach       = a_has_match && a_near && (a_rest_size > a_offset[5:0]);
   assign a_match_here  = !a_lit_full && a_has_match;
   assign a_repeat      = a_match_here && (a_lit == 7'd0) && a_near;
-  assign a_read        = a_valid && a_match_here && before_written(a_source[17:5], written_rows);
+  assign a_read        = a_valid && a_match_here && !a_stored && before_written(a_source[17:5], written_rows);
   assign a_done        = !a_lit_full && a_rest_small;
   assign a_lit_here    = a_lit_full ? 6'd32 : a_lit[5:0];
   assign a_match_count = a_match_here ? (a_rest_size - a_lit[5:0]) : 6'd0;
@@ -318,7 +489,7 @@ module copy_planner #(
   assign b_match_room = room - b_lit_here;
   assign b_match_fit  = (b_match < 16'(b_match_room)) ? b_match[5:0] : b_match_room;
   assign b_same_chunk = queue[0].offset_small && (a_rest_size >= queue[0].gap);
-  assign b_read       = before_written(queue[0].source[17:5], written_rows);
+  assign b_read       = !queue[0].stored && before_written(queue[0].source[17:5], written_rows);
   assign b_want       = b_valid && (b_lit < 7'(room)) && (b_match != 16'd0) && (!b_same_chunk || b_repeat_ok);
 
   // B may repeat bytes of its own chunk unless they include bytes that A
@@ -509,7 +680,8 @@ module copy_planner #(
   always_comb begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       candidate[slot] = (COUNT_BITS'(slot) < queue_count) && !(slot == 0 && a_done)
-                        && (queue[slot].match != 16'd0) && ((queue_marked[slot].ahead & ahead_valid) == '0)
+                        && (queue[slot].match != 16'd0) && !queue[slot].stored
+                        && ((queue_marked[slot].ahead & ahead_valid) == '0)
                         && before_written(queue[slot].source[17:5] + 13'd1, written_rows);
     end
   end
@@ -534,6 +706,11 @@ module copy_planner #(
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       if (COUNT_BITS'(slot) < queue_count) begin
         entry_held = entry_held | queue_marked[slot].ahead;
+      end
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      if (INTAKE_BITS'(slot) < intake_count) begin
+        entry_held = entry_held | intake_head[slot].ahead;
       end
     end
     for (int slot = 0; slot < 2; slot++) begin
@@ -623,6 +800,77 @@ module copy_planner #(
   // enable does not wait for B's bank choice.
   assign port1_go = plan && !a_fill && port1_want && !(b_match_ok && b_fetch && !b_share);
   assign ahead_go = port0_go || port1_go;
+
+  // Source store. Port 0 reads a pair for the first candidate of the intake
+  // queue when A reads nothing and no queued command can be read ahead: the
+  // low pair, or the high pair when the match lies in row s alone and the
+  // low pair is not free. It also waits while port 1 has a candidate, so
+  // that port 1's choice does not depend on the store's. A command that moves
+  // to the command queue in this cycle is left out, which keeps the entry
+  // number off the queue's load path.
+  logic [STORE_ENTRIES-1:0] store_busy;
+  logic [INTAKE_DEPTH-1:0]  store_low;
+  logic [INTAKE_DEPTH-1:0]  store_candidate;
+  logic [INTAKE_DEPTH-1:0]  store_first;
+  logic                     store_want;
+  logic                     store_go;
+  logic [12:0]              store_row;
+  logic [5:0]               store_shift;
+
+  always_comb begin
+    for (int slot = 0; slot < INTAKE_DEPTH; slot++) begin
+      store_low[slot]       = ((intake_command[slot].banks[0] & port0_busy) == 8'd0);
+      store_candidate[slot] = store_ready[slot] && (slot >= int'(from_intake))
+                              && (store_low[slot] || (intake_command[slot].single
+                                                      && (intake_command[slot].banks[1] & port0_busy) == 8'd0));
+    end
+    store_first = store_candidate & ~(store_candidate - INTAKE_DEPTH'(1));
+    store_row   = '0;
+    store_shift = '0;
+    for (int slot = 0; slot < INTAKE_DEPTH; slot++) begin
+      if (store_first[slot]) begin
+        store_row   = store_row | (intake_command[slot].source[17:5] - 13'(!store_low[slot]));
+        store_shift = store_shift | {!store_low[slot], intake_command[slot].source[4:0]};
+      end
+    end
+    store_free_entry = '0;
+    for (int entry = STORE_ENTRIES - 1; entry >= 0; entry--) begin
+      if (!store_busy[entry]) begin
+        store_free_entry = STORE_BITS'(entry);
+      end
+    end
+    store_want = (store_candidate != '0) && (store_busy != '1);
+  end
+
+  assign store_go   = plan && !a_fill && !a_fetch && !port0_want && !port1_want && store_want;
+  assign store_take = store_go ? store_first : '0;
+
+  // An entry is busy from the plan that reads it until the plan that
+  // completes its command's match.
+  logic [STORE_ENTRIES-1:0] store_release;
+
+  always_comb begin
+    for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
+      store_release[entry] = plan && ((a_valid && a_stored && a_done && a_store_entry == STORE_BITS'(entry))
+                                      || (b_done && queue[0].stored && queue[0].store_entry == STORE_BITS'(entry)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      store_busy <= '0;
+    end
+    else begin
+      for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
+        if (store_go && store_free_entry == STORE_BITS'(entry)) begin
+          store_busy[entry] <= 1'b1;
+        end
+        else if (store_release[entry]) begin
+          store_busy[entry] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // An entry read ahead is marked in the masks one cycle later, after the
   // queue has moved on, which keeps the mark off the plan path: in its own
@@ -752,7 +1000,8 @@ module copy_planner #(
     end
   end
 
-  assign fill_load = running && !a_valid && (queue_count == '0) && inbox_empty && last_taken && !fill_taken;
+  assign fill_load = running && !a_valid && (queue_count == '0) && (intake_count == '0) && inbox_empty && last_taken
+                     && !fill_taken;
 
   // Every next value of A and its flags are formed from registers alone, so
   // the chunk decision only drives the final select.
@@ -828,6 +1077,8 @@ module copy_planner #(
         a_source <= b_match_ok ? b_source_on : queue[0].source;
         a_mask   <= b_match_ok ? b_mask_on : queue_marked[0].ahead;
         a_mask_second <= b_match_ok ? b_second_on : '0;
+        a_stored      <= queue[0].stored;
+        a_store_entry <= queue[0].store_entry;
       end
       else if (load_second) begin
         a_lit        <= second.lit;
@@ -836,6 +1087,8 @@ module copy_planner #(
         a_source     <= second.source;
         a_mask       <= second.ahead;
         a_mask_second <= '0;
+        a_stored     <= second.stored;
+        a_store_entry <= second.store_entry;
         a_lit_full   <= second.lit_full;
         a_rest_small <= second.length_small;
         a_fill       <= 1'b0;
@@ -847,6 +1100,8 @@ module copy_planner #(
         a_source     <= first.source;
         a_mask       <= first.ahead;
         a_mask_second <= '0;
+        a_stored     <= first.stored;
+        a_store_entry <= first.store_entry;
         a_lit_full   <= first.lit_full;
         a_rest_small <= first.length_small;
         a_fill       <= 1'b0;
@@ -864,6 +1119,8 @@ module copy_planner #(
       a_source     <= first.source;
       a_mask       <= first.ahead;
       a_mask_second <= '0;
+      a_stored     <= first.stored;
+      a_store_entry <= first.store_entry;
       a_lit_full   <= first.lit_full;
       a_rest_small <= first.length_small;
       a_fill       <= 1'b0;
@@ -876,6 +1133,7 @@ module copy_planner #(
       a_source     <= pos - 18'h10000;
       a_mask       <= '0;
       a_mask_second <= '0;
+      a_stored     <= 1'b0;
       a_lit_full   <= 1'b0;
       a_rest_small <= 1'b1;
       a_fill       <= 1'b1;
@@ -916,11 +1174,11 @@ module copy_planner #(
           next_entry = queue_marked[(entry + 2 < QUEUE_DEPTH) ? entry + 2 : entry];
         end
       end
-      else if (inbox_move && entry + int'(used) == int'(queue_count)) begin
-        next_entry = inbox_command[0];
+      else if (queue_move && entry + int'(used) == int'(queue_count)) begin
+        next_entry = incoming[0];
       end
-      else if (inbox_move && entry + int'(used) == int'(queue_count) + 1) begin
-        next_entry = inbox_command[1];
+      else if (queue_move && entry + int'(used) == int'(queue_count) + 1) begin
+        next_entry = incoming[1];
       end
       else begin
         load = 1'b0;
@@ -1066,11 +1324,13 @@ module copy_planner #(
       lit_pop    <= 6'd0;
       win_rd_en  <= 2'b00;
       win_wr_en  <= 1'b0;
+      plan_store_load <= 1'b0;
     end
     else begin
+      plan_store_load <= store_go;
       plan_valid <= plan;
       lit_pop    <= plan ? chunk_literals : 6'd0;
-      win_rd_en  <= {(plan && b_match_ok && b_fetch && !b_share) || port1_go, (plan && a_fetch) || port0_go};
+      win_rd_en  <= {(plan && b_match_ok && b_fetch && !b_share) || port1_go, (plan && a_fetch) || port0_go || store_go};
       win_wr_en  <= write_go;
     end
   end
@@ -1095,8 +1355,13 @@ module copy_planner #(
     plan_ahead[1]     <= (b_match_ok && b_ahead) ? b_entry : '0;
     plan_read_ahead[0] <= port0_go ? port0_entry : '0;
     plan_read_ahead[1] <= port1_go ? port1_entry : '0;
+    plan_store[0]     <= a_match_here && a_stored;
+    plan_store[1]     <= b_match_ok && queue[0].stored;
+    plan_store_entry  <= {queue[0].store_entry, a_store_entry};
+    plan_store_load_entry <= store_free_entry;
+    plan_store_shift  <= store_shift;
     plan_complete     <= completes;
-    win_rd_row[0]     <= port0_go ? port0_row[10:0] : a_pair_row[10:0];
+    win_rd_row[0]     <= a_fetch ? a_pair_row[10:0] : port0_want ? port0_row[10:0] : store_row[10:0];
     win_rd_row[1]     <= port1_go ? port1_row[10:0] : b_pair_row[10:0];
     win_wr_row        <= written_rows[10:0];
   end

@@ -1,7 +1,7 @@
 // Arrival register of one match window. Each lane decodes its source from
-// the window start and bounds: the row pair (the window's own read, A's read
-// or an entry of the read-ahead buffer), a ring row, the accumulator, or,
-// marked for the assembly stage, the previous chunk.
+// the window start and bounds: an entry of the source store, the row pair (the
+// window's own read, A's read or an entry of the read-ahead buffer), a ring
+// row, the accumulator, or, marked for the assembly stage, the previous chunk.
 module copy_source_select #(
   parameter int RING_ROWS = 4,
   parameter int AHEAD_ENTRIES = 4
@@ -13,6 +13,8 @@ module copy_source_select #(
   input  logic                             share,
   input  logic [AHEAD_ENTRIES-1:0][511:0] ahead_data,
   input  logic [AHEAD_ENTRIES-1:0]        ahead,
+  input  logic [63:0]                      store_data,
+  input  logic                             store,
   input  logic [255:0]                     acc_row,
   input  logic [RING_ROWS-1:0][255:0]      ring_row,
 
@@ -75,8 +77,11 @@ module copy_source_select #(
       in_forward = !in_sram && forward_lanes[lane];
       half       = second_lanes[lane] ? second_half : first_half;
       slot       = second_lanes[lane] ? second_slot : first_slot;
-      window_next[lane] = ({8{in_sram && half[0] && !share && ahead == '0}} & read_data[8 * lane +: 8])
-                        | ({8{in_sram && half[1] && !share && ahead == '0}} & read_data[256 + 8 * lane +: 8])
+      // A store entry holds window byte p as its byte p mod 8, so the lane
+      // needs no shift and no row.
+      window_next[lane] = ({8{in_sram && store}} & store_data[8 * (lane % 8) +: 8])
+                        | ({8{in_sram && half[0] && !share && !store && ahead == '0}} & read_data[8 * lane +: 8])
+                        | ({8{in_sram && half[1] && !share && !store && ahead == '0}} & read_data[256 + 8 * lane +: 8])
                         | ({8{in_sram && half[0] && share}} & shared_data[8 * lane +: 8])
                         | ({8{in_sram && half[1] && share}} & shared_data[256 + 8 * lane +: 8])
                         | ({8{in_forward && slot[RING_ROWS]}} & acc_row[8 * lane +: 8]);

@@ -28,10 +28,17 @@ OFFSETS_FLOOR   := 1900
 CLUSTERED_FLOOR := 1600
 # every decode of fifteen (1,4) and one (1,180) at offsets 1 to 31
 NEARBY_FLOOR    := 1900
+# depths read from the copy engine's RTL; an unparsed line stops make
+rtl_localparam = $(or $(shell sed -n 's/^ *localparam int $(1) = \([0-9][0-9]*\);.*/\1/p' $(ROOT)/rtl/copy_engine.sv),$(error localparam $(1) not found in rtl/copy_engine.sv))
 # every read-ahead entry is hit in the case that checks the buffer
-AHEAD_ENTRIES   := 4
+AHEAD_ENTRIES   := $(call rtl_localparam,AHEAD_ENTRIES)
+# every store entry is busy at once in the case that checks the store
+STORE_ENTRIES   := $(call rtl_localparam,STORE_ENTRIES)
+# each decode of the groups on bank 0 of design review R4-5 and R4-6
+BANK0_FLOOR     := 1700
 
-CASES := directed random geometric alternating groups long offsets clustered aliasing short repeat nearby ahead
+CASES := directed random geometric alternating groups long offsets clustered aliasing short repeat nearby ahead bank0 \
+         defeat store
 
 .PHONY: all run build cases throughput abort corrupt floor
 
@@ -69,20 +76,26 @@ throughput: build cases
 	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(CLUSTERED_FLOOR) +case=$(BUILD)/cases/clustered +name=clustered
 	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +decode_floor=$(NEARBY_FLOOR) +case=$(BUILD)/cases/nearby +name=nearby
 	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +min_entries=$(AHEAD_ENTRIES) +case=$(BUILD)/cases/ahead +name=ahead
+	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +decode_floor=$(BANK0_FLOOR) +case=$(BUILD)/cases/bank0 +name=bank0
+	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +case=$(BUILD)/cases/defeat +name=defeat
+	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +store=$(STORE_ENTRIES) +case=$(BUILD)/cases/store +name=store
 
-# each long decode is first aborted part way, then run in full
+# each long decode is first aborted part way, then run in full, and the store
+# case must see an abort while entries are busy
 abort: build cases
 	for case in directed random; do \
 	  $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +abort +case=$(BUILD)/cases/$$case +name=$$case-abort || exit 1; \
 	done
+	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +abort +stats +store=$(STORE_ENTRIES) +case=$(BUILD)/cases/store +name=store-abort
 
 # the checker must fail when one expected byte is changed
 corrupt: build cases
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +corrupt +case=$(BUILD)/cases/directed +name=corrupt
 
 # the floor checks must fail on a floor that no decode reaches, and the
-# entry check on more entries than the buffer has
+# entry checks on more entries than the buffer or the store has
 floor: build cases
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +floor=3300 +case=$(BUILD)/cases/offsets +name=floor
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +decode_floor=2100 +case=$(BUILD)/cases/nearby +name=decode-floor
 	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +min_entries=5 +case=$(BUILD)/cases/ahead +name=entries
+	! $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +store=17 +case=$(BUILD)/cases/store +name=store-entries

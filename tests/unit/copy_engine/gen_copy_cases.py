@@ -314,12 +314,13 @@ def clustered_offset(rng, produced, low=32, high=40):
 
 def ahead_groups(rng, dec, groups):
     """Groups with offsets from 256k + 32 to 256k + 40, then a long match and
-    four (1,4) that the read-ahead takes during it. Returns their sources."""
+    eight (1,4) that the read-ahead buffer and the source store take during
+    it. Returns their sources."""
     for index in range(16 * groups):
         dec.add(1, 180 if index % 16 == 15 else 4, clustered_offset(rng, len(dec.out) + 1))
-    dec.add(1, 180, clustered_offset(rng, len(dec.out) + 1))
+    dec.add(1, 280, clustered_offset(rng, len(dec.out) + 1))
     sources = []
-    for _ in range(4):
+    for _ in range(8):
         offset = clustered_offset(rng, len(dec.out) + 1)
         sources.append(len(dec.out) + 1 - offset)
         dec.add(1, 4, offset)
@@ -358,6 +359,94 @@ def workload_ahead(rng):
     third.add(2, 0, 1)
     third.finish()
     return [first, second, third]
+
+
+def bank0_group(rng, dec, shorts, long_match, recent):
+    """One group of (1,4) sequences, each inside one row of bank 0 on a line
+    that none of the others before it reads, then a long match at offset 8."""
+    start = len(dec.out)
+    lines = [line for line in range(start // 256) if start - 60000 <= 256 * line <= start - 1024 - 32]
+    for _ in range(shorts):
+        line = rng.choice([line for line in lines if line not in recent])
+        recent[:] = (recent + [line])[-(shorts - 1):]
+        source = 256 * line + rng.randrange(0, 29)
+        dec.add(1, 4, len(dec.out) + 1 - source)
+    dec.add(1, long_match, 8)
+
+
+def workload_defeat(rng, groups, lead=61440, pool=8):
+    """The top testbench's bank-defeat stream: groups of 31 (1,4) on 31
+    distinct lines of bank 0 and a (1,356) at an offset of 1 to 16, which
+    need 33 accesses of bank 0 for 512 bytes. Each line is drawn from the
+    pool lines used longest ago, so a line comes back only after about 230
+    sequences."""
+    dec = Decode(rng)
+    while len(dec.out) < lead:
+        dec.add(64, 0, 1)
+    last_use = {}
+    index = 0
+    for _ in range(groups):
+        start = len(dec.out)
+        rows = [row for row in range(0, start // 32, 8) if start - 60000 <= 32 * row <= start - 1024 - 32]
+        for _ in range(31):
+            row = rng.choice(sorted(rows, key=lambda row: last_use.get(row, -1))[:pool])
+            last_use[row] = index
+            index += 1
+            dec.add(1, 4, len(dec.out) + 1 - (32 * row + rng.randrange(0, 29)))
+        dec.add(1, 356, rng.randrange(1, 17))
+        index += 1
+    dec.finish()
+    return [dec]
+
+
+def workload_bank0(rng):
+    """The groups of design review R4-5 and R4-6: 23 (1,4) and a (1,284), and
+    31 (1,4) and a (1,380), whose sources all lie on bank 0."""
+    decodes = []
+    for shorts, long_match, groups, lead in ((23, 284, 60, 8192), (31, 380, 40, 12288)):
+        dec = Decode(rng)
+        while len(dec.out) < lead:
+            dec.add(64, 0, 1)
+        recent = []
+        for _ in range(groups):
+            bank0_group(rng, dec, shorts, long_match, recent)
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
+def workload_store(rng):
+    """Short matches of 1 to 8 bytes with their sources on one bank or spread,
+    between long matches at short offsets during which the store fills. The
+    literal lengths vary, so that a stored match often starts near the end of
+    a chunk and goes on as A. The first decode fills all entries behind one
+    long match, and the last ones are long enough to be aborted part way."""
+    decodes = []
+    dec = Decode(rng)
+    while len(dec.out) < 12288:
+        dec.add(64, 0, 1)
+    recent = []
+    for _ in range(4):
+        bank0_group(rng, dec, 24, 900, recent)
+    dec.finish()
+    decodes.append(dec)
+    for spread in (False, True, False, True):
+        dec = Decode(rng)
+        while len(dec.out) < 4096:
+            dec.add(64, 0, 1)
+        while len(dec.out) < 40000:
+            for _ in range(rng.randint(4, 24)):
+                lit = rng.choice([0, 1, 2, rng.randint(0, 40)])
+                match = rng.randint(1, 8)
+                if spread:
+                    offset = random_offset(rng, 32, MAX_OFFSET, len(dec.out) + lit)
+                else:
+                    offset = clustered_offset(rng, len(dec.out) + lit, 32, 255)
+                dec.add(lit, match, offset)
+            dec.add(rng.randint(0, 3), rng.randint(33, 700), rng.randint(1, 31))
+        dec.finish()
+        decodes.append(dec)
+    return decodes
 
 
 def workload_random(rng, count):
@@ -402,7 +491,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["geometric", "alternating", "groups", "directed", "random",
                                          "offsets", "clustered", "aliasing", "short", "repeat", "nearby",
-                                         "ahead"])
+                                         "ahead", "bank0", "store", "defeat"])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--size", type=int, default=150000)
@@ -431,6 +520,12 @@ def main():
         decodes = workload_aliasing(rng)
     elif args.case == "ahead":
         decodes = workload_ahead(rng)
+    elif args.case == "bank0":
+        decodes = workload_bank0(rng)
+    elif args.case == "defeat":
+        decodes = workload_defeat(rng, 128)
+    elif args.case == "store":
+        decodes = workload_store(rng)
     else:
         decodes = workload_random(rng, args.count)
     write_case(args.folder, decodes)

@@ -280,6 +280,86 @@ module tb_copy_engine;
     end
   end
 
+  // Source store: reads, uses, the most entries busy at once, entries loaded
+  // again in the cycle after their release, stored B matches that go on as A,
+  // and aborts made while entries are busy. Each use must name a busy entry.
+  longint stat_store_read;
+  longint stat_store_use;
+  int     store_most_busy;
+  int     store_reloads;
+  int     store_continued;
+  int     store_aborts;
+  int     store_entries;
+  logic [31:0] store_released;
+
+  initial begin
+    stat_store_read = 0;
+    stat_store_use  = 0;
+    store_most_busy = 0;
+    store_reloads   = 0;
+    store_continued = 0;
+    store_aborts    = 0;
+    store_released  = '0;
+  end
+
+  longint bank0_reads;
+  longint bank0_writes;
+
+  initial begin
+    bank0_reads  = 0;
+    bank0_writes = 0;
+  end
+
+  always @(posedge clk) begin
+    if (feeding && !init_active) begin
+      for (int port = 0; port < 2; port++) begin
+        if (win_rd_en[port] && (win_rd_row[port][2:0] == 3'd0 || win_rd_row[port][2:0] == 3'd7)) begin
+          bank0_reads++;
+        end
+      end
+      if (copy_wr_en && copy_wr_row[2:0] == 3'd0) begin
+        bank0_writes++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (u_copy.u_planner.running) begin
+      if ($countones(u_copy.u_planner.store_busy) > store_most_busy) begin
+        store_most_busy <= $countones(u_copy.u_planner.store_busy);
+      end
+      if (u_copy.u_planner.store_go) begin
+        stat_store_read++;
+        if (store_released[u_copy.u_planner.store_free_entry]) begin
+          store_reloads++;
+        end
+      end
+      if (u_copy.u_planner.plan) begin
+        if (u_copy.u_planner.a_match_here && u_copy.u_planner.a_stored) begin
+          stat_store_use++;
+          if (!u_copy.u_planner.store_busy[u_copy.u_planner.a_store_entry]) begin
+            $error("A uses store entry %0d, which is not busy", u_copy.u_planner.a_store_entry);
+            errors++;
+          end
+        end
+        if (u_copy.u_planner.b_match_ok && u_copy.u_planner.queue[0].stored) begin
+          stat_store_use++;
+          if (!u_copy.u_planner.store_busy[u_copy.u_planner.queue[0].store_entry]) begin
+            $error("B uses store entry %0d, which is not busy", u_copy.u_planner.queue[0].store_entry);
+            errors++;
+          end
+          if (!u_copy.u_planner.b_done) begin
+            store_continued++;
+          end
+        end
+      end
+    end
+    store_released <= 32'(u_copy.u_planner.store_release);
+    if (dec_abort && u_copy.u_planner.store_busy != '0) begin
+      store_aborts++;
+    end
+  end
+
   // planner statistics
   longint stat_plan;
   longint stat_idle;
@@ -362,6 +442,9 @@ module tb_copy_engine;
                stat_a_only, stat_b_none, stat_b_want, stat_b_hits_a, stat_b_hits_write, stat_b_same);
       $display("B on A's read %0d, read-ahead reads %0d, plans using the read-ahead buffer %0d",
                stat_share, stat_ahead_read, stat_ahead_hit);
+      $display("bank 0 reads %0d, bank 0 writes %0d", bank0_reads, bank0_writes);
+      $display("store reads %0d, store uses %0d, most entries busy %0d, reloads after a release %0d, stored B on as A %0d, aborts with busy entries %0d",
+               stat_store_read, stat_store_use, store_most_busy, store_reloads, store_continued, store_aborts);
     end
   end
 
@@ -482,6 +565,12 @@ module tb_copy_engine;
     // read-ahead entries that must see a hit, 0 for no check
     if (!$value$plusargs("min_entries=%d", min_entries)) begin
       min_entries = 0;
+    end
+    // store events that the case must show, with the number of entries: all
+    // busy at once, a reload after a release, a stored B on as A, and an
+    // abort with busy entries in abort runs
+    if (!$value$plusargs("store=%d", store_entries)) begin
+      store_entries = 0;
     end
     load_case();
 
@@ -609,6 +698,12 @@ module tb_copy_engine;
     if (floor != 0 && sum_bytes * 100 < longint'(floor) * sum_cycles) begin
       $error("throughput %0.2f bytes a cycle is below the floor of %0.2f",
              real'(sum_bytes) / real'(sum_cycles), real'(floor) / 100.0);
+      errors++;
+    end
+    if (store_entries != 0 && (store_most_busy < store_entries || store_reloads == 0 || store_continued == 0
+                         || (abort_mode != 0 && store_aborts == 0))) begin
+      $error("store events missing: %0d of %0d entries busy at most, %0d reloads, %0d stored B on as A, %0d aborts with busy entries",
+             store_most_busy, store_entries, store_reloads, store_continued, store_aborts);
       errors++;
     end
     if ($countones(entries_hit) < min_entries) begin
