@@ -31,13 +31,13 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_table.tcl
 
 # floorplan
-# Bounding box 412.8 x 275.2 um (3:2), upper-right quarter removed. The RTL frozen again with
-# the four-entry read-ahead placed at 54.4% over the L core of the 403.2 x 268.8 um outline,
-# outside 51.5 to 52.5%, so scripts/derive_outline.py sized it again at 3:2 for 52% (see the
-# specification, Floorplan). The core corners lie on the site and row grid from (1.08, 1.08),
-# 1.1 to 1.3 um inside every edge of the L.
-export DIE_AREA = 0 0 412.8 0 412.8 137.6 206.4 137.6 206.4 275.2 0 275.2
-export CORE_AREA = 1.08 1.08 411.696 1.08 411.696 136.35 205.254 136.35 205.254 274.05 1.08 274.05
+# Bounding box 418.8 x 279.2 um (3:2), upper-right quarter removed. The RTL frozen again with
+# the source store placed at 53.6% over the L core of the 412.8 x 275.2 um outline, outside 51.5
+# to 52.5%, so scripts/derive_outline.py sized it again at 3:2 for 52% (see the specification,
+# Floorplan). The core corners lie on the site and row grid from (1.08, 1.08), 1.1 to 1.3 um
+# inside every edge of the L.
+export DIE_AREA = 0 0 418.8 0 418.8 139.6 209.4 139.6 209.4 279.2 0 279.2
+export CORE_AREA = 1.08 1.08 417.69 1.08 417.69 138.24 208.278 138.24 208.278 278.1 1.08 278.1
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
