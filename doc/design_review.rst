@@ -14,7 +14,7 @@ prototype), was reviewed in the same way, and its first case applies to the
 design as it stands, so it is entered here as R4-6. The intake queue and
 source store that close R4-5 and R4-6 were reviewed from the requirements and
 the changed specification alone, before the RTL was written, which gave SS-1
-to SS-17. Each row gives the failing case, its
+to SS-17, and the unit testbench written for those cases then found SS-18. Each row gives the failing case, its
 severity, the fix that is now in the specification, and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -327,9 +327,11 @@ F-1 onwards.
      - serious
      - The valid bit is also cleared by the write of row *t* + 2,049, and it
        is set with the tag in the plan cycle.
-     - unit bench of the copy engine: every buffer hit lies 2 to 2,048 rows
-       behind the newest written row (a directed 256 KB decode of the case is
-       not written)
+     - unit bench case ``lap`` (two decodes of about 316 KB): 86 high pairs,
+       one of whose rows a command named again a lap later, with correct
+       output. A high pair read after the
+       write of row *t* + 2,048, the case of the second clear, was not
+       reached by any stream built for it
    * - R4-2
      - Two mask compares could write one bit with different tags in a cycle,
        and an entry named only by an inbox command counted as free.
@@ -389,7 +391,9 @@ F-1 onwards.
      - serious
      - A command that holds a store entry is no read-ahead candidate, in the
        queue or at intake.
-     - ``test=offsets``, both bank 0 group sections (16.27 and 16.09)
+     - ``test=offsets``, both bank 0 group sections (16.27 and 16.09); the
+       unit bench fails any read-ahead for a command that holds a store
+       entry (none in any case)
    * - SS-2
      - The mask that a command takes from the compares at intake did not keep
        its entry from being loaded with another tag, so a moved command could
@@ -397,15 +401,18 @@ F-1 onwards.
      - serious
      - The intake head's masks are compared in the move cycle and count
        among the masks that keep an entry busy.
-     - unit bench cases ``ahead``, ``clustered`` and ``store`` (byte checks
-       against the reference)
+     - unit bench: every plan that uses an entry must take rows of the pair
+       that the entry was read for, in every case
    * - SS-3
      - Port 1's read-ahead avoided only the banks of port 0's read-ahead, not
        those of a store read, so both ports could take one bank.
      - serious
      - A store read is made only when neither port reads ahead, and each
        port's qualification is its own test.
-     - the window's distinct-bank assertion in every bench run
+     - unit bench case ``write_wait``: B waited for a forced write 34 times,
+       4 of them with port 1 reading ahead beside a store candidate, and the
+       window's distinct-bank assertion never fired (the finding's exact
+       banks cannot be steered from the stream)
    * - SS-4
      - A store read took the low pair only, so every ready write to the next
        bank blocked it (15.76 and 15.67 bytes a cycle on the group streams).
@@ -438,14 +445,17 @@ F-1 onwards.
      - moderate
      - The number moves with its command, and the command queue and A carry
        a store tag.
-     - unit bench: every use names a busy entry
+     - unit bench, every clock: the busy entries are exactly those named by
+       A, the command queue and the intake queue, each once
    * - SS-9
      - No rule kept the intake queue from overflowing when the inbox moves as
        a whole.
      - minor
      - The inbox moves only when its remainder fits, and the parser is
        popped only when the inbox is empty or moves.
-     - unit bench ``store`` with full queues
+     - unit bench, every clock: at most 10 intake and 4 queued commands, and
+       commands taken equal those completed and held; case ``store`` with
+       1,889 cycles of a full intake queue with commands waiting
    * - SS-10
      - The free and reload timing holds with one cycle to spare, which the
        text did not state.
@@ -459,20 +469,25 @@ F-1 onwards.
      - note
      - Both are in the text ("written" means a write issued in an earlier
        cycle).
-     - no directed case at offset 65,535
+     - unit bench case ``far``: 63, 56 and 58 store reads at offset 65,535
+       with *s*\ [4:0] = 0, 25 and 31, output checked
    * - SS-12
      - A store read planned just before ``dec_abort`` or ``dec_start`` still
        loaded its entry after the clear.
      - note
      - The flush drops store loads in flight.
-     - unit bench ``store-abort`` (aborts with busy entries)
+     - unit bench case ``restart``: each decode aborted 1 to 3 cycles after
+       its third store read, with a load in flight, and the next decode
+       started at once and checked (9 decodes)
    * - SS-13
      - A stored B whose match goes on as A can start in the next row, and the
        moved-source compares can keep buffer entries that A never uses.
      - minor
      - Entries are laid out by position mod 8, so the same entry serves A.
        The second part is not settled.
-     - unit bench ``store``: 85 stored B matches went on as A
+     - unit bench case ``split``: a stored (1, 8) B at *s*\ [4:0] = 28 after
+       an A of 27 bytes, split 4 and 4, twice (the mask part is not
+       examined)
    * - SS-14
      - The bank bound's premise (512 bytes outside the SRAM) no longer held,
        and the four row-pair entries could save reads on the bench's stream.
@@ -497,4 +512,18 @@ F-1 onwards.
      - minor
      - The new tag is forwarded to the intake head compares from the cycle
        after the plan.
-     - not measured
+     - unit bench count of read-aheads of rows already held by a valid
+       entry: 0 in every case (reported, not held)
+   * - SS-18
+     - A queued command behind long matches (commands of 65,535 bytes) can
+       lie more than 128 KB ahead of the output. The read-ahead's row test is
+       modulo 8,192 rows, so it took the command's source row as written,
+       read the old SRAM row and kept it valid, and a later command at a
+       short offset took its bytes from that entry. This holds for the
+       four-entry read-ahead of the first decode changes as well.
+     - serious
+     - A read-ahead waits until A and every command ahead of its candidate
+       have less than 4,096 bytes left, as the store already did.
+     - unit bench case ``lapped`` (140 KB, wrong bytes in row 4,395 before
+       the fix) and the check in every case that a read-ahead takes only
+       rows 2 to 2,049 rows behind the next row to write

@@ -539,6 +539,13 @@ hold.
 - It has a match, holds no store entry, its mask names no valid entry, and
   row *s* + 1 is written. A row is written when its write was issued in an
   earlier cycle.
+- A and every queued command ahead of it have less than 4,096 bytes left.
+  Rows are compared modulo 8,192, so a command queued behind long matches
+  could otherwise name a row a whole 256 KB lap ahead, which the compare
+  takes as written. With this test its source lies less than 16 KB ahead of
+  the output. The unit testbench's ``lapped`` case (long matches and then
+  commands at short offsets 140 KB on) read such a row early and gave wrong
+  bytes before the test was added.
 - One of its pairs uses no bank of A's low or high pair (when A reads the
   SRAM) and not the bank of the ready row write. The pairs are the low pair
   *s*, *s* + 1, and the high pair *s* - 1, *s* when its first 32 match bytes

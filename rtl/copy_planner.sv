@@ -675,13 +675,27 @@ module copy_planner #(
   assign ahead_busy = (a_option_banks[0] | (a_option[1] ? a_option_banks[1] : 8'd0)) | write_mask;
   assign port0_busy = ahead_busy | ((b_want && b_fetch) ? (queue[0].banks[0] | queue[0].banks[1]) : 8'd0);
 
+  // The row test is modular here too, so a queued command behind long matches
+  // can name a row a lap ahead that before_written takes as written. A
+  // read-ahead therefore waits until A and every command ahead of it have less
+  // than 4,096 bytes left, which keeps its source less than 16 KB ahead of the
+  // output.
   logic [QUEUE_DEPTH-1:0] candidate;
+  logic [QUEUE_DEPTH-1:0] queue_long_before;
+
+  always_comb begin
+    queue_long_before[0] = a_valid && (a_rest >= 18'd4096);
+    for (int slot = 1; slot < QUEUE_DEPTH; slot++) begin
+      queue_long_before[slot] = queue_long_before[slot - 1] || (queue[slot - 1].length >= 17'd4096);
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       candidate[slot] = (COUNT_BITS'(slot) < queue_count) && !(slot == 0 && a_done)
                         && (queue[slot].match != 16'd0) && !queue[slot].stored
                         && ((queue_marked[slot].ahead & ahead_valid) == '0)
+                        && !queue_long_before[slot]
                         && before_written(queue[slot].source[17:5] + 13'd1, written_rows);
     end
   end

@@ -38,9 +38,9 @@ STORE_ENTRIES   := $(call rtl_localparam,STORE_ENTRIES)
 BANK0_FLOOR     := 1700
 
 CASES := directed random geometric alternating groups long offsets clustered aliasing short repeat nearby ahead bank0 \
-         defeat store
+         defeat store lapped far restart split write_wait lap
 
-.PHONY: all run build cases throughput abort corrupt floor
+.PHONY: all run build cases throughput abort hazards corrupt floor
 
 all: run
 
@@ -59,34 +59,63 @@ $(BUILD)/cases/long/meta.txt: gen_copy_cases.py
 
 cases: $(foreach case,$(CASES),$(BUILD)/cases/$(case)/meta.txt)
 
+# A failing run is noted and the runs after it go on, so that one miss does
+# not hide the others. The target fails at its end.
+BENCH   = $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS)
+note    = || echo $(1) >> $(BUILD)/failed-$@
+verdict = test ! -s $(BUILD)/failed-$@ || { echo "$@ failed: $$(tr '\n' ' ' < $(BUILD)/failed-$@)"; false; }
+
 # every case with random queue gaps, then the throughput cases with full queues
 run: build cases
+	rm -f $(BUILD)/failed-$@
 	for case in $(CASES); do \
-	  $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +case=$(BUILD)/cases/$$case +name=$$case || exit 1; \
+	  $(BENCH) +case=$(BUILD)/cases/$$case +name=$$case $(call note,$$case); \
 	done
-	$(MAKE) --no-print-directory throughput
-	$(MAKE) --no-print-directory abort
-	$(MAKE) --no-print-directory floor
+	$(MAKE) --no-print-directory throughput $(call note,throughput)
+	$(MAKE) --no-print-directory abort $(call note,abort)
+	$(MAKE) --no-print-directory floor $(call note,floor)
+	$(MAKE) --no-print-directory hazards $(call note,hazards)
+	$(verdict)
 
 throughput: build cases
+	rm -f $(BUILD)/failed-$@
 	for case in geometric alternating groups directed; do \
-	  $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +case=$(BUILD)/cases/$$case +name=$$case || exit 1; \
+	  $(BENCH) +full +case=$(BUILD)/cases/$$case +name=$$case $(call note,$$case); \
 	done
-	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(OFFSETS_FLOOR) +case=$(BUILD)/cases/offsets +name=offsets
-	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +floor=$(CLUSTERED_FLOOR) +case=$(BUILD)/cases/clustered +name=clustered
-	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +decode_floor=$(NEARBY_FLOOR) +case=$(BUILD)/cases/nearby +name=nearby
-	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +min_entries=$(AHEAD_ENTRIES) +case=$(BUILD)/cases/ahead +name=ahead
-	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +decode_floor=$(BANK0_FLOOR) +case=$(BUILD)/cases/bank0 +name=bank0
-	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +case=$(BUILD)/cases/defeat +name=defeat
-	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +stats +store=$(STORE_ENTRIES) +case=$(BUILD)/cases/store +name=store
+	$(BENCH) +full +stats +floor=$(OFFSETS_FLOOR) +case=$(BUILD)/cases/offsets +name=offsets $(call note,offsets)
+	$(BENCH) +full +stats +floor=$(CLUSTERED_FLOOR) +case=$(BUILD)/cases/clustered +name=clustered $(call note,clustered)
+	$(BENCH) +full +decode_floor=$(NEARBY_FLOOR) +case=$(BUILD)/cases/nearby +name=nearby $(call note,nearby)
+	$(BENCH) +full +stats +min_entries=$(AHEAD_ENTRIES) +case=$(BUILD)/cases/ahead +name=ahead $(call note,ahead)
+	$(BENCH) +full +stats +decode_floor=$(BANK0_FLOOR) +case=$(BUILD)/cases/bank0 +name=bank0 $(call note,bank0)
+	$(BENCH) +full +stats +case=$(BUILD)/cases/defeat +name=defeat $(call note,defeat)
+	$(BENCH) +full +stats +store=$(STORE_ENTRIES) +case=$(BUILD)/cases/store +name=store $(call note,store)
+	$(verdict)
 
 # each long decode is first aborted part way, then run in full, and the store
 # case must see an abort while entries are busy
 abort: build cases
+	rm -f $(BUILD)/failed-$@
 	for case in directed random; do \
-	  $(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +abort +case=$(BUILD)/cases/$$case +name=$$case-abort || exit 1; \
+	  $(BENCH) +abort +case=$(BUILD)/cases/$$case +name=$$case-abort $(call note,$$case-abort); \
 	done
-	$(BUILD)/obj/Vtb_copy_engine $(RUN_FLAGS) +full +abort +stats +store=$(STORE_ENTRIES) +case=$(BUILD)/cases/store +name=store-abort
+	$(BENCH) +full +abort +stats +store=$(STORE_ENTRIES) +case=$(BUILD)/cases/store +name=store-abort $(call note,store-abort)
+	$(verdict)
+
+# Store and read-ahead hazards with full queues. Each run must show its
+# event: stores at offset 65,535 for s[4:0] = 0, 25 and 31, restarts with a
+# store load in flight, a stored B split 4 / 4 after 27 bytes of A, B waiting
+# for a forced write while port 1 reads ahead and the store has a candidate,
+# and a high pair named again a lap later. The lapped case reads ahead rows
+# that a 13-bit compare takes as written.
+hazards: build cases
+	rm -f $(BUILD)/failed-$@
+	$(BENCH) +full +stats +far +case=$(BUILD)/cases/far +name=far $(call note,far)
+	$(BENCH) +full +stats +restart +case=$(BUILD)/cases/restart +name=restart $(call note,restart)
+	$(BENCH) +full +stats +split +case=$(BUILD)/cases/split +name=split $(call note,split)
+	$(BENCH) +full +stats +forced +case=$(BUILD)/cases/write_wait +name=write_wait $(call note,write_wait)
+	$(BENCH) +full +stats +lap +case=$(BUILD)/cases/lap +name=lap $(call note,lap)
+	$(BENCH) +full +stats +case=$(BUILD)/cases/lapped +name=lapped $(call note,lapped)
+	$(verdict)
 
 # the checker must fail when one expected byte is changed
 corrupt: build cases

@@ -449,6 +449,156 @@ def workload_store(rng):
     return decodes
 
 
+def workload_lapped(rng):
+    """Commands queued behind 140 KB of long matches name rows more than
+    4,096 rows ahead of the output, which a 13-bit row compare takes as
+    written. X's row is read then, and Y reads the same row once it has
+    really been written, from the SRAM or, if X's pair is kept, from stale
+    bytes."""
+    dec = Decode(rng)
+    dec.add(64, 0, 1)
+    dec.add(1, 140000, 7)
+    dec.add(0, 4, 20)
+    source = len(dec.out) - 20 - 5
+    dec.add(0, 600, 7)
+    dec.add(0, 12, len(dec.out) - source)
+    dec.add(3, 0, 1)
+    dec.finish()
+    return [dec]
+
+
+def random_lead(dec, size):
+    while len(dec.out) < size:
+        dec.add(64, 0, 1)
+
+
+def workload_far(rng):
+    """Matches of 8 at offset 65,535 with s[4:0] = 0, 25 and 31, where the
+    SRAM row of the source is written again as row r + 2,048 within the same
+    chunk. The first decode takes them straight after literals. In the second,
+    a long match at a short offset keeps the queues full, so that many of
+    them wait in the intake queue and are read for the source store. Each
+    group enters the residue cycle of one of the three values (a command
+    without literals moves s[4:0] on by 8), so that the literals stay few and
+    do not hold the parser back."""
+    decodes = []
+    for behind_long in (False, True):
+        dec = Decode(rng)
+        random_lead(dec, 65600)
+        for group in range(40):
+            if behind_long:
+                dec.add(1, 300, 8)
+            residue = (0, 25, 31)[group % 3]
+            dec.add((residue + 65535 - len(dec.out)) % 32, 8, 65535)
+            for _ in range(11):
+                dec.add(0, 8, 65535)
+            if not behind_long:
+                dec.add(rng.randint(1, 64), 0, 1)
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
+def workload_restart(rng):
+    """Short decodes that read the source store soon after their start. The
+    bench aborts each one part way, just after a store read, and starts the
+    next at once."""
+    decodes = []
+    for _ in range(9):
+        dec = Decode(rng)
+        random_lead(dec, 1024)
+        while len(dec.out) < 6000:
+            for _ in range(rng.randint(6, 14)):
+                offset = random_offset(rng, 64, MAX_OFFSET, len(dec.out) + 1)
+                dec.add(rng.choice([0, 1, 2]), rng.randint(1, 8), offset)
+            dec.add(1, rng.randint(200, 400), rng.randint(1, 31))
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
+def workload_split(rng):
+    """A stored B of (1, 8) whose source has s[4:0] = 28, after an A that
+    leaves it 5 bytes of its chunk, so that 4 match bytes come in this chunk
+    and 4 in the next. The long match ahead keeps the queues full, so that B
+    waits in the intake queue and is read for the store. The chunk cut before
+    B depends on the plan, so the lengths of the commands before B are drawn
+    at random, and the bench counts the chunks that split 4 / 4 after 27
+    bytes of A."""
+    dec = Decode(rng)
+    random_lead(dec, 4096)
+    for _ in range(96):
+        dec.add(1, 300 + rng.randrange(32), 8)
+        for _ in range(3):
+            dec.add(1, 31, 8)
+        dec.add(1, 40 + rng.randrange(32), 8)
+        start = len(dec.out) + 1
+        source = 32 * rng.randrange(32, start // 32 - 4) + 28
+        dec.add(1, 8, start - source)
+        for _ in range(4):
+            dec.add(1, rng.randint(1, 8), random_offset(rng, 64, MAX_OFFSET, len(dec.out) + 1))
+    dec.finish()
+    return [dec]
+
+
+def workload_write_wait(rng):
+    """Pairs of matches whose sources cross a row boundary, so each takes its
+    low pair only, starve the row writes until a write is forced. Between
+    them come matches at short offsets that read nothing, and short matches
+    far back that wait in the intake queue for the store."""
+    decodes = []
+    for _ in range(3):
+        dec = Decode(rng)
+        random_lead(dec, 8192)
+        while len(dec.out) < 60000:
+            for _ in range(rng.randint(8, 24)):
+                start = len(dec.out)
+                source = 32 * rng.randrange(8, start // 32 - 40) + rng.randint(20, 31)
+                dec.add(0, rng.randint(14, 16), start - source)
+            for _ in range(rng.randint(1, 4)):
+                dec.add(rng.randint(0, 2), rng.randint(4, 20), rng.randint(1, 31))
+                for _ in range(rng.randint(1, 3)):
+                    start = len(dec.out)
+                    source = 32 * rng.randrange(8, start // 32 - 40) + rng.randint(0, 31)
+                    dec.add(1, rng.randint(1, 8), start + 1 - source)
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
+def workload_lap(rng):
+    """Design review R4-1. Matches of 12 bytes that lie in one row are read
+    ahead during long matches at a short offset, some of them as high pairs
+    (rows t and t + 1 for a source in row t + 1). Then 256 KB of output that
+    reads no SRAM row, in commands of 8,000 bytes so that no queued command
+    lies a lap ahead, and matches whose 18-bit sources are those of the first
+    part again. Their 13-bit rows equal the old tags, so an entry kept valid
+    past the write of its rows + 2,048 would give them old bytes."""
+    decodes = []
+    for _ in range(2):
+        dec = Decode(rng)
+        random_lead(dec, 4096)
+        sources = []
+        for _ in range(40):
+            dec.add(1, 200, 8)
+            for _ in range(6):
+                start = len(dec.out) + 1
+                source = 32 * rng.randrange(8, start // 32 - 2) + rng.randint(0, 20)
+                sources.append(source)
+                dec.add(1, 12, start - source)
+        target = sources[-1] + 262144 + 40000
+        while len(dec.out) < target - 8000:
+            dec.add(0, 8000, 3)
+        dec.add(0, target - len(dec.out), 3)
+        for source in reversed(sources):
+            start = len(dec.out) + 1
+            dec.add(1, 12, start - (source + 262144))
+        dec.add(2, 0, 1)
+        dec.finish()
+        decodes.append(dec)
+    return decodes
+
+
 def workload_random(rng, count):
     decodes = []
     for _ in range(count):
@@ -491,7 +641,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["geometric", "alternating", "groups", "directed", "random",
                                          "offsets", "clustered", "aliasing", "short", "repeat", "nearby",
-                                         "ahead", "bank0", "store", "defeat"])
+                                         "ahead", "bank0", "store", "defeat", "lapped",
+                                         "far", "restart", "split", "write_wait", "lap"])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--size", type=int, default=150000)
@@ -526,6 +677,18 @@ def main():
         decodes = workload_defeat(rng, 128)
     elif args.case == "store":
         decodes = workload_store(rng)
+    elif args.case == "lapped":
+        decodes = workload_lapped(rng)
+    elif args.case == "far":
+        decodes = workload_far(rng)
+    elif args.case == "restart":
+        decodes = workload_restart(rng)
+    elif args.case == "split":
+        decodes = workload_split(rng)
+    elif args.case == "write_wait":
+        decodes = workload_write_wait(rng)
+    elif args.case == "lap":
+        decodes = workload_lap(rng)
     else:
         decodes = workload_random(rng, args.count)
     write_case(args.folder, decodes)

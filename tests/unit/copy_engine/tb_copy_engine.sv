@@ -302,6 +302,305 @@ module tb_copy_engine;
     store_released  = '0;
   end
 
+  // Store entries and commands. Every busy entry is named by exactly one
+  // live command (A, the command queue or the intake queue), the queues stay
+  // within their depths, and every command taken from the parser is held in
+  // the inbox, a queue or A until a plan completes it.
+  int queue_slots;
+  int intake_slots;
+
+  initial begin
+    queue_slots  = $bits(u_copy.u_planner.candidate);
+    intake_slots = $bits(u_copy.u_planner.store_ready);
+  end
+
+  longint commands_taken;
+  longint commands_done;
+  int     intake_most;
+  longint intake_full_waits;
+
+  initial begin
+    commands_taken    = 0;
+    commands_done     = 0;
+    intake_most       = 0;
+    intake_full_waits = 0;
+  end
+
+  task automatic name_entry(inout logic [31:0] named, inout int holders, input int entry, input string holder);
+    if (named[entry]) begin
+      $error("store entry %0d is named twice, the second time by %s", entry, holder);
+      errors++;
+    end
+    named[entry] = 1'b1;
+    holders++;
+  endtask
+
+  always @(posedge clk) begin
+    logic [31:0] named;
+    int          holders;
+    int          held;
+    if (!rst) begin
+      named   = '0;
+      holders = 0;
+      if (u_copy.u_planner.a_valid && u_copy.u_planner.a_stored) begin
+        name_entry(named, holders, int'(u_copy.u_planner.a_store_entry), "A");
+      end
+      for (int slot = 0; slot < queue_slots; slot++) begin
+        if (slot < int'(u_copy.u_planner.queue_count) && u_copy.u_planner.queue[slot].stored) begin
+          name_entry(named, holders, int'(u_copy.u_planner.queue[slot].store_entry), $sformatf("queue slot %0d", slot));
+        end
+      end
+      for (int slot = 0; slot < intake_slots; slot++) begin
+        if (slot < int'(u_copy.u_planner.intake_count) && u_copy.u_planner.intake_command[slot].stored) begin
+          name_entry(named, holders, int'(u_copy.u_planner.intake_command[slot].store_entry), $sformatf("intake slot %0d", slot));
+        end
+      end
+      if (holders != $countones(u_copy.u_planner.store_busy) || named != 32'(u_copy.u_planner.store_busy)) begin
+        $error("busy store entries %b, but live commands name %b (%0d holders)", u_copy.u_planner.store_busy,
+               named[$bits(u_copy.u_planner.store_busy)-1:0], holders);
+        errors++;
+      end
+
+      if (int'(u_copy.u_planner.intake_count) > intake_slots || int'(u_copy.u_planner.queue_count) > queue_slots) begin
+        $error("intake queue holds %0d of %0d, command queue %0d of %0d", u_copy.u_planner.intake_count, intake_slots,
+               u_copy.u_planner.queue_count, queue_slots);
+        errors++;
+      end
+      held = int'(u_copy.u_planner.inbox_valid[0]) + int'(u_copy.u_planner.inbox_valid[1])
+             + int'(u_copy.u_planner.intake_count) + int'(u_copy.u_planner.queue_count)
+             + int'(u_copy.u_planner.a_valid && !u_copy.u_planner.a_fill);
+      if (commands_taken != commands_done + longint'(held)) begin
+        $error("%0d commands taken from the parser, but %0d completed and %0d held", commands_taken, commands_done, held);
+        errors++;
+      end
+      if (int'(u_copy.u_planner.intake_count) > intake_most) begin
+        intake_most <= int'(u_copy.u_planner.intake_count);
+      end
+      if (int'(u_copy.u_planner.intake_count) == intake_slots && cmd_count != 2'd0 && u_copy.u_planner.inbox_valid != 2'b00) begin
+        intake_full_waits++;
+      end
+    end
+    if (u_copy.u_planner.clear) begin
+      commands_taken <= 0;
+      commands_done  <= 0;
+    end
+    else begin
+      commands_taken <= commands_taken + longint'(cmd_pop);
+      if (u_copy.u_planner.plan) begin
+        commands_done <= commands_done + longint'(u_copy.u_planner.a_done && !u_copy.u_planner.a_fill)
+                         + longint'(u_copy.u_planner.b_valid && u_copy.u_planner.b_done);
+      end
+    end
+  end
+
+  // Read-ahead entries as the bench sees them: the absolute row of each tag,
+  // kept from the plan that loads it. Both rows of a pair must be written
+  // when it is read, a plan may use an entry only when the pair holds every
+  // row that it takes from it, and an entry of rows t and t + 1 must be
+  // invalid once the write of row t + 2,049 has been issued.
+  longint      abs_written;
+  longint      tag_abs [4];
+  bit   [3:0]  tag_high;
+  bit   [3:0]  tag_late;
+  bit   [3:0]  tag_aliased;
+  longint      stat_ahead_stored;
+  longint      stat_ahead_again;
+  longint      stat_high_pairs;
+  longint      stat_late_pairs;
+  longint      stat_aliases;
+  longint      stat_late_aliases;
+
+  initial begin
+    abs_written       = 0;
+    tag_high          = '0;
+    tag_late          = '0;
+    tag_aliased       = '0;
+    stat_ahead_stored = 0;
+    stat_ahead_again  = 0;
+    stat_high_pairs   = 0;
+    stat_late_pairs   = 0;
+    stat_aliases      = 0;
+    stat_late_aliases = 0;
+    for (int entry = 0; entry < 4; entry++) begin
+      tag_abs[entry] = -100000;
+    end
+  end
+
+  function automatic longint absolute_row(input logic [12:0] row);
+    return abs_written - longint'(13'(u_copy.u_planner.written_rows - row));
+  endfunction
+
+  function automatic int entry_index(input logic [3:0] onehot);
+    for (int entry = 0; entry < 4; entry++) begin
+      if (onehot[entry]) begin
+        return entry;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic check_entry_use(input string user, input logic [3:0] onehot, input logic [17:0] source, input logic [5:0] need);
+    int          entry;
+    logic [17:0] last;
+    longint      first_row;
+    longint      last_row;
+    entry     = entry_index(onehot);
+    last      = source + 18'(need) - 18'(need != 6'd0);
+    first_row = absolute_row(source[17:5]);
+    last_row  = absolute_row(last[17:5]);
+    if (first_row < tag_abs[entry] || first_row > tag_abs[entry] + 1 || last_row < tag_abs[entry] || last_row > tag_abs[entry] + 1) begin
+      $error("%s takes rows %0d to %0d from read-ahead entry %0d, which holds rows %0d and %0d",
+             user, first_row, last_row, entry, tag_abs[entry], tag_abs[entry] + 1);
+      errors++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (u_copy.u_planner.clear) begin
+      abs_written <= 0;
+    end
+    else if (!rst) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (u_copy.u_planner.ahead_valid[entry] && abs_written - tag_abs[entry] > 2049) begin
+          $error("read-ahead entry %0d of row %0d is still valid with %0d rows written", entry, tag_abs[entry], abs_written);
+          errors++;
+        end
+      end
+
+      if (u_copy.u_planner.plan && u_copy.u_planner.a_ahead) begin
+        check_entry_use("A", u_copy.u_planner.a_entry, u_copy.u_planner.a_source, u_copy.u_planner.a_need);
+      end
+      if (u_copy.u_planner.plan && u_copy.u_planner.b_match_ok && u_copy.u_planner.b_ahead) begin
+        check_entry_use("B", u_copy.u_planner.b_entry, u_copy.u_planner.queue[0].source, u_copy.u_planner.b_match_fit);
+      end
+
+      // each read-ahead: its rows, its command, and pairs read again
+      for (int port = 0; port < 2; port++) begin
+        logic        go;
+        logic [3:0]  slots;
+        logic [3:0]  entry;
+        logic [12:0] row;
+        go    = (port == 0) ? u_copy.u_planner.port0_go : u_copy.u_planner.port1_go;
+        slots = (port == 0) ? u_copy.u_planner.port0_slot : u_copy.u_planner.port1_slot;
+        entry = (port == 0) ? u_copy.u_planner.port0_entry : u_copy.u_planner.port1_entry;
+        row   = (port == 0) ? u_copy.u_planner.port0_row : u_copy.u_planner.port1_row;
+        if (go) begin
+          for (int slot = 0; slot < queue_slots; slot++) begin
+            if (slots[slot]) begin
+              logic [12:0] source_row;
+              logic        high_ok;
+              logic        again;
+              source_row = u_copy.u_planner.queue[slot].source[17:5];
+              high_ok    = u_copy.u_planner.queue[slot].single && !u_copy.u_planner.queue[slot].offset_small;
+              if (u_copy.u_planner.queue[slot].stored) begin
+                stat_ahead_stored++;
+                $error("port %0d reads ahead row %0d for queue slot %0d, which holds store entry %0d", port, row, slot,
+                       u_copy.u_planner.queue[slot].store_entry);
+                errors++;
+              end
+              if (13'(u_copy.u_planner.written_rows - row) < 13'd2 || 13'(u_copy.u_planner.written_rows - row) > 13'd2049) begin
+                $error("port %0d reads ahead rows %0d and %0d for queue slot %0d (source %0d, offset %0d) with %0d rows written",
+                       port, row, 13'(row + 13'd1), slot, u_copy.u_planner.queue[slot].source, u_copy.u_planner.queue[slot].offset,
+                       u_copy.u_planner.written_rows);
+                errors++;
+              end
+              again = (port == 1 && u_copy.u_planner.port0_go && u_copy.u_planner.port0_row == row);
+              for (int other = 0; other < 4; other++) begin
+                if (u_copy.u_planner.ahead_valid[other]
+                    && (source_row == u_copy.u_planner.ahead_row[other] || (high_ok && source_row == u_copy.u_planner.ahead_row[other] + 13'd1))) begin
+                  again = 1'b1;
+                end
+              end
+              if (again) begin
+                stat_ahead_again++;
+              end
+              if (row != source_row) begin
+                stat_high_pairs++;
+              end
+              if (row != source_row && u_copy.u_planner.written_rows == row + 13'd2049) begin
+                stat_late_pairs++;
+              end
+              tag_abs[entry_index(entry)]     <= absolute_row(row);
+              tag_high[entry_index(entry)]    <= (row != source_row);
+              tag_late[entry_index(entry)]    <= (row != source_row && u_copy.u_planner.written_rows == row + 13'd2049);
+              tag_aliased[entry_index(entry)] <= 1'b0;
+            end
+          end
+        end
+      end
+
+      // high pairs whose tag a command names again a whole lap later
+      for (int entry = 0; entry < 4; entry++) begin
+        if (tag_high[entry] && !tag_aliased[entry]) begin
+          for (int slot = 0; slot < queue_slots; slot++) begin
+            if (slot < int'(u_copy.u_planner.queue_count)
+                && u_copy.u_planner.queue[slot].source[17:5] == 13'(tag_abs[entry] + 1)
+                && absolute_row(u_copy.u_planner.queue[slot].source[17:5]) >= tag_abs[entry] + 1 + 8192) begin
+              tag_aliased[entry] <= 1'b1;
+              stat_aliases++;
+              if (tag_late[entry]) begin
+                stat_late_aliases++;
+              end
+            end
+          end
+        end
+      end
+
+      if (u_copy.u_planner.write_go) begin
+        abs_written <= abs_written + 1;
+      end
+    end
+  end
+
+  // coverage of the store at the largest offset, of stored B matches split
+  // over two chunks, and of B waiting for a forced write while the store or
+  // a read-ahead has a candidate
+  longint far_stored [3];
+  longint split_28;
+  longint forced_waits;
+  longint forced_store_waits;
+  longint forced_port1_reads;
+
+  initial begin
+    far_stored         = '{0, 0, 0};
+    split_28           = 0;
+    forced_waits       = 0;
+    forced_store_waits = 0;
+    forced_port1_reads = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && u_copy.u_planner.running) begin
+      if (u_copy.u_planner.store_go) begin
+        for (int slot = 0; slot < intake_slots; slot++) begin
+          if (u_copy.u_planner.store_first[slot] && u_copy.u_planner.intake_command[slot].offset == 16'd65535) begin
+            case (u_copy.u_planner.intake_command[slot].source[4:0])
+              5'd0:  far_stored[0]++;
+              5'd25: far_stored[1]++;
+              5'd31: far_stored[2]++;
+              default: ;
+            endcase
+          end
+        end
+      end
+      if (u_copy.u_planner.plan && u_copy.u_planner.b_match_ok && u_copy.u_planner.queue[0].stored && !u_copy.u_planner.b_done
+          && u_copy.u_planner.a_rest_size == 6'd27 && u_copy.u_planner.b_lit_here == 6'd1
+          && u_copy.u_planner.b_match_fit == 6'd4 && u_copy.u_planner.queue[0].source[4:0] == 5'd28) begin
+        split_28++;
+      end
+      if (u_copy.u_planner.write_ready && u_copy.u_planner.force_write && u_copy.u_planner.b_want
+          && !u_copy.u_planner.b_match_ok && !u_copy.u_planner.a_fetch) begin
+        forced_waits++;
+        if (u_copy.u_planner.store_candidate != '0 && u_copy.u_planner.candidate != '0) begin
+          forced_store_waits++;
+        end
+        if (u_copy.u_planner.store_candidate != '0 && !u_copy.u_planner.port0_want && u_copy.u_planner.port1_go) begin
+          forced_port1_reads++;
+        end
+      end
+    end
+  end
+
   longint bank0_reads;
   longint bank0_writes;
 
@@ -445,6 +744,14 @@ module tb_copy_engine;
       $display("bank 0 reads %0d, bank 0 writes %0d", bank0_reads, bank0_writes);
       $display("store reads %0d, store uses %0d, most entries busy %0d, reloads after a release %0d, stored B on as A %0d, aborts with busy entries %0d",
                stat_store_read, stat_store_use, store_most_busy, store_reloads, store_continued, store_aborts);
+      $display("intake queue at most %0d, full with commands waiting %0d, B waits for a forced write %0d (with store and read-ahead candidates %0d, port 1 reading ahead while only the store has a port 0 candidate %0d)",
+               intake_most, intake_full_waits, forced_waits, forced_store_waits, forced_port1_reads);
+      $display("read-aheads for commands with a store entry %0d, read-aheads of rows already in a valid entry %0d",
+               stat_ahead_stored, stat_ahead_again);
+      $display("high pairs read ahead %0d (after the write of row t + 2048: %0d), high-pair tags named again a lap later %0d (late ones %0d)",
+               stat_high_pairs, stat_late_pairs, stat_aliases, stat_late_aliases);
+      $display("stored at offset 65535 with s[4:0] = 0, 25, 31: %0d %0d %0d, stored B split 4 / 4 at byte 28 after an A of 27: %0d",
+               far_stored[0], far_stored[1], far_stored[2], split_28);
     end
   end
 
@@ -510,6 +817,72 @@ module tb_copy_engine;
       @(posedge clk);
     end
     $display("decode %0d: aborted after %0d cycles and %0d rows", decode, wait_cycles, rows_written);
+  endtask
+
+  // Start a decode, abort it a few cycles after its third store read, while
+  // the load is still on its way to the entry, and return in the abort cycle
+  // so that the caller's dec_start follows at once. Its rows are checked like
+  // any others.
+  int restart_loads;
+
+  initial begin
+    restart_loads = 0;
+  end
+
+  always @(posedge clk) begin
+    if (dec_abort && (u_copy.plan_store_load || u_copy.u_lane_control.s1_store_load || u_copy.source_store_load)) begin
+      restart_loads++;
+    end
+  end
+
+  task automatic run_restart(input int decode, input int delay);
+    int     reads;
+    longint start_cycle;
+    int     saved_cmd_base;
+    int     saved_lit_base;
+    int     saved_out_base;
+    saved_cmd_base = cmd_base;
+    saved_lit_base = lit_base;
+    saved_out_base = out_base;
+    cmd_base     = cmd_base - decode_cmds[decode];
+    lit_base     = lit_base - decode_lits[decode];
+    out_base     = out_base - decode_out[decode];
+    cmd_total    = decode_cmds[decode];
+    lit_total    = decode_lits[decode];
+    out_total    = decode_out[decode];
+    cmd_head     <= 0;
+    cmd_tail     <= 0;
+    lit_head     <= 0;
+    lit_tail     <= 0;
+    lit_needed   <= 0;
+    rows_written <= 0;
+    dec_start    <= 1'b1;
+    @(posedge clk);
+    dec_start <= 1'b0;
+    feeding   <= 1'b1;
+
+    reads       = 0;
+    start_cycle = cycle;
+    while (reads < 3 && cycle - start_cycle < 20000) begin
+      @(negedge clk);
+      if (u_copy.u_planner.store_go) begin
+        reads++;
+      end
+    end
+    if (reads < 3) begin
+      $error("decode %0d: %0d store reads before the restart, 3 expected", decode, reads);
+      errors++;
+    end
+
+    repeat (delay) @(posedge clk);
+    dec_abort <= 1'b1;
+    feeding   <= 1'b0;
+    @(posedge clk);
+    dec_abort <= 1'b0;
+    cmd_base  = saved_cmd_base;
+    lit_base  = saved_lit_base;
+    out_base  = saved_out_base;
+    $display("decode %0d: aborted %0d cycles after a store read, after %0d rows", decode, delay, rows_written);
   endtask
 
   task automatic load_case();
@@ -626,6 +999,9 @@ module tb_copy_engine;
       if (abort_mode != 0 && decode_out[decode] >= 2000) begin
         run_abort(decode);
       end
+      if ($test$plusargs("restart") && decode > 0) begin
+        run_restart(decode - 1, 1 + decode % 3);
+      end
       cmd_total     = decode_cmds[decode];
       lit_total     = decode_lits[decode];
       out_total     = decode_out[decode];
@@ -668,6 +1044,10 @@ module tb_copy_engine;
                decode, cmd_head, cmd_total, lit_head, lit_total);
         errors++;
       end
+      if (commands_done != longint'(cmd_total)) begin
+        $error("decode %0d: %0d commands completed, %0d expected", decode, commands_done, cmd_total);
+        errors++;
+      end
       if (out_total > 0 && first_cycle >= 0) begin
         sum_bytes  += out_total;
         sum_cycles += last_cycle - first_cycle + 1;
@@ -701,9 +1081,30 @@ module tb_copy_engine;
       errors++;
     end
     if (store_entries != 0 && (store_most_busy < store_entries || store_reloads == 0 || store_continued == 0
-                         || (abort_mode != 0 && store_aborts == 0))) begin
-      $error("store events missing: %0d of %0d entries busy at most, %0d reloads, %0d stored B on as A, %0d aborts with busy entries",
-             store_most_busy, store_entries, store_reloads, store_continued, store_aborts);
+                         || intake_full_waits == 0 || (abort_mode != 0 && store_aborts == 0))) begin
+      $error("store events missing: %0d of %0d entries busy at most, %0d reloads, %0d stored B on as A, %0d cycles of a full intake queue with commands waiting, %0d aborts with busy entries",
+             store_most_busy, store_entries, store_reloads, store_continued, intake_full_waits, store_aborts);
+      errors++;
+    end
+    if ($test$plusargs("far") && (far_stored[0] == 0 || far_stored[1] == 0 || far_stored[2] == 0)) begin
+      $error("store reads at offset 65535 with s[4:0] = 0, 25, 31: %0d %0d %0d, each must occur", far_stored[0], far_stored[1], far_stored[2]);
+      errors++;
+    end
+    if ($test$plusargs("split") && split_28 == 0) begin
+      $error("no stored B of (1, 8) at s[4:0] = 28 split 4 / 4 after an A of 27 bytes");
+      errors++;
+    end
+    if ($test$plusargs("forced") && forced_port1_reads == 0) begin
+      $error("B never waited for a forced write while port 1 read ahead and only the store had a port 0 candidate");
+      errors++;
+    end
+    if ($test$plusargs("restart") && restart_loads != decode_total - 1) begin
+      $error("%0d of %0d restarts made with a store load in flight", restart_loads, decode_total - 1);
+      errors++;
+    end
+    if ($test$plusargs("lap") && stat_aliases == 0) begin
+      $error("no high pair was named again a lap later (%0d high pairs, %0d read after the write of row t + 2048)",
+             stat_high_pairs, stat_late_pairs);
       errors++;
     end
     if ($countones(entries_hit) < min_entries) begin
