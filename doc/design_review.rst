@@ -519,8 +519,10 @@ F-1 onwards.
        lie more than 128 KB ahead of the output. The read-ahead's row test is
        modulo 8,192 rows, so it took the command's source row as written,
        read the old SRAM row and kept it valid, and a later command at a
-       short offset took its bytes from that entry. This holds for the
-       four-entry read-ahead of the first decode changes as well.
+       short offset took its bytes from that entry. Release 1.0's RTL
+       (commit bc86974, four entries, no store) fails the same case in its
+       own unit bench, with wrong bytes from a first match of 131 KB or more
+       and none at 125 KB.
      - serious
      - A read-ahead waits until A and every command ahead of its candidate
        have less than 4,096 bytes left, as the store already did.

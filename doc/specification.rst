@@ -1016,6 +1016,8 @@ Size
    5% shorter than the clock (see Timing), which gives 134,919 cells
    (41,328 um2), and placement 155,720 at 53.6% over the L of the
    412.8 x 275.2 um outline, so the outline was sized again (see Floorplan).
+   The frozen RTL, with the read-ahead's length test, synthesizes to 134,371
+   cells (23,205 registers, 41,267 um2).
 
 Timing
    At the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup
@@ -1068,7 +1070,10 @@ Timing
    with a 171 ps sum output, and the repair gave up on it. Synthesis
    therefore keeps a derate of 5% on paths between registers, beyond the 5%
    OCV of the constraints. The same RTL then placed 228 ps short before the
-   repair and 14 ps inside the required time after it.
+   repair and 14 ps inside the required time after it. The frozen RTL, with
+   the read-ahead's length test, placed 7.5 ps outside the required time
+   after the repair, and the repairs after the clock tree and the ECO after
+   routing brought it to within 0.3 ps by the flow's own extraction.
 
 Decode throughput
 -----------------
@@ -1250,8 +1255,10 @@ RTL freeze
 
 The RTL was first frozen at commit 27fca70. It was reopened because the
 decode sections of the testbench showed literal-heavy, stored and
-constant-offset streams below 16 bytes a cycle, and it is frozen again at
-commit 6897de0, which holds the changes below. From a freeze on, an RTL change
+constant-offset streams below 16 bytes a cycle, and frozen again at commit
+6897de0. It was reopened once more for the bank 0 group streams of design
+review R4-5 and R4-6, and it is frozen now at commit 89d667e, which holds the
+changes below. From a freeze on, an RTL change
 needs a reason from a report, a review or a failing test, and the change is
 listed here with its reason and commit.
 
@@ -1271,6 +1278,11 @@ copy engine: a read-ahead buffer of four    the same group with offsets drawn fr
 row pairs, filled on both idle ports, with  256\ *k* + 32 to 256\ *k* + 40 decoded at 15.6
 entry masks formed outside the plan cycle   bytes a cycle, because the one-pair read-ahead
                                             seldom found its target's banks free
+copy engine: an intake queue of ten         groups of 23 and of 31 (1, 4) sequences on lines
+commands and a source store of ten 8-byte   of bank 0 with a long match at offset 8 decoded
+entries, read on port 0 for short matches   at 14.14 and 14.01 bytes a cycle, against 16
+copy engine: a read-ahead waits while a     the unit testbench's ``lapped`` case gave wrong
+command ahead has 4,096 bytes or more left  bytes (design review SS-18)
 ==========================================  ===================================================
 
 The parser change is commit ef6446a. The copy engine's shared row pairs, ring
@@ -1278,7 +1290,11 @@ and read-ahead are commit 2a8756a, and its repeats of bytes of the same chunk
 are commit 446cd10, because the fifteen (1, 4) and one (1, 180) group still
 decoded at 12.2 to 16.0 bytes a cycle at offsets 1 to 9. The four-entry
 read-ahead is commit 6897de0, and it lifts the 256\ *k* + 32 to 40 group to
-17.3 bytes a cycle.
+17.3 bytes a cycle. The intake queue and source store are commit d2bda28, and
+they lift the two bank 0 group streams to 16.27 and 16.09 bytes a cycle. The
+read-ahead's length test is commit 89d667e. The synthesis derate of commit
+23210ec and the outline of commit 6b854f9 go with the store (see Budgets and
+Floorplan).
 
 Verification
 ------------
