@@ -9,11 +9,10 @@ has its own clock tree, power grid up to M9 and scan chains, and its sign-off
 timing is the flat timing of this one level.
 
 Unless a figure says otherwise, it comes from the layout that ``make final
-NUM_CORES=14`` built on commit 5ec71bf, from ``make extract``, ``make views``
-and ``make check-views`` on that build, and from the release run of it, which
-``runs/release-1.0.rst`` records. ``make views`` on a clean checkout of
-commit ab831b6 built every view again from that layout, and each came out
-byte for byte equal to the views of the release build.
+NUM_CORES=14`` built on commit 89d667e, and from ``make signoff NUM_CORES=14``
+on that build (commit d19f9e3), which ran ``make extract``, the whole
+sign-off run, ``make views`` and ``make check-views``, as
+``runs/signoff-source-store.rst`` records.
 
 .. include:: pin_map.rst
 
@@ -35,21 +34,18 @@ sit close to that mean.
 ==============  ======  ==================  ================================
 clock           corner  mean arrival (ps)   port registers
 ==============  ======  ==================  ================================
-``core_clk``    SS      282.4               553, within 14.0 ps of the mean
-``core_clk``    TT      213.1               553, within 9.6 ps of the mean
-``core_clk``    FF      174.5               553, within 7.1 ps of the mean
-``apb_clk``     SS      68.1                83, within 0.5 ps of the mean
-``apb_clk``     TT      49.8                83, within 0.4 ps of the mean
-``apb_clk``     FF      39.5                83, within 0.5 ps of the mean
+``core_clk``    SS      313.0               553, within 16.2 ps of the mean
+``core_clk``    TT      236.1               553, within 10.7 ps of the mean
+``core_clk``    FF      192.7               553, within 8.5 ps of the mean
+``apb_clk``     SS      77.9                83, within 0.6 ps of the mean
+``apb_clk``     TT      56.5                83, within 0.6 ps of the mean
+``apb_clk``     FF      44.4                83, within 0.8 ps of the mean
 ==============  ======  ==================  ================================
 
-These are sign-off's figures (its clock check in the release run), on its own
+These are sign-off's figures (its clock check in the run above), on its own
 extraction, with a ``BUFx2`` driving each clock pin. The port skew limit is
 45.5 ps for ``core_clk`` in the ``func`` mode. The timing models carry the
-tree as clock tree paths from the clock pin. Over the input transitions of
-their tables, ``core_clk`` reaches its sinks in 240.7 to 299.2 ps (earliest)
-and 315.9 to 373.3 ps (latest) at SS, and in 153.8 to 194.6 ps and 192.8 to
-236.7 ps at FF.
+tree as clock tree paths from the clock pin.
 
 Resets
 ------
@@ -140,27 +136,27 @@ arrival at the pin with the 5% derate that the top applies to the model's
 arcs. ``make check-views`` finds every port of these figures within 0.5 ps
 of the flat block on the unsafe side. Each output is driven by a buffer
 placed at its pin, so the model's load tables start near the outside load.
-The largest differences are +0.53 ps (the late clock to output of
-``cand_data[6]`` at SS, on the safe side) and -0.26 ps (the early clock to
-output of ``cand_data[9]`` at SS). On the safe side, APB inputs ask up to
-12.5 ps more setup in the model than in the flat block.
+The largest differences are +0.64 ps (the late clock to output of
+``apb_pready`` at SS, on the safe side) and -0.26 ps (the early clock to
+output of ``new_tready`` and ``cand_data[14]`` at SS). On the safe side, APB
+inputs ask up to 12.2 ps more setup in the model than in the flat block.
 
 =========  ======  ==========  =========  =====================  ======================
 ports      corner  setup (ps)  hold (ps)  clock to output, late  clock to output, early
 =========  ======  ==========  =========  =====================  ======================
-cmp_t*     SS      78.3        158.2      607.7                  496.3
-new_t*     SS      119.7       177.8      611.7                  528.7
-cand_*     SS      221.9       134.8      717.6                  388.1
-apb_p*     SS      440.5       -22.4      289.5                  154.4
-cmp_t*     FF      16.2        111.5      363.6                  286.5
-new_t*     FF      52.0        111.8      361.6                  309.8
-cand_*     FF      109.0       101.5      410.2                  231.0
-apb_p*     FF      228.1       -3.5       156.0                  86.6
+cmp_t*     SS      29.0        215.8      601.7                  489.4
+new_t*     SS      104.2       245.2      700.3                  599.2
+cand_*     SS      167.9       192.2      632.9                  415.3
+apb_p*     SS      540.1       -2.4       424.8                  210.1
+cmp_t*     FF      6.7         140.9      361.1                  283.5
+new_t*     FF      49.5        154.8      417.1                  347.5
+cand_*     FF      76.6        130.1      372.6                  246.7
+apb_p*     FF      281.8       6.4        228.2                  114.6
 =========  ======  ==========  =========  =====================  ======================
 
 With the budgets above and sign-off's extraction, the worst port slack in
-``func`` is +25.4 ps for setup at SS (``cmp_t*``) and +22.9 ps for hold at FF
-(``apb_p*``). The block keeps +11.5 ps of hold at FF inside it at sign-off,
+``func`` is +34.3 ps for setup at SS (``cmp_t*``) and +16.4 ps for hold at FF
+(``apb_p*``). The block keeps +11.3 ps of hold at FF inside it at sign-off,
 which covers the 6 ps that flat timing at the top has read worse than the
 block alone on this kit.
 
@@ -170,19 +166,19 @@ Power and IR drop
 =============================  ============================================
 figure                         value
 =============================  ============================================
-power on the workload, TT      133.9 mW (estimate)
-of which SRAM macros           81.8 mW (estimate)
-registers and combinational    25.4 mW and 15.1 mW
+power on the workload, TT      136.1 mW (estimate)
+of which SRAM macros           81.9 mW (estimate)
+registers and combinational    27.2 mW and 15.2 mW
 clock tree                     11.7 mW
 leakage                        1.9 mW
-static drop, VDD               1.33% (9.28 mV), at a hash macro (estimate)
-static drop, VSS               1.61% (11.3 mV), at a hash macro (estimate)
+static drop, VDD               2.60% (18.2 mV), at a hash macro (estimate)
+static drop, VSS               1.29% (9.0 mV), at a hash macro (estimate)
 =============================  ============================================
 
 The drop is measured with ideal supplies on the block's M9 straps. The
 specification allows 3% per rail in all, and drops of the levels add, so the
-top's grid, from its bumps to the block's straps, may drop at most 1.67% on
-VDD (about 12 mV) and 1.39% on VSS (about 10 mV) while this block draws the
+top's grid, from its bumps to the block's straps, may drop at most 0.40% on
+VDD (about 3 mV) and 1.71% on VSS (about 12 mV) while this block draws the
 workload's power.
 
 Estimates
@@ -201,7 +197,7 @@ Hand-off views
 (``build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb``) into
 ``build/flow/views``, and ``make check-views`` reads them back against the
 block. No view is committed. From a clean checkout, ``make final
-NUM_CORES=14`` builds the layout first (about 40 minutes on 15 cores), then
+NUM_CORES=14`` builds the layout first (about 20 minutes on 15 cores), then
 ``make views NUM_CORES=14`` and ``make check-views NUM_CORES=14`` take a few
 minutes each. The layout stages record the thread count, so every later target
 must be given the same ``NUM_CORES``, or the layout is built again.
@@ -233,9 +229,12 @@ counted from the clock pins, for the clock arrival at that corner, because the
 tree's arrival differs by about 100 ps between SS and FF and no single number
 holds at both. Their header names the register and the arrivals used. Input
 budgets give the same slack as the mode's own constraints. Output budgets
-are up to 12.5 ps (SS) and 17.8 ps (FF) more pessimistic, since a number
+are up to 24.2 ps (SS) and 8.6 ps (FF) more pessimistic, since a number
 counted from the clock pin gets no credit for the clock path that the
-launching register shares with the reference register.
+launching register shares with the reference register. The 24.2 ps, on the
+hold of ``cmp_tready``, is more than the 2% of the period that
+``make check-views`` allows on the safe side, so that check fails on this
+layout.
 
 Flow baseline
 -------------
@@ -257,7 +256,7 @@ tie              ``TIEHIx1``, ``TIELOx1`` (LVT)
 filler           ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to ``DECAPx10``, LVT and
                  SLVT
 tap              ``TAPCELL_ASAP7_75t_L``
-Vt               LVT and SLVT, SLVT 22.4% of the cells in the final layout
+Vt               LVT and SLVT, SLVT 21.7% of the cells in the final layout
 ===============  ==================================================================
 
 The per-layer resistance and capacitance for the estimates are in

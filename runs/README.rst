@@ -299,3 +299,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (router)
      - 134,371 synthesized
      - synthesis-derate
+   * - ``make signoff`` with ``--record`` (d19f9e3, layout of 89d667e)
+     - sign-off, SIGNOFF FAIL (27 passed; goals open on the die area; faults fail because the views check fails on the clean layout)
+     - +6.3 (SS)
+     - 0
+     - +11.3 (FF)
+     - not read
+     - 0 (routing and DRC pass)
+     - 172,823 (134,371 synthesized)
+     - signoff-source-store

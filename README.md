@@ -10,7 +10,7 @@ L-shaped outline. Configuration and counters are on APB at 100 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of commit 5ec71bf: a 412.8 x 275.2 um
+The picture is the routed layout of commit 89d667e: a 418.8 x 279.2 um
 bounding box with the notch at the upper right, the even window banks in the
 left leg, the odd banks in the bottom band and the hash macros beside the
 notch, with the signal wires on M2 to M7 (power hidden).
@@ -18,31 +18,47 @@ notch, with the signal wires on M2 to M7 (power hidden).
 
 ## Status
 
-Release 1.0 is the layout of commit 5ec71bf, released from commit bc86974
-(the same RTL, constraints and flow, with the bench of ab831b6). It is not
-signed off: two goals on the pending list stay open (below). `make signoff
-NUM_CORES=14 SIGNOFF_ARGS=--release`, run alone on a clean checkout of
-bc86974 beside the locked limits, gave SIGNOFF FAIL under the release bars
-with 29 checks passed: only goals failed, on those two pending items, which
-the release bars do not allow to stay open. Every check of the design passed
-in it, among them the bench, coverage, mutants, gate-level simulation,
-equivalence, LVS, DRC, routing, the transition limit, setup and hold at every
-corner, the timing audit (clocks, constraints, exceptions), power, IR drop,
-the seven planted faults of the own checks and the record (`runs/signoff.csv`,
-written by the `--record` run on ab831b6). The own checks of the command all
-passed, and the views that it built equal those of the earlier runs byte for
-byte. The plain whole run on ab831b6 (`make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`) gave SIGNOFF OPEN with 28 checks passed and goals open
-on the same two items. All runs are in
-[runs/release-1.0.rst](runs/release-1.0.rst).
+The RTL is frozen at commit 89d667e (see the specification, RTL freeze). The
+copy engine gained an intake queue of ten commands and a source store of ten
+8-byte entries, which port 0 fills with the source bytes of short matches
+during long ones, so the bank 0 group streams of design review R4-5 and R4-6
+now decode at 16.27 and 16.09 bytes a cycle and the lowest decode figure held
+to 16 is 16.07. A unit testbench written for the store's review found that the
+read-ahead could take a row a 256 KB lap ahead of the output as written
+(SS-18). The read-ahead now waits while a command ahead of its candidate has
+4,096 bytes or more left. Synthesis keeps a 5% derate on register paths,
+without which the store's netlist placed 276 ps short on a parser path
+([runs/synthesis-derate.rst](runs/synthesis-derate.rst)), and the outline was
+sized again for the larger netlist, to 418.8 x 279.2 um.
 
-The RTL was reopened after the first full pass for decode throughput and is
-frozen again at commit 6897de0 (see the specification, RTL freeze). The token
-parser takes one full input beat a cycle on literal-heavy and stored streams,
-and the copy engine shares row pairs, keeps a ring of eight rows, reads row
-pairs ahead into a buffer of four entries on both idle ports and repeats bytes
-of its own chunk at short offsets. The outline was sized again for that
-netlist at 412.8 x 275.2 um. The flow takes its wire estimates from an RC
+`make signoff NUM_CORES=14 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on commit
+d19f9e3 (the RTL, constraints and flow of 89d667e) gave SIGNOFF FAIL with 27
+checks passed, so nothing is signed off. Goals stay open on the die area
+alone, because the decode goal now passes at 16.07, and the faults check
+failed: the project's own views check fails on this layout with no fault
+planted (below), so the planted fault of that check cannot be judged. Every
+other check passed, among them setup and hold at every corner (+6.3 ps setup
+at SS and +11.3 ps hold at FF in `func`), the timing audit (clocks,
+constraints, exceptions), the bench, coverage, mutants, gate-level
+simulation, equivalence of the final netlist with the synthesized one and
+with the RTL, LVS, DRC, routing, the transition limit, power and IR drop. The
+run renewed `runs/signoff.csv`. The own checks that followed passed but for
+the views check: the RC check, the final floorplan and scan targets, the scan
+shift of the routed netlist, the four-state reset check and the drift table.
+
+Release 1.0, the layout of commit 5ec71bf released from commit bc86974, is
+superseded. Besides its lower decode figure (14.01 bytes a cycle on the
+R4-6 stream), its copy engine has the read-ahead defect of SS-18. Its own unit
+testbench, run on its RTL with the `lapped` stream, gives wrong output bytes
+once a command is queued more than about 128 KB ahead of the output (a first
+match of 131 KB or more, followed by short-offset commands that reuse its
+source rows). Its records stay in [runs/release-1.0.rst](runs/release-1.0.rst).
+
+The parser takes one full input beat a cycle on literal-heavy and stored
+streams, and the copy engine shares row pairs, keeps a ring of eight rows,
+reads row pairs ahead into a buffer of four entries on both idle ports,
+repeats bytes of its own chunk at short offsets and reads the sources of short
+matches ahead into the store. The flow takes its wire estimates from an RC
 table fitted to sign-off's extraction (`flow/rc_table.tcl`), repairs each
 stage with setup margins derived from per-endpoint drift, clocks each SRAM
 by arrival, takes half the global-route capacity just below the notch's inner
@@ -50,48 +66,38 @@ corner, and ends with an ECO on the routed database that moves output buffers
 to their pins and repairs transition
 ([runs/route-corner-eco.rst](runs/route-corner-eco.rst)).
 
-Unless a figure names another run, it comes from the layout of 5ec71bf, from
-the release run on bc86974 (`make extract`, the whole sign-off run under the
-release bars and the project's own checks), which gave the same figures as
-the runs on 5ec71bf and ab831b6, all described in
-[runs/release-1.0.rst](runs/release-1.0.rst). The bench figures are those of
-ab831b6 and bc86974, which share the bench.
+Unless a figure names another run, it comes from the layout that `make final
+NUM_CORES=14` built on commit 89d667e and from `make signoff NUM_CORES=14
+SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on commit d19f9e3 (the same RTL,
+constraints and flow), recorded in
+[runs/signoff-source-store.rst](runs/signoff-source-store.rst).
 
 Open, with figures in `signoff/pending`:
 
-- Decode throughput on the bank 0 group streams of design review R4-5 and
-  R4-6: groups of 31 (1, 4) sequences on 31 lines of bank 0 and one (1, 380)
-  at offset 8 decode at 14.01 bytes a cycle, and the groups of 23 with a
-  (1, 284) at 14.14, against 16 (bank bounds 21.9 and 19.4, so neither is
-  bank-bound). The `offsets` run holds both as listed misses, so the lowest
-  decode figure (`bench_min_decode_bytes_per_cycle`) is 14.01. The copy
-  engine's read-ahead reaches only its four queued commands. A prototype with
-  an intake queue of six commands and eight read-ahead entries reached 16.19
-  and 15.27 on the two streams for 11% more cells, and was not taken
-  ([runs/read-ahead-prototype.rst](runs/read-ahead-prototype.rst)). A
-  second prototype reads the few source bytes of each short match into a
-  store of 8-byte entries behind an intake queue: at a depth of ten it
-  reached 16.27 and 16.09 for 7.6% more cells, with every bench run, coverage
-  and mutants passing on a corrected bank-defeat bound, but its placement
-  started the setup repair 78 ps worse than the design's, on parser paths
-  that synthesis mapped differently, and the repair stopped at -262.8 ps. It
-  is not in the design
-  ([runs/source-store-prototype.rst](runs/source-store-prototype.rst)).
-- The die area is 113,603 um2 against the locked 97,691 um2, the first
+- The die area is 116,929 um2 against the locked 97,691 um2, the first
   freeze's outline. The requirements ask for 52% utilization at RTL freeze,
-  and the decode changes placed above that on each earlier outline.
+  and each reopening of the RTL placed above that on the outline before it.
 
 Also open, outside the pending list:
 
-- The bank-defeat stream decodes at 13.4 bytes a cycle against its bound of
-  15.6 (floor 11.6, R4-4).
-- Four mutants survive (below).
-- A directed 256 KB decode of the read-ahead case R4-1 is not written; the
-  unit bench's hit-range check stands in.
-- The bank-defeat bound of the specification assumes that every use of a
-  line costs a read. The source-store prototype showed that four row-pair
-  entries can save some reads on the bench's stream, and its record derives a
-  corrected stream and bound; the design's bench still has the old ones.
+- The hand-off views check fails on one port. Under the stand-alone SDC of
+  `func` at SS, the hold slack of `cmp_tready` reads 24.24 ps below that of
+  the mode's own constraints, on the safe side but beyond the 18.18 ps (2% of
+  the period) that the check allows. The stand-alone budgets count from the
+  clock pin at one reference register's arrival, and the register that drives
+  `cmp_tready` shares less of the clock tree with that register than on the
+  earlier layout (12.5 ps there). The Liberty models pass (+0.64 ps on the
+  safe side, -0.26 ps on the other). The sign-off's faults check fails with
+  it; `signoff/pending` lists that item now.
+- The static drop on VDD rose to 2.60% at a hash macro, against 1.33% on
+  release 1.0's layout, within the 3% limit. The cause is not examined.
+- Three mutants survive (below).
+- SS-13's second part (moved-source compares that hold buffer entries A never
+  uses) is not settled, no (8, 4) group stream of SS-15 and no occupancy
+  coverage of SS-16 were run, and no stream reached the case of R4-1's second
+  clear (a high pair read after the write of row *t* + 2,048).
+- The unit benches under `tests/unit` run by hand (`make -C
+  tests/unit/<unit>`), not in `make ci`.
 
 ## Targets and results
 
@@ -102,83 +108,76 @@ typical-only views with a 10% derate.
 
 | target | required | measured | state |
 |---|---|---|---|
-| decode throughput, lowest run (`bench_min_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 14.01 (bench `test=offsets`, the R4-6 section, a listed miss; 14.14 on the R4-5 section); 16.07 without them (`test=alternating`, the (200, 5) section) | missed (pending) |
-| decode throughput, workload (`bench_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 22.47 (bench `test=workload`) | met |
+| decode throughput, lowest run (`bench_min_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 16.07 (bench `test=alternating`, the (200, 5) section); the R4-6 and R4-5 sections of `test=offsets` 16.09 and 16.27 | met |
+| decode throughput, workload (`bench_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 22.57 (bench `test=workload`) | met |
 | full rehash, random 64 KB (`bench_rehash_cycles`) | at most 18,000 cycles | 14,979 with 4 lanes | met |
 | lookup latency (`bench_lookup_latency_cycles`) | at most 12 cycles | 11 | met |
-| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +10.2 ps at SS, +141.9 ps at TT, +204.1 ps at FF | met |
-| hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +21.7 ps at SS, +14.5 ps at TT, +11.5 ps at FF | met |
-| `shift` mode | both clocks at 10 ns | setup +4.984 ns at SS, hold +11.5 ps at FF | met |
+| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +6.3 ps at SS, +138.6 ps at TT, +190.7 ps at FF | met |
+| hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +25.3 ps at SS, +17.1 ps at TT, +11.3 ps at FF | met |
+| `shift` mode | both clocks at 10 ns | setup +4.888 ns at SS, hold +11.3 ps at FF | met |
 | transition | at most 0.32 ns | electrical passes (13 of 13 items) after the transition ECO | met |
-| clocks, constraints, exceptions | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival; nothing unconstrained; every exception with a reason | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 items pass (release run and the run on ab831b6, with `patience = 3`; the audit took about 82 minutes a mode at four jobs) | met |
-| SRAM clocks | at or up to about 30 ps before the mean of their input registers | 4.9 to 28.6 ps before (flow's final report) | met |
-| static IR drop | at most 3% per rail | ir passes (2 of 2 items), 1.33% on VDD (9.3 mV) and 1.61% on VSS (11.3 mV), at a hash macro (estimates) | met |
-| power | reported on the workload | 133.9 mW on the workload at TT (macros 81.8 mW, clock 11.7 mW, leakage 1.9 mW; an estimate) | reported |
+| clocks, constraints, exceptions | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival; nothing unconstrained; every exception with a reason | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 items pass | met |
+| SRAM clocks | at or up to about 30 ps before the mean of their input registers | 3.7 to 30.2 ps before (flow's final report) | met |
+| static IR drop | at most 3% per rail | ir passes (2 of 2 items), 2.60% on VDD (18.2 mV) and 1.29% on VSS (9.0 mV), at a hash macro (estimates) | met |
+| power | reported on the workload | 136.1 mW on the workload at TT (macros 81.9 mW, registers 27.2 mW, combinational 15.2 mW, clock 11.7 mW, leakage 1.9 mW; an estimate) | reported |
 | routing and DRC | no router or deck violation, signals on M1 to M7 | 0 router violations; routing 6 of 6 and DRC 3 of 3 items pass | met |
-| LVS | every pin on its net | met: ASAP7 has no LVS deck, so sign-off traces metal and vias to the cells' pins (the SRAMs are black boxes) | met as far as checked |
-| equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6 items, functional mode (scan held off); final netlist proved equal to the RTL (rtl 6 of 6 items: 21,383 registers, 101 outputs, 2,428 macro inputs) | met |
-| gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 runs pass, each from three random starts and from all ones | met |
-| coverage | 90% of lines and branches | 97.6% of lines, 97.6% of branches | met |
-| mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 18 of 20 caught | met, 4 survivors (below) |
-| size (locked) | at most 1.5 times the planned 100,000 cells, synthesized | 124,709 (21,383 registers) | met |
-| placed cells | about 100,000 placed and 90,000 synthesized (the corrected plan, see the specification, Budgets) | 143,312 after placement, 159,495 in the final layout | over the plan, by the decode changes |
-| die area (locked goal) | at most 97,691 um2 | 113,603 um2 | missed (pending) |
-| utilization over the L | 52% at RTL freeze | 51.6% after placement, 53.4% in the final layout (`scripts/check_floorplan.py`) | met |
-| SLVT share | at most 25% of cells | 22.4% in the final layout | met |
+| LVS | every pin on its net | lvs 7 of 7 items: ASAP7 has no LVS deck, so sign-off traces metal and vias to the cells' pins (the SRAMs are black boxes) | met as far as checked |
+| equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6 items, functional mode (scan held off); rtl 7 of 7 items | met |
+| gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 runs pass | met |
+| coverage | 90% of lines and branches | 97.69% of lines, 97.71% of branches | met |
+| mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 19 of 20 caught | met, 3 survivors (below) |
+| size (locked) | at most 1.5 times the planned 100,000 cells, synthesized | 134,371 (23,205 registers) | met |
+| placed cells | about 100,000 placed and 90,000 synthesized (the corrected plan, see the specification, Budgets) | 157,763 after placement, 172,823 in the final layout | over the plan, by the decode changes |
+| die area (locked goal) | at most 97,691 um2 | 116,929 um2 | missed (pending) |
+| utilization over the L | 52% at RTL freeze | 52.4% after placement, 53.9% in the final layout (`scripts/check_floorplan.py`) | met |
+| SLVT share | at most 25% of cells | 21.7% in the final layout | met |
 | floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass on the final DEF | met |
-| scan shift | a pattern through every chain of the routed netlist | 8 chains of up to 3,043 flip-flops, pass (`make scan-shift-final`) | met |
+| scan shift | a pattern through every chain of the routed netlist | 8 chains of up to 3,303 flip-flops, pass (`make scan-shift-final`) | met |
 | four-state reset | no unknown at the outputs after reset | pass | met |
-| RC table | estimate within 5% (capacitance) and 3% (path delay) of extraction | median +0.61% net capacitance, +0.40% path delay over the 1,000 worst setup paths (global route, `make rc-check`) | met |
-| hand-off views | LEF as an L, Liberty within 0.5 ps on the unsafe side | LEF abstract passes; every port within bounds, largest +0.53 ps on the safe side and -0.26 ps on the unsafe side (`make check-views`) | met |
+| RC table | estimate within 5% (capacitance) and 3% (path delay) of extraction | median +0.88% net capacitance, +0.34% path delay over the 1,000 worst setup paths (global route, `make rc-check`) | met |
+| hand-off views | LEF as an L, Liberty within 0.5 ps on the unsafe side | LEF abstract passes, Liberty within +0.64 ps on the safe side and -0.26 ps on the unsafe side; the stand-alone SDC of `func` at SS reads the hold of `cmp_tready` 24.24 ps more pessimistic than the mode's own constraints, beyond the 18.18 ps that the check allows (`make check-views`) | missed (open) |
 
-Decode by bench section (bytes a cycle, `make bench` on commit 01c2adc):
-(33, 8) 17.7, (200, 5) 16.07, (200, 4) 16.0 at the input rate with no bubble,
-stored blocks of 1,000 to 8,000 bytes 15.98 with no bubble, a 64K literal-only
-block 16.0 with one bubble, literal runs 16 to 255 with 4-byte matches 15.99 at
+Decode by bench section (bytes a cycle, `make bench` on commit 89d667e, all
+twelve runs in 25.0 s): (33, 8) 17.72, (200, 5) 16.07, (200, 4) 16.01 at the
+input rate with no bubble, stored blocks of 1,000 to 8,000 bytes 15.98, a 64K
+literal-only block 16.00, literal runs 16 to 255 with 4-byte matches 15.99 at
 the input rate, constant offsets at every bank distance and at 100, 296 and
-1,000 between 19.6 and 19.7, offsets 256k + 32 to 64 at 17.8 and 256k + 32 to
-40 at 17.3, overlapped offsets 1 to 31 at 31.8 or more, the workload 22.47,
-the bank-defeat stream 13.4 against its bound of 15.6, and the R4-5 stream
-14.14 against 16 (its bank bound is 19.4), a listed miss. The R4-6 stream,
-added at commit ab831b6, decodes at 14.01 against 16 (bank bound 21.9), also a
-listed miss (`make bench` on ab831b6, all twelve runs in 32.9 s).
+1,000 between 19.6 and 19.7, offsets 256k + 32 to 64 at 19.24, overlapped
+offsets 1 to 31 at 31.8 or more, the workload 22.58, the bank 0 groups of
+R4-5 and R4-6 at 16.27 and 16.09 (bank bounds 19.4 and 21.9), and the
+bank-defeat stream 15.72 against its bound of 15.91 (floor 11.6).
 
 Closure measurements of the final layout (`make drift` against sign-off's
 extraction, and the flow's reports):
 
 | stage | flow's worst setup (ps) | drift P10 (ps) | margin | flow's worst hold (ps) | drift P10 (ps) |
 |---|---|---|---|---|---|
-| placement (ideal clocks) | -44.9 | +30.1 | 0 | | |
-| clock tree | +4.8 | -6.6 | 7 | +14.0 | -1.2 |
-| global route | +1.0 | -0.4 | 1 | +13.6 | -1.1 |
-| final (flow's extraction, after the ECO) | +2.3 | | | +12.5 | |
+| placement (with the tree's final arrivals) | -12.2 | -2.7 | 3 | | |
+| clock tree | -3.3 | -3.4 | 4 | +14.0 | -1.4 |
+| global route | -2.0 | -2.2 | 3 | +13.5 | -1.4 |
+| final (flow's extraction, after the ECO) | -0.3 | | | +10.3 | |
 
-Sign-off's extraction reads the final layout at +10.2 ps setup (SS) and
-+11.5 ps hold (FF). The committed stage margins (6, 21 and 4 ps) stay above
-what this table derives (0, 7 and 1 ps, hold 2 ps), and the flow's repairs
-insert 11,451 hold buffers (14,795 delay cells in the final netlist).
+Sign-off's extraction reads the final layout at +6.3 ps setup (SS) and
++11.3 ps hold (FF). The committed stage margins (6, 21 and 4 ps) stay above
+what this table derives (3, 4 and 3 ps, hold 2 ps), and the flow's repairs
+insert 13,764 hold buffers (17,134 delay cells in the final netlist).
 
-The four survivors of the mutation run (the release run on commit
-5ec71bf) are the stop of the lookup latency count at 31 in the match finder
-(two draws), the phase qualifier of the decode counters in the control, and
-bit 2 of the parser's free literal count. The fifth survivor of the earlier
-run, a stop term of the extension-byte scan, is now caught by the `lengths`
-run, whose literal lengths end their run of 255s at every position.
+The three survivors of the mutation run (the `--record` run on d19f9e3) are
+the stop of the lookup latency count at 31 in the match finder (two draws)
+and bit 2 of the parser's free literal count.
 
 The match finder's survivors cannot be seen at the ports: a record whose age
 the mutants change is always presented after an older record that reads 31 in
 both designs. `tb/match_age_check.sv` checks the invariant behind that
-argument in every run of `make bench`. The decode-counter survivor adds to the
-decode byte and cycle counts the chunk that leaves the copy path in the cycle
-after a decode error, which stays within the bounds that the `errors` run
-checks. The free-literal survivor overstates the literal budget of the
-extension scan by 4 when bit 2 of 223 minus the stored count is 0. That moves
-only where literal runs are cut into commands, which the interface leaves
-open, so output, records and every counter but `DEC_CYCLES` stay equal unless
-the literal queue would pass 255 bytes. Streams built to fill the queue
-reached 250 bytes with the mutant in place and passed; `DEC_CYCLES` differed
-by -4 to +1 cycles in 6 of 28 runs. Whether the overflow can be reached is not
-settled: a bounded proof reached depth 14 only and was stopped.
+argument in every run of `make bench`. The free-literal survivor overstates
+the literal budget of the extension scan by 4 when bit 2 of 223 minus the
+stored count is 0. That moves only where literal runs are cut into commands,
+which the interface leaves open, so output, records and every counter but
+`DEC_CYCLES` stay equal unless the literal queue would pass 255 bytes.
+Streams built to fill the queue reached 250 bytes with the mutant in place and
+passed (on the RTL of release 1.0); `DEC_CYCLES` differed by -4 to +1 cycles
+in 6 of 28 runs. Whether the overflow can be reached is not settled: a bounded
+proof reached depth 14 only and was stopped.
 
 ## Using the repository
 
