@@ -272,6 +272,24 @@ module copy_engine (
     end
   end
 
+  // Each port's entry, read as an AND-OR over the entries, so that every
+  // index has a defined value: the planner selects only entries below
+  // STORE_ENTRIES, and an index from there up to the field's end reads zero.
+  // An indexed read past the array's end would give x in simulation and any
+  // value in the netlist, which an equivalence check cannot settle without
+  // first proving that such an index never occurs.
+  logic [1:0][63:0] store_read;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      store_read[port] = '0;
+      for (int entry = 0; entry < STORE_ENTRIES; entry++) begin
+        store_read[port] = store_read[port]
+                         | ({64{source_store_entry[port] == STORE_BITS'(entry)}} & store_data[entry]);
+      end
+    end
+  end
+
   for (genvar port = 0; port < 2; port++) begin : g_window
     copy_source_select #(
       .RING_ROWS     (RING_ROWS),
@@ -283,7 +301,7 @@ module copy_engine (
       .share       (port == 1 && source_share),
       .ahead_data  (ahead_data),
       .ahead       (source_ahead[port]),
-      .store_data  (store_data[source_store_entry[port]]),
+      .store_data  (store_read[port]),
       .store       (source_store[port]),
       .acc_row     (acc_row),
       .ring_row    (ring_row),
