@@ -19,12 +19,33 @@ write_sdc -digits 3 $written
 # register's late arrival for input -max and output -min, and its early arrival for input
 # -min and output -max, so each budget becomes the number that gives the same arrival or
 # required time from the clock port.
+# Under the mode's own constraints the timer also credits the clock reconvergence pessimism of
+# the tree that the port's register shares with the reference register (up to 24 ps at SS
+# on this layout). A number at the clock port shares no clock path, so each port's budget
+# takes the credit of its worst path under the mode's own constraints, for setup and for
+# hold: the budget moves by the credit towards the looser side, and the port's worst path
+# then has the same slack under both files.
+proc reconvergence_credit {command side port} {
+  set ports [get_ports $port]
+  if {$command eq "set_input_delay"} {
+    set ends [find_timing_paths -from $ports -path_delay $side]
+  } else {
+    set ends [find_timing_paths -to $ports -path_delay $side]
+  }
+  if {[llength $ends] == 0} {
+    return 0.0
+  }
+  # seconds in the timer, ps in the SDC
+  return [expr {abs([[lindex $ends 0] check_crpr]) * 1e12}]
+}
+
 set channel [open $written]
 set lines [split [read $channel] "\n"]
 close $channel
 set pattern {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
 set arrivals {}
 set resolved {}
+set credits {max {} min {}}
 foreach line $lines {
   if {[string match "#*" $line]} {
     continue
@@ -38,7 +59,15 @@ foreach line $lines {
   set arrival [get_property [get_pins $pin] arrival_${side}_rise]
   dict set arrivals "$pin $side" $arrival
   set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-  lappend resolved [format "%s %.3f %s %s" $command [expr {$value + $sign * $arrival}] $middle $ports]
+  # -max budgets are lowered by the credit and -min budgets raised by it, at inputs and outputs
+  set check [expr {$late ? "max" : "min"}]
+  if {![regexp {^\[get_ports \{(.+)\}\]$} $ports -> port_name]} {
+    error "views_sdc: cannot read the ports of: $line"
+  }
+  set credit [reconvergence_credit $command $check $port_name]
+  dict lappend credits $check $credit
+  set budget [expr {$value + $sign * $arrival + ($late ? -$credit : $credit)}]
+  lappend resolved [format "%s %.3f %s %s" $command $budget $middle $ports]
 }
 
 set channel [open $::env(VIEWS_SDC) w]
@@ -46,6 +75,13 @@ puts $channel "# $::env(DESIGN_NAME), mode $::env(VIEWS_MODE), corner $::env(VIE
 puts $channel "# Port budgets are counted from the clock ports, at these clock arrivals (ps) of the registers that the mode's budgets name:"
 dict for {key arrival} $arrivals {
   puts $channel "#   [lindex $key 0] [lindex $key 1] [format %.3f $arrival]"
+}
+puts $channel "# and each port's budget carries the clock reconvergence credit of its worst path under [file tail $::env(VIEWS_MODE_SDC)] (ps):"
+foreach check {max min} {
+  set values [lsort -real [dict get $credits $check]]
+  if {[llength $values] > 0} {
+    puts $channel [format "#   %s budgets: %d ports, credit %.3f to %.3f" $check [llength $values] [lindex $values 0] [lindex $values end]]
+  }
 }
 puts $channel [join $resolved "\n"]
 close $channel
