@@ -1241,7 +1241,11 @@ Both streams enter on the west edge below the even group. APB, scan, clocks
 and resets are on the south edge west of the odd group, and the candidate link
 is split over the notch's two inner edges. The power grid has M1 rails, straps
 on the lower layers over and between the macros, and an M8 and M9 mesh that
-carries power only and holds the block's supply pins. Signals use M1 to M7.
+carries power only and holds the block's supply pins. The M7 strap pairs stand
+every 10.8 um with their offset taken from the hash macros' west edge, so that
+a VDD and a VSS strap cross both hash macros, which draw the most current for
+their area: with the pairs at a fixed offset, the nearest VDD strap stood
+1.56 um west of them on this outline and the drop at the upper bank was 2.60%. Signals use M1 to M7.
 The core clock enters on the south edge, and one balanced tree reaches the
 flip-flops. Each SRAM clock pin has a branch of its own (two or three buffers,
 the last one beside the macro), tapped from the tree where its arrival brings
@@ -1257,7 +1261,7 @@ The RTL was first frozen at commit 27fca70. It was reopened because the
 decode sections of the testbench showed literal-heavy, stored and
 constant-offset streams below 16 bytes a cycle, and frozen again at commit
 6897de0. It was reopened once more for the bank 0 group streams of design
-review R4-5 and R4-6, and it is frozen now at commit 89d667e, which holds the
+review R4-5 and R4-6, and it is frozen now at commit cb7df46, which holds the
 changes below. From a freeze on, an RTL change
 needs a reason from a report, a review or a failing test, and the change is
 listed here with its reason and commit.
@@ -1283,6 +1287,12 @@ commands and a source store of ten 8-byte   of bank 0 with a long match at offse
 entries, read on port 0 for short matches   at 14.14 and 14.01 bytes a cycle, against 16
 copy engine: a read-ahead waits while a     the unit testbench's ``lapped`` case gave wrong
 command ahead has 4,096 bytes or more left  bytes (design review SS-18)
+copy engine: each port reads its store      the equivalence check of the placed netlist with
+entry as an AND-OR over the ten entries,    the RTL gave no answer in 1,800 s: an indexed read
+so that entry numbers 10 to 15 read zero    of the ten entries by a 4-bit number gives x in
+                                            the RTL past the tenth, where the netlist gives
+                                            some value, and the check cannot settle that
+                                            without first proving such numbers unreachable
 ==========================================  ===================================================
 
 The parser change is commit ef6446a. The copy engine's shared row pairs, ring
@@ -1292,7 +1302,9 @@ decoded at 12.2 to 16.0 bytes a cycle at offsets 1 to 9. The four-entry
 read-ahead is commit 6897de0, and it lifts the 256\ *k* + 32 to 40 group to
 17.3 bytes a cycle. The intake queue and source store are commit d2bda28, and
 they lift the two bank 0 group streams to 16.27 and 16.09 bytes a cycle. The
-read-ahead's length test is commit 89d667e. The synthesis derate of commit
+read-ahead's length test is commit 89d667e, and the store's AND-OR read is
+commit cb7df46, which changes no value that the planner can select (it selects
+only entries 0 to 9). The synthesis derate of commit
 23210ec and the outline of commit 6b854f9 go with the store (see Budgets and
 Floorplan).
 
