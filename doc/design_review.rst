@@ -14,7 +14,9 @@ prototype), was reviewed in the same way, and its first case applies to the
 design as it stands, so it is entered here as R4-6. The intake queue and
 source store that close R4-5 and R4-6 were reviewed from the requirements and
 the changed specification alone, before the RTL was written, which gave SS-1
-to SS-17, and the unit testbench written for those cases then found SS-18. Each row gives the failing case, its
+to SS-17, and the unit testbench written for those cases then found SS-18.
+The equivalence check of the store's placed netlist gave no answer, and its
+cause is entered as SS-19. Each row gives the failing case, its
 severity, the fix that is now in the specification, and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -529,3 +531,17 @@ F-1 onwards.
      - unit bench case ``lapped`` (140 KB, wrong bytes in row 4,395 before
        the fix) and the check in every case that a read-ahead takes only
        rows 2 to 2,049 rows behind the next row to write
+   * - SS-19
+     - Each port read its store entry as ``store_data[entry]``, ten entries
+       indexed by a 4-bit number. Past the tenth the RTL gives x and the
+       netlist some value, and the equivalence check of the placed netlist
+       with the RTL gave no answer in 1,800 s, because it would first have to
+       prove that numbers 10 to 15 never reach the read. Three older reads
+       can pass the end of their array in the same way (token scan ring,
+       token command queue, planner mark slot); the check settles those.
+     - moderate
+     - Each port reads its entry as an AND-OR over the ten entries, so that
+       numbers 10 to 15 read zero in the RTL and in the netlist (commit
+       cb7df46). The three older reads are left as they are.
+     - ``make equiv`` in ``make ci`` (equivalent in 70 s on the placed
+       netlist; runs/equivalence-store-read.rst)
