@@ -34,15 +34,17 @@ Each run used the job file of ``tools/equiv.sh`` with the inputs of the
 failing ``make ci`` run (placed netlist of commit 43f31d6), four threads and
 a 2,400 s budget, changing one key:
 
-=====================================================  =====================  =========
-run                                                    verdict                time
-=====================================================  =====================  =========
-x of the RTL taken as any value that serves            equivalent             under 1 min
-registers that no reset sets chosen after the reset    equivalent             about 3 min
-=====================================================  =====================  =========
+=====================================================  ========================================
+run                                                    verdict
+=====================================================  ========================================
+x of the RTL taken as any value that serves            equivalent, in under a minute
+registers that no reset sets chosen after the reset    no answer; stopped after about 200 s, once
+                                                       the first run had shown the cause
+=====================================================  ========================================
 
-The first run confirms that the x of the out-of-range read was what blocked
-the check. Neither key is used: both weaken the claim. The RTL was changed
+The first run shows that the x of the out-of-range read was what blocked the
+check (the second was the checker's own suggestion). Neither key is used,
+since both weaken the claim. The RTL was changed
 instead (commit cb7df46): each port reads its entry as an AND-OR over the
 ten entries, so that numbers 10 to 15 read zero in the RTL and the netlist
 alike. The planner selects only entries 0 to 9, so no selected value changes;
