@@ -272,3 +272,39 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - not routed
      - 161,681 (134,137 synthesized), 53.6%
      - source-store-prototype
+   * - the same netlist synthesized with a 5% derate on register paths (134,919 cells)
+     - detailed placement
+     - +13.8
+     - 0
+     - -8.3
+     - not routed
+     - not routed
+     - 155,720, 53.6%
+     - synthesis-derate
+   * - source store in the design, outline 418.8 x 279.2 um (``make final NUM_CORES=14`` on 6b854f9)
+     - final
+     - -0.9 (flow's extraction; +13.9 at placement)
+     - -2.5
+     - +10.2 (FF)
+     - 1,559 tracks over after global route (1,823 on the 5ec71bf layout), 0 edges short of tracks
+     - 0 (router)
+     - 157,763 placed, 52.4%
+     - synthesis-derate
+   * - read-ahead guard of SS-18 (``make final NUM_CORES=14`` on 89d667e)
+     - final
+     - -0.3 (flow's extraction; -7.5 at placement, -10.3 before the ECO)
+     - -0.4
+     - +10.3 (FF)
+     - not read
+     - 0 (router)
+     - 134,371 synthesized
+     - synthesis-derate
+   * - ``make signoff`` with ``--record`` (d19f9e3, layout of 89d667e)
+     - sign-off, SIGNOFF FAIL (27 passed; goals open on the die area; faults fail because the views check fails on the clean layout)
+     - +6.3 (SS)
+     - 0
+     - +11.3 (FF)
+     - not read
+     - 0 (routing and DRC pass)
+     - 172,823 (134,371 synthesized)
+     - signoff-source-store

@@ -57,6 +57,32 @@ the runs on 5ec71bf and ab831b6, all described in
 [runs/release-1.0.rst](runs/release-1.0.rst). The bench figures are those of
 ab831b6 and bc86974, which share the bench.
 
+The source store, which closes the decode goal, is on the branch
+`source-store` (commits 23210ec to b10b596) and not on this branch: with it
+the copy engine gains an intake queue of ten commands and a source store of
+ten 8-byte entries, synthesis keeps a 5% derate on register paths
+([runs/synthesis-derate.rst](runs/synthesis-derate.rst)), and the outline
+grows to 418.8 x 279.2 um. Its layout reached `make signoff` (SIGNOFF FAIL,
+27 checks passed, the decode goal met at 16.07, setup +6.3 ps at SS and hold
++11.3 ps at FF; the views check fails on the stand-alone SDC's hold of
+`cmp_tready`, and with it the faults check,
+[runs/signoff-source-store.rst](runs/signoff-source-store.rst)). It is held
+back because `make ci` fails on it: the equivalence of its placed netlist with
+the RTL (`make equiv`) gives no answer within its 1,800 s budget (twice, once
+alone on the machine), and a run that pairs registers one to one stops on the
+registers that synthesis removes. Sign-off's own equivalence checks of its
+final netlist against the synthesized netlist and the RTL pass.
+
+The same branch holds a fix for a defect that this layout has too (design
+review SS-18 there): the read-ahead's 13-bit row test takes a source row a
+256 KB lap ahead of the output as written, so a command queued behind long
+matches can be read ahead from the old SRAM row, and a later command at a
+short offset then takes wrong bytes. On this RTL the copy engine's unit
+testbench, given that branch's `lapped` stream, gives wrong output bytes
+whenever the first match is 131 KB or longer (none at 125 KB). The top-level
+bench has no such stream. Until the branch is merged, streams that queue a
+command more than 128 KB ahead of the output must not be sent to this layout.
+
 Open, with figures in `signoff/pending`:
 
 - Decode throughput on the bank 0 group streams of design review R4-5 and
