@@ -213,21 +213,34 @@ lappend summary "slew round: $cells cells changed, $nets nets routed again" {*}[
 # The setup repair keeps to steps that change a few cells each and moves no cell. The hold
 # repair runs only where hold has fallen below the margin, because the router's hold repair
 # also pads ends that meet it, which put 720 delay cells into a first trial of this ECO.
-set setup_miss [expr {[worst_slack -max -scene slow] < 0}]
-set hold_miss [expr {[worst_hold] < $::env(ECO_HOLD_MARGIN)}]
-if {$setup_miss || $hold_miss} {
+# Routing the changed nets again moves their slack once more: on the layout of commit f39b7c2
+# one round read +0.3 ps before its routing and -5.7 ps after it, on one endpoint. So the
+# round repeats on the new extraction, up to three times in all, while setup or hold is still
+# missed, and a round after the first keeps 5 ps of setup in hand for that move.
+set round 1
+set setup_margin 0
+while {$round <= 3} {
+  set setup_miss [expr {[worst_slack -max -scene slow] < 0}]
+  set hold_miss [expr {[worst_hold] < $::env(ECO_HOLD_MARGIN)}]
+  if {!$setup_miss && !$hold_miss} {
+    break
+  }
   set before [cell_places]
   global_route -start_incremental
   if {$setup_miss} {
-    repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves
+    repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves
   }
   if {$hold_miss} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
   }
-  lassign [eco_route $before timing] cells nets
+  lassign [eco_route $before timing_$round] cells nets
   eco_extract
-  lappend summary "timing round: $cells cells changed, $nets nets routed again" {*}[eco_summary "after timing round"]
-} else {
+  lappend summary "timing round $round: $cells cells changed, $nets nets routed again" \
+    {*}[eco_summary "after timing round $round"]
+  incr round
+  set setup_margin 5
+}
+if {$round == 1} {
   lappend summary "timing round: not needed"
 }
 
