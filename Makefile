@@ -30,7 +30,7 @@ PICTURE := doc/images/placement.png
 include tools/flow.mk
 -include $(TECH_DIR)/tech.mk
 
-.PHONY: all tech synth floorplan place cts route final check-floorplan check-floorplan-final bench xcheck equiv early \
+.PHONY: all tech synth floorplan place cts route final check-floorplan check-floorplan-final bench unit xcheck equiv early \
   function scan-shift scan-shift-final ci signoff rc-fit rc-check drift extract picture pin-table clean FORCE
 all: place check-floorplan
 
@@ -296,8 +296,18 @@ signoff: final
 	echo "make signoff: $$([ $$status = 0 ] && echo every step passed || echo a step failed)"; \
 	exit $$status
 
+# unit testbenches, one folder each under tests/unit, run side by side; each fails on a
+# failed check of its own
+UNITS := $(notdir $(patsubst %/Makefile,%,$(wildcard tests/unit/*/Makefile)))
+
+unit:
+	$(MAKE) --no-print-directory -j $(words $(UNITS)) $(UNITS:%=unit-%)
+
+unit-%:
+	$(MAKE) --no-print-directory -C tests/unit/$*
+
 # continuous integration
-ci: function bench place check-floorplan equiv early xcheck scan-shift
+ci: function bench unit place check-floorplan equiv early xcheck scan-shift
 
 clean:
 	rm -rf $(BUILD) build/equiv build/signoff

@@ -96,8 +96,6 @@ Also open, outside the pending list:
   uses) is not settled, no (8, 4) group stream of SS-15 and no occupancy
   coverage of SS-16 were run, and no stream reached the case of R4-1's second
   clear (a high pair read after the write of row *t* + 2,048).
-- The unit benches under `tests/unit` run by hand (`make -C
-  tests/unit/<unit>`), not in `make ci`.
 
 ## Targets and results
 
@@ -186,6 +184,8 @@ The test command is `make ci` (also run by `.ci/run`). It runs:
 - `signoff run signoff/lz4_append_engine.toml --only lock,design,bench,coverage,mutants`,
 - the testbench runs again with the match finder's age check bound in
   (`make bench`),
+- the unit testbenches under `tests/unit`, side by side (`make unit`; one
+  unit alone with `make unit-copy_engine`),
 - synthesis, floorplan and placement (`make place`), with the floorplan and
   scan target check (`make check-floorplan`),
 - equivalence of the placed netlist with the RTL (`make equiv`),
