@@ -501,7 +501,11 @@ F-1 onwards.
        serves only streams of short literal runs.
      - note
      - Stated in the text.
-     - no (8, 4) group was run
+     - ``test=offsets``, section "31 (8,4) on 31 lines of bank 0 and
+       (1,163) at offset 8": 16.20 bytes a cycle, held to 16 (bank bound
+       21.9). A probe in a copy of the bench counted the literal queue at
+       up to 208 bytes and 74 store loads, against 80 bytes and about 728
+       loads on the (1, 4) groups
    * - SS-16
      - Under registered room the inbox can go to the intake queue while two
        command-queue slots are free.

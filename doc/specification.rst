@@ -905,7 +905,13 @@ Groups of 31 (1, 4) sequences on 31 lines of bank 0 and one (1, 380) at offset
 8, close to the largest group that the bank rule still holds to 16 (design
 review R4-6), decode at 16.09 bytes a cycle against a bank bound of 21.9 in
 60 groups after a 12 KB lead-in. With the read-ahead buffer alone they decoded
-at 14.14 and 14.01.
+at 14.14 and 14.01. Commands in the intake queue keep their literals in the
+literal queue, so a group whose short sequences carry longer literal runs
+fills that queue before the intake queue, and the store then loads little.
+The run's third such section keeps the 31-line group's length and bank 0
+reads but gives each short sequence 8 literals, 31 (8, 4) and one (1, 163).
+It decodes at 16.20 bytes a cycle (r = 1.34, held to 16, bank bound 21.9),
+with the four read-ahead entries carrying most of the reads.
 
 Rehash unit and hash table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

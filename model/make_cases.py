@@ -799,7 +799,7 @@ def bank_accesses(decoded, spans):
     return accesses
 
 
-def bank_spread_packet(rng, groups, lead=8192, block_groups=40, shorts=23, long_match=284):
+def bank_spread_packet(rng, groups, lead=8192, block_groups=40, shorts=23, long_match=284, literals=1):
     """A stored lead-in, then groups of 23 (1,4) sequences and one (1,284) at
     offset 8.
 
@@ -807,7 +807,8 @@ def bank_spread_packet(rng, groups, lead=8192, block_groups=40, shorts=23, long_
     line that none of the 22 matches before it reads. A group gives 400 output
     bytes from 98 compressed bytes and needs 23 reads of bank 0, which with
     its share of row writes stays under one access for every 16 bytes. Other
-    group sizes come from shorts and long_match.
+    group sizes come from shorts and long_match, and the short sequences'
+    literal runs from literals.
     Returns the builder, the sequences after the lead-in and each bank's
     accesses."""
     builder = lz4.StreamBuilder(rng)
@@ -824,8 +825,8 @@ def bank_spread_packet(rng, groups, lead=8192, block_groups=40, shorts=23, long_
             line = rng.choice([line for line in lines if line not in recent])
             recent = (recent + [line])[-(shorts - 1):]
             source = 256 * line + rng.randrange(0, 29)
-            position = builder.decoded() + 1
-            sequences.append(lz4.Sequence(random_bytes(rng, 1), 4, position - source))
+            position = builder.decoded() + literals
+            sequences.append(lz4.Sequence(random_bytes(rng, literals), 4, position - source))
             span.append((position, position - source, 4))
             builder.add(sequences[-1].literals, 4, position - source)
         sequences.append(lz4.Sequence(random_bytes(rng, 1), long_match, 8))
@@ -1504,12 +1505,17 @@ def case_offsets():
     # Streams that are not bank-bound, whose short matches need the source
     # store to reach 16 bytes a cycle (design review R4-5). The records see
     # only the last few kilobytes of history, so the new data starts with a
-    # copy of the last group, and the generator checks that each (1,4) of
-    # that group read from a later line of bank 0 changes them. The group of
-    # 31 is the largest that the rule on bank 0 still holds to 16.
-    for shorts, long_match, groups, block_groups, lead in ((23, 284, 100, 40, 8192), (31, 380, 60, 30, 12288)):
-        builder, sequences, accesses = bank_spread_packet(rng, groups, lead, block_groups, shorts, long_match)
-        group_bytes = 5 * shorts + long_match + 1
+    # copy of the last group, and the generator checks that each short match
+    # of that group read from a later line of bank 0 changes them. The group
+    # of 31 is the largest that the rule on bank 0 still holds to 16. The third
+    # stream keeps that group's bytes and bank 0 reads but gives each short
+    # sequence eight literals, which commands in the intake queue hold in the
+    # literal queue (design review SS-15).
+    plans = ((1, 23, 284, 100, 40, 8192), (1, 31, 380, 60, 30, 12288), (8, 31, 163, 60, 30, 12288))
+    for literals, shorts, long_match, groups, block_groups, lead in plans:
+        builder, sequences, accesses = bank_spread_packet(rng, groups, lead, block_groups, shorts, long_match,
+                                                          literals)
+        group_bytes = (literals + 4) * shorts + long_match + 1
         new_data = bytes(builder.output[-group_bytes:]) + repeating_new_data(rng, builder.output, 100, repeat=0.95)
         clean = records_of(builder.output, new_data)
         for index in range(len(sequences) - shorts - 1, len(sequences) - 1):
@@ -1520,7 +1526,7 @@ def case_offsets():
                 if output != builder.output:
                     assert records_of(output, new_data) != clean, index
                     break
-        name = "%d (1,4) on %d lines of bank 0 and (1,%d) at offset 8" % (shorts, shorts, long_match)
+        name = "%d (%d,4) on %d lines of bank 0 and (1,%d) at offset 8" % (shorts, literals, shorts, long_match)
 
         def figure(result, name=name, builder=builder, accesses=accesses):
             case.decode_section(name, builder.packet, result, bank_accesses=max(accesses))
