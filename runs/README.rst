@@ -308,3 +308,30 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (routing and DRC pass)
      - 172,823 (134,371 synthesized)
      - signoff-source-store
+   * - store read as an AND-OR, M7 pairs at the fixed offset (``make final NUM_CORES=14`` on 75b8f39)
+     - final
+     - -2.3 (flow's extraction; -29.3 at placement, -73.1 before the ECO)
+     - -9.2
+     - +10.5 (FF)
+     - 1,385 tracks over after global route, 0 edges short of tracks
+     - 0 (router)
+     - 155,557 placed, 174,526 final (134,899 synthesized)
+     - ir-hash-strap (not taken: the M7 pairs miss the hash macros)
+   * - M7 pairs from the hash macros' edge (``make final NUM_CORES=14`` on f39b7c2)
+     - final
+     - -6.9 (flow's extraction; +2.4 at placement, +7.3 after the tree, 0.0 at global route, -15.5 before the ECO)
+     - -7.7
+     - +12.1 (FF)
+     - 1,702 tracks over after global route, 0 edges short of tracks
+     - 0 (router)
+     - 157,324 placed, 52.3%
+     - ir-hash-strap
+   * - ECO timing rounds repeated (``make final NUM_CORES=14`` on 94a6026, from the routed database of f39b7c2)
+     - final
+     - +3.8 (flow's extraction)
+     - 0
+     - +12.0 (FF)
+     - as above
+     - 0 (router)
+     - 172,506 final
+     - route-corner-eco

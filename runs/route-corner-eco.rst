@@ -118,3 +118,28 @@ Not checked here
 
 Sign-off's figures for this layout are in the release record
 (``runs/release-1.0.rst``). The placement-density trial was not taken further.
+
+Repeated timing rounds
+----------------------
+
+On the layout of commit f39b7c2 (hash macros under their own M7 pair, see
+the record of the static drop at the hash macros) the ECO's single timing
+round read +0.3 ps by its own estimate, but -5.7 ps once its 125 changed nets
+were routed again and extracted, and the flow's final report read -6.9 ps,
+all on one endpoint (``u_copy.u_assembler.g_ring[6].slot_row[180]``; the next
+four stood within 0.5 ps of zero). Commit 94a6026 repeats the round on each
+new extraction, up to three rounds, while setup or hold is missed, and the
+rounds after the first keep 5 ps of setup in hand for that move. Rerun from
+the routed database (``make final NUM_CORES=14``, 2 min 50 s):
+
+=====================  =================  =================
+after                  setup SS (ps)      hold FF (ps)
+=====================  =================  =================
+routing                -15.5              +12.1
+timing round 1         -5.7               +12.1
+timing round 2         +4.6               +12.0
+final report           +3.8 (TNS 0)       +12.0
+=====================  =================  =================
+
+Round 2 changed 86 cells and routed 286 nets again, with no router
+violation. A third round was not needed.
