@@ -9,10 +9,10 @@ has its own clock tree, power grid up to M9 and scan chains, and its sign-off
 timing is the flat timing of this one level.
 
 Unless a figure says otherwise, it comes from the layout that ``make final
-NUM_CORES=14`` built on commit 89d667e, and from ``make signoff NUM_CORES=14``
-on that build (commit d19f9e3), which ran ``make extract``, the whole
-sign-off run, ``make views`` and ``make check-views``, as
-``runs/signoff-source-store.rst`` records.
+NUM_CORES=14`` built (floorplan to route on commit f39b7c2, the ECO on commit
+94a6026), and from ``make signoff NUM_CORES=14`` on that build (commit
+f2f26d2), which ran ``make extract``, the whole sign-off run, ``make views``
+and ``make check-views``, as ``runs/signoff-store-merged.rst`` records.
 
 .. include:: pin_map.rst
 
@@ -34,12 +34,12 @@ sit close to that mean.
 ==============  ======  ==================  ================================
 clock           corner  mean arrival (ps)   port registers
 ==============  ======  ==================  ================================
-``core_clk``    SS      313.0               553, within 16.2 ps of the mean
-``core_clk``    TT      236.1               553, within 10.7 ps of the mean
-``core_clk``    FF      192.7               553, within 8.5 ps of the mean
-``apb_clk``     SS      77.9                83, within 0.6 ps of the mean
-``apb_clk``     TT      56.5                83, within 0.6 ps of the mean
-``apb_clk``     FF      44.4                83, within 0.8 ps of the mean
+``core_clk``    SS      302.6               553, within 29.6 ps of the mean
+``core_clk``    TT      229.7               553, within 23.1 ps of the mean
+``core_clk``    FF      188.5               553, within 19.0 ps of the mean
+``apb_clk``     SS      79.4                83, within 1.3 ps of the mean
+``apb_clk``     TT      59.6                83, within 1.3 ps of the mean
+``apb_clk``     FF      48.5                83, within 1.5 ps of the mean
 ==============  ======  ==================  ================================
 
 These are sign-off's figures (its clock check in the run above), on its own
@@ -136,27 +136,27 @@ arrival at the pin with the 5% derate that the top applies to the model's
 arcs. ``make check-views`` finds every port of these figures within 0.5 ps
 of the flat block on the unsafe side. Each output is driven by a buffer
 placed at its pin, so the model's load tables start near the outside load.
-The largest differences are +0.64 ps (the late clock to output of
-``apb_pready`` at SS, on the safe side) and -0.26 ps (the early clock to
-output of ``new_tready`` and ``cand_data[14]`` at SS). On the safe side, APB
-inputs ask up to 12.2 ps more setup in the model than in the flat block.
+The largest differences are +0.75 ps (the late clock to output of
+``apb_pslverr`` at SS, on the safe side) and -0.23 ps (the early clock to
+output of ``cmp_tready`` and ``cand_data[5]`` at SS). On the safe side, APB
+inputs ask up to 16.0 ps more setup in the model than in the flat block.
 
 =========  ======  ==========  =========  =====================  ======================
 ports      corner  setup (ps)  hold (ps)  clock to output, late  clock to output, early
 =========  ======  ==========  =========  =====================  ======================
-cmp_t*     SS      29.0        215.8      601.7                  489.4
-new_t*     SS      104.2       245.2      700.3                  599.2
-cand_*     SS      167.9       192.2      632.9                  415.3
-apb_p*     SS      540.1       -2.4       424.8                  210.1
-cmp_t*     FF      6.7         140.9      361.1                  283.5
-new_t*     FF      49.5        154.8      417.1                  347.5
-cand_*     FF      76.6        130.1      372.6                  246.7
-apb_p*     FF      281.8       6.4        228.2                  114.6
+cmp_t*     SS      52.7        187.5      583.2                  423.7
+new_t*     SS      72.0        242.5      733.7                  567.2
+cand_*     SS      145.3       193.3      657.0                  412.2
+apb_p*     SS      558.9       6.5        406.0                  210.8
+cmp_t*     FF      3.1         130.3      354.5                  251.5
+new_t*     FF      35.5        155.4      416.4                  334.9
+cand_*     FF      67.6        130.3      382.0                  244.1
+apb_p*     FF      282.2       12.7       221.9                  115.4
 =========  ======  ==========  =========  =====================  ======================
 
 With the budgets above and sign-off's extraction, the worst port slack in
-``func`` is +34.3 ps for setup at SS (``cmp_t*``) and +16.4 ps for hold at FF
-(``apb_p*``). The block keeps +11.3 ps of hold at FF inside it at sign-off,
+``func`` is +24.3 ps for setup at SS (``new_t*``) and +17.6 ps for hold at FF
+(``apb_p*``). The block keeps +12.4 ps of hold at FF inside it at sign-off,
 which covers the 6 ps that flat timing at the top has read worse than the
 block alone on this kit.
 
@@ -166,19 +166,19 @@ Power and IR drop
 =============================  ============================================
 figure                         value
 =============================  ============================================
-power on the workload, TT      136.1 mW (estimate)
-of which SRAM macros           81.9 mW (estimate)
-registers and combinational    27.2 mW and 15.2 mW
+power on the workload, TT      136.4 mW (estimate)
+of which SRAM macros           81.8 mW (estimate)
+registers and combinational    27.5 mW and 15.4 mW
 clock tree                     11.7 mW
 leakage                        1.9 mW
-static drop, VDD               2.60% (18.2 mV), at a hash macro (estimate)
-static drop, VSS               1.29% (9.0 mV), at a hash macro (estimate)
+static drop, VDD               1.12% (7.8 mV), at a hash macro (estimate)
+static drop, VSS               1.29% (9.1 mV), at a hash macro (estimate)
 =============================  ============================================
 
 The drop is measured with ideal supplies on the block's M9 straps. The
 specification allows 3% per rail in all, and drops of the levels add, so the
-top's grid, from its bumps to the block's straps, may drop at most 0.40% on
-VDD (about 3 mV) and 1.71% on VSS (about 12 mV) while this block draws the
+top's grid, from its bumps to the block's straps, may drop at most 1.88% on
+VDD (about 13 mV) and 1.71% on VSS (about 12 mV) while this block draws the
 workload's power.
 
 Estimates
@@ -227,14 +227,14 @@ must be given the same ``NUM_CORES``, or the layout is built again.
 The stand-alone SDCs source nothing. Their port budgets are plain numbers
 counted from the clock pins, for the clock arrival at that corner, because the
 tree's arrival differs by about 100 ps between SS and FF and no single number
-holds at both. Their header names the register and the arrivals used. Input
-budgets give the same slack as the mode's own constraints. Output budgets
-are up to 24.2 ps (SS) and 8.6 ps (FF) more pessimistic, since a number
-counted from the clock pin gets no credit for the clock path that the
-launching register shares with the reference register. The 24.2 ps, on the
-hold of ``cmp_tready``, is more than the 2% of the period that
-``make check-views`` allows on the safe side, so that check fails on this
-layout.
+holds at both. Their header names the register and the arrivals used. Under
+the mode's own constraints the timer credits each port path with the clock
+reconvergence pessimism of the tree that its register shares with the
+reference register, and a number counted from the clock pin shares no tree.
+Each port's budget therefore carries the credit of its worst path under the
+mode's own constraints: 0 to 19.5 ps at SS and 0 to 11.3 ps at FF on this
+layout, listed in the header by range. The worst path of every port then has
+the same slack under both files, which ``make check-views`` holds.
 
 Flow baseline
 -------------

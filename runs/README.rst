@@ -335,3 +335,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (router)
      - 172,506 final
      - route-corner-eco
+   * - ``make signoff`` with ``--record`` (clean checkout of f2f26d2, layout of f39b7c2 and 94a6026)
+     - sign-off, SIGNOFF OPEN (28 passed, faults 7 of 7 among them; goals open on the die area alone)
+     - +12.4 (SS)
+     - 0
+     - +12.4 (FF)
+     - not read
+     - 0 (routing and DRC pass)
+     - 172,506 (134,889 synthesized)
+     - signoff-store-merged

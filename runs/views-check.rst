@@ -71,7 +71,7 @@ period.
 Stand-alone SDC
 ---------------
 
-Each stand-alone SDC resolves the mode's budgets to plain numbers at the
+As first written, each stand-alone SDC resolved the mode's budgets to plain numbers at the
 clock arrival of the register that the budgets name, at its corner
 (``core_clk`` 234.3 and 273.5 ps early and late at SS, 143.0 and 165.5 ps at
 FF). Under them every input slack equals the mode's own, and the outputs
@@ -90,6 +90,38 @@ shares with the reference register (clock reconvergence pessimism removal,
 from the clock pin cannot carry that credit. One SDC for both corners was
 not possible, because the reference arrival moves by 108 ps (late) between SS
 and FF.
+
+Reconvergence credit in the stand-alone SDC
+-------------------------------------------
+
+On the source store's first layout (commit 89d667e) the views check failed
+with no fault planted: under the stand-alone SDC of ``func`` at SS the hold
+slack of ``cmp_tready`` read 24.24 ps below that of the mode's own
+constraints, beyond the 18.18 ps (2% of the period) that the check allows on
+the safe side. The timer's report of that path under the mode's own SDC shows
+why. Its launching register shares the tree with the reference register down
+to the fifth buffer level, and the timer credits 24.24 ps of clock
+reconvergence pessimism for it::
+
+   8.00  340.43   clock uncertainty
+ -24.24  316.19   clock reconvergence pessimism
+   0.00  316.19   output external delay
+
+A number at the clock pin shares no tree, so it cannot carry that credit, and
+the more of the tree a port's register shares with the reference register,
+the more pessimistic the stand-alone file is. Input ports get no credit under
+either file (their paths start at a port).
+
+Commit 75b8f39 gives each port's budget the credit of its worst path under
+the mode's own constraints, for setup and for hold: a ``-max`` budget is
+lowered by it and a ``-min`` budget raised by it. The worst path of every port
+then has the same slack under both files, and any other path of the port with
+more credit reads more pessimistic, never less. On the layout of commit
+d19f9e3 the check then read every port group within 0.00 ps of the mode's own
+constraints in both modes at SS and FF (``make views-sdc`` and ``make
+check-views`` on a copy of that build). The header of each stand-alone SDC
+gives the range of the credits; on the present layout they are 0 to 19.5 ps
+at SS and 0 to 11.3 ps at FF.
 
 Abstract
 --------

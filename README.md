@@ -10,7 +10,7 @@ L-shaped outline. Configuration and counters are on APB at 100 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed layout of commit 89d667e: a 418.8 x 279.2 um
+The picture is the routed layout built on commits f39b7c2 and 94a6026: a 418.8 x 279.2 um
 bounding box with the notch at the upper right, the even window banks in the
 left leg, the odd banks in the bottom band and the hash macros beside the
 notch, with the signal wires on M2 to M7 (power hidden).
@@ -18,33 +18,41 @@ notch, with the signal wires on M2 to M7 (power hidden).
 
 ## Status
 
-The RTL is frozen at commit 89d667e (see the specification, RTL freeze). The
-copy engine gained an intake queue of ten commands and a source store of ten
+The RTL is frozen at commit cb7df46 (see the specification, RTL freeze). The
+copy engine has an intake queue of ten commands and a source store of ten
 8-byte entries, which port 0 fills with the source bytes of short matches
 during long ones, so the bank 0 group streams of design review R4-5 and R4-6
-now decode at 16.27 and 16.09 bytes a cycle and the lowest decode figure held
-to 16 is 16.07. A unit testbench written for the store's review found that the
+decode at 16.27 and 16.09 bytes a cycle and the lowest decode figure held to
+16 is 16.07. A unit testbench written for the store's review found that the
 read-ahead could take a row a 256 KB lap ahead of the output as written
-(SS-18). The read-ahead now waits while a command ahead of its candidate has
-4,096 bytes or more left. Synthesis keeps a 5% derate on register paths,
-without which the store's netlist placed 276 ps short on a parser path
-([runs/synthesis-derate.rst](runs/synthesis-derate.rst)), and the outline was
-sized again for the larger netlist, to 418.8 x 279.2 um.
+(SS-18), and the read-ahead now waits while a command ahead of its candidate
+has 4,096 bytes or more left. Each port reads its store entry as an AND-OR
+over the ten entries (SS-19), because the indexed read gave x past the tenth
+entry and the equivalence check of the placed netlist then gave no answer
+([runs/equivalence-store-read.rst](runs/equivalence-store-read.rst)); it now
+passes in `make ci` in about a minute. Synthesis keeps a 5% derate on
+register paths ([runs/synthesis-derate.rst](runs/synthesis-derate.rst)), and
+the outline is 418.8 x 279.2 um.
 
-`make signoff NUM_CORES=14 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on commit
-d19f9e3 (the RTL, constraints and flow of 89d667e) gave SIGNOFF FAIL with 27
-checks passed, so nothing is signed off. Goals stay open on the die area
-alone, because the decode goal now passes at 16.07, and the faults check
-failed: the project's own views check fails on this layout with no fault
-planted (below), so the planted fault of that check cannot be judged. Every
-other check passed, among them setup and hold at every corner (+6.3 ps setup
-at SS and +11.3 ps hold at FF in `func`), the timing audit (clocks,
-constraints, exceptions), the bench, coverage, mutants, gate-level
-simulation, equivalence of the final netlist with the synthesized one and
-with the RTL, LVS, DRC, routing, the transition limit, power and IR drop. The
-run renewed `runs/signoff.csv`. The own checks that followed passed but for
-the views check: the RC check, the final floorplan and scan targets, the scan
-shift of the routed netlist, the four-state reset check and the drift table.
+Three flow changes came with this layout. The power grid's M7 pairs take
+their offset from the hash macros' edge, so that a VDD and a VSS strap cross
+them, which took the static drop on VDD from 2.60% to 1.12%
+([runs/ir-hash-strap.rst](runs/ir-hash-strap.rst)). The ECO on the routed
+database repeats its timing round while setup or hold is missed
+([runs/route-corner-eco.rst](runs/route-corner-eco.rst)). The stand-alone
+SDCs of the hand-off views give each port's budget the clock reconvergence
+credit of its worst path, so that they time the ports as the mode's own
+constraints do ([runs/views-check.rst](runs/views-check.rst)).
+
+`make signoff NUM_CORES=14 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on a clean
+checkout of commit f2f26d2 beside the locked limits (the RTL, constraints and
+flow of the layout above) gave SIGNOFF OPEN with 28 checks passed, faults (7 of 7) among them. Only
+the goals are open, on the die area alone, which `signoff/pending` lists
+([runs/signoff-store-merged.rst](runs/signoff-store-merged.rst)).
+Nothing is signed off. The own checks that followed all passed: the RC check
+(median +0.62% net capacitance and +0.01% path delay), the final floorplan
+and scan targets (54.0% over the L), the scan shift of the routed netlist,
+the four-state reset check, the views check and the drift table.
 
 Release 1.0, the layout of commit 5ec71bf released from commit bc86974, is
 superseded. Besides its lower decode figure (14.01 bytes a cycle on the
@@ -53,6 +61,7 @@ testbench, run on its RTL with the `lapped` stream, gives wrong output bytes
 once a command is queued more than about 128 KB ahead of the output (a first
 match of 131 KB or more, followed by short-offset commands that reuse its
 source rows). Its records stay in [runs/release-1.0.rst](runs/release-1.0.rst).
+No release has been made of the present design.
 
 The parser takes one full input beat a cycle on literal-heavy and stored
 streams, and the copy engine shares row pairs, keeps a ring of eight rows,
@@ -63,39 +72,33 @@ table fitted to sign-off's extraction (`flow/rc_table.tcl`), repairs each
 stage with setup margins derived from per-endpoint drift, clocks each SRAM
 by arrival, takes half the global-route capacity just below the notch's inner
 corner, and ends with an ECO on the routed database that moves output buffers
-to their pins and repairs transition
-([runs/route-corner-eco.rst](runs/route-corner-eco.rst)).
+to their pins and repairs transition and timing.
 
 Unless a figure names another run, it comes from the layout that `make final
-NUM_CORES=14` built on commit 89d667e and from `make signoff NUM_CORES=14
-SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on commit d19f9e3 (the same RTL,
-constraints and flow), recorded in
-[runs/signoff-source-store.rst](runs/signoff-source-store.rst).
+NUM_CORES=14` built (floorplan to route on commit f39b7c2, the ECO and final
+stage on commit 94a6026) and from the sign-off run above.
 
 Open, with figures in `signoff/pending`:
 
 - The die area is 116,929 um2 against the locked 97,691 um2, the first
   freeze's outline. The requirements ask for 52% utilization at RTL freeze,
-  and each reopening of the RTL placed above that on the outline before it.
+  and each reopening of the RTL placed above that on the outline before it
+  (52.3% on this one after placement).
 
 Also open, outside the pending list:
 
-- The hand-off views check fails on one port. Under the stand-alone SDC of
-  `func` at SS, the hold slack of `cmp_tready` reads 24.24 ps below that of
-  the mode's own constraints, on the safe side but beyond the 18.18 ps (2% of
-  the period) that the check allows. The stand-alone budgets count from the
-  clock pin at one reference register's arrival, and the register that drives
-  `cmp_tready` shares less of the clock tree with that register than on the
-  earlier layout (12.5 ps there). The Liberty models pass (+0.64 ps on the
-  safe side, -0.26 ps on the other). The sign-off's faults check fails with
-  it; `signoff/pending` lists that item now.
-- The static drop on VDD rose to 2.60% at a hash macro, against 1.33% on
-  release 1.0's layout, within the 3% limit. The cause is not examined.
 - Three mutants survive (below).
 - SS-13's second part (moved-source compares that hold buffer entries A never
-  uses) is not settled, no (8, 4) group stream of SS-15 and no occupancy
-  coverage of SS-16 were run, and no stream reached the case of R4-1's second
-  clear (a high pair read after the write of row *t* + 2,048).
+  uses) is not settled, no occupancy coverage of SS-16 was run, and no stream
+  reached the case of R4-1's second clear (a high pair read after the write
+  of row *t* + 2,048).
+- The VSS drop at the hash macros (1.29%) did not move with the M7 change,
+  and its cause was not examined.
+- The drift table of this layout derives setup margins of 8 ps at placement
+  and global route, above the committed 6 and 4 ps (below).
+- The (8, 4) bank 0 group section of `test=offsets` (SS-15, 16.20 bytes a
+  cycle) and `make unit` in `make ci` came after the sign-off run's commit:
+  `make bench` and `make ci` ran on them, the sign-off run did not.
 
 ## Targets and results
 
@@ -110,39 +113,40 @@ typical-only views with a 10% derate.
 | decode throughput, workload (`bench_decode_bytes_per_cycle`) | at least 16 bytes a cycle | 22.57 (bench `test=workload`) | met |
 | full rehash, random 64 KB (`bench_rehash_cycles`) | at most 18,000 cycles | 14,979 with 4 lanes | met |
 | lookup latency (`bench_lookup_latency_cycles`) | at most 12 cycles | 11 | met |
-| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +6.3 ps at SS, +138.6 ps at TT, +190.7 ps at FF | met |
-| hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +25.3 ps at SS, +17.1 ps at TT, +11.3 ps at FF | met |
-| `shift` mode | both clocks at 10 ns | setup +4.888 ns at SS, hold +11.3 ps at FF | met |
+| setup, `func` | 0.909 ns, 5% OCV, 27 ps uncertainty | +12.4 ps at SS, +142.2 ps at TT, +202.1 ps at FF | met |
+| hold, `func` | 8 ps uncertainty, and 6 ps kept for flat timing at the top | +23.5 ps at SS, +15.6 ps at TT, +12.4 ps at FF | met |
+| `shift` mode | both clocks at 10 ns | setup +4.869 ns at SS, hold +12.4 ps at FF | met |
 | transition | at most 0.32 ns | electrical passes (13 of 13 items) after the transition ECO | met |
 | clocks, constraints, exceptions | built tree, clock slew at most 60 ps at TT, port registers near their mean arrival; nothing unconstrained; every exception with a reason | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 items pass | met |
-| SRAM clocks | at or up to about 30 ps before the mean of their input registers | 3.7 to 30.2 ps before (flow's final report) | met |
-| static IR drop | at most 3% per rail | ir passes (2 of 2 items), 2.60% on VDD (18.2 mV) and 1.29% on VSS (9.0 mV), at a hash macro (estimates) | met |
-| power | reported on the workload | 136.1 mW on the workload at TT (macros 81.9 mW, registers 27.2 mW, combinational 15.2 mW, clock 11.7 mW, leakage 1.9 mW; an estimate) | reported |
+| SRAM clocks | at or up to about 30 ps before the mean of their input registers | 8.1 to 30.7 ps before (flow's final report) | met |
+| static IR drop | at most 3% per rail | ir passes (2 of 2 items), 1.12% on VDD (7.8 mV) and 1.29% on VSS (9.1 mV), at the hash macros (estimates) | met |
+| power | reported on the workload | 136.4 mW on the workload at TT (macros 81.8 mW, registers 27.5 mW, combinational 15.4 mW, clock 11.7 mW, leakage 1.9 mW; an estimate) | reported |
 | routing and DRC | no router or deck violation, signals on M1 to M7 | 0 router violations; routing 6 of 6 and DRC 3 of 3 items pass | met |
 | LVS | every pin on its net | lvs 7 of 7 items: ASAP7 has no LVS deck, so sign-off traces metal and vias to the cells' pins (the SRAMs are black boxes) | met as far as checked |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6 items, functional mode (scan held off); rtl 7 of 7 items | met |
 | gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 runs pass | met |
 | coverage | 90% of lines and branches | 97.69% of lines, 97.71% of branches | met |
 | mutants | 26 of 30 drawn, 14 of 20 in control | 28 of 30 and 19 of 20 caught | met, 3 survivors (below) |
-| size (locked) | at most 1.5 times the planned 100,000 cells, synthesized | 134,371 (23,205 registers) | met |
-| placed cells | about 100,000 placed and 90,000 synthesized (the corrected plan, see the specification, Budgets) | 157,763 after placement, 172,823 in the final layout | over the plan, by the decode changes |
+| size (locked) | at most 1.5 times the planned 100,000 cells, synthesized | 134,889 (23,205 registers) | met |
+| placed cells | about 100,000 placed and 90,000 synthesized (the corrected plan, see the specification, Budgets) | 157,324 after placement, 172,506 in the final layout | over the plan, by the decode changes |
 | die area (locked goal) | at most 97,691 um2 | 116,929 um2 | missed (pending) |
-| utilization over the L | 52% at RTL freeze | 52.4% after placement, 53.9% in the final layout (`scripts/check_floorplan.py`) | met |
-| SLVT share | at most 25% of cells | 21.7% in the final layout | met |
+| utilization over the L | 52% at RTL freeze | 52.3% after placement, 54.0% in the final layout (`scripts/check_floorplan.py`) | met |
+| SLVT share | at most 25% of cells | 20.8% in the final layout | met |
 | floorplan and scan targets | L outline, notch free, pins by edge, macro orientation, 8 chains | all pass on the final DEF | met |
 | scan shift | a pattern through every chain of the routed netlist | 8 chains of up to 3,303 flip-flops, pass (`make scan-shift-final`) | met |
 | four-state reset | no unknown at the outputs after reset | pass | met |
-| RC table | estimate within 5% (capacitance) and 3% (path delay) of extraction | median +0.88% net capacitance, +0.34% path delay over the 1,000 worst setup paths (global route, `make rc-check`) | met |
-| hand-off views | LEF as an L, Liberty within 0.5 ps on the unsafe side | LEF abstract passes, Liberty within +0.64 ps on the safe side and -0.26 ps on the unsafe side; the stand-alone SDC of `func` at SS reads the hold of `cmp_tready` 24.24 ps more pessimistic than the mode's own constraints, beyond the 18.18 ps that the check allows (`make check-views`) | missed (open) |
+| RC table | estimate within 5% (capacitance) and 3% (path delay) of extraction | median +0.62% net capacitance, +0.01% path delay over the 1,000 worst setup paths (global route, `make rc-check`) | met |
+| hand-off views | LEF as an L, Liberty within 0.5 ps on the unsafe side, stand-alone SDCs within 2% of the period on the safe side | LEF abstract passes, Liberty within +0.75 ps on the safe side and -0.23 ps on the unsafe side, the stand-alone SDCs equal to each mode's own constraints at every port group (`make check-views`) | met |
 
 Decode by bench section (bytes a cycle, `make bench` on commit 89d667e, all
-twelve runs in 25.0 s): (33, 8) 17.72, (200, 5) 16.07, (200, 4) 16.01 at the
+twelve runs in 25.0 s; the same figures on commit cb7df46): (33, 8) 17.72, (200, 5) 16.07, (200, 4) 16.01 at the
 input rate with no bubble, stored blocks of 1,000 to 8,000 bytes 15.98, a 64K
 literal-only block 16.00, literal runs 16 to 255 with 4-byte matches 15.99 at
 the input rate, constant offsets at every bank distance and at 100, 296 and
 1,000 between 19.6 and 19.7, offsets 256k + 32 to 64 at 19.24, overlapped
 offsets 1 to 31 at 31.8 or more, the workload 22.58, the bank 0 groups of
-R4-5 and R4-6 at 16.27 and 16.09 (bank bounds 19.4 and 21.9), and the
+R4-5 and R4-6 at 16.27 and 16.09 (bank bounds 19.4 and 21.9), the (8, 4)
+group of SS-15 at 16.20 (commit 034925b, bank bound 21.9), and the
 bank-defeat stream 15.72 against its bound of 15.91 (floor 11.6).
 
 Closure measurements of the final layout (`make drift` against sign-off's
@@ -150,17 +154,20 @@ extraction, and the flow's reports):
 
 | stage | flow's worst setup (ps) | drift P10 (ps) | margin | flow's worst hold (ps) | drift P10 (ps) |
 |---|---|---|---|---|---|
-| placement (with the tree's final arrivals) | -12.2 | -2.7 | 3 | | |
-| clock tree | -3.3 | -3.4 | 4 | +14.0 | -1.4 |
-| global route | -2.0 | -2.2 | 3 | +13.5 | -1.4 |
-| final (flow's extraction, after the ECO) | -0.3 | | | +10.3 | |
+| placement (with the tree's final arrivals) | -2.0 | -7.4 | 8 | | |
+| clock tree | +7.3 | -8.1 | 9 | +14.0 | -1.1 |
+| global route | +1.0 | -7.5 | 8 | +14.0 | -1.4 |
+| final (flow's extraction, after the ECO) | +3.8 | | | +12.0 | |
 
-Sign-off's extraction reads the final layout at +6.3 ps setup (SS) and
-+11.3 ps hold (FF). The committed stage margins (6, 21 and 4 ps) stay above
-what this table derives (3, 4 and 3 ps, hold 2 ps), and the flow's repairs
-insert 13,764 hold buffers (17,134 delay cells in the final netlist).
+Sign-off's extraction reads the final layout at +12.4 ps setup (SS) and
++12.4 ps hold (FF). `make drift` in the sign-off run wrote this table. It derives setup margins of 8, 9 and
+8 ps and a hold margin of 2 ps, so the committed margins (6, 21 and 4 ps)
+lie below what it derives at placement and at global route. They were not
+changed: the margins would move on the next run, and the sign-off slack here
+is positive. The flow's repairs insert 14,547 hold buffers (17,065 delay
+cells in the final netlist).
 
-The three survivors of the mutation run (the `--record` run on d19f9e3) are
+The three survivors of the mutation run (the `--record` run on f2f26d2, and the same three in `make function` on a9a9dca) are
 the stop of the lookup latency count at 31 in the match finder (two draws)
 and bit 2 of the parser's free literal count.
 
