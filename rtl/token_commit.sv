@@ -48,7 +48,7 @@ module token_commit (
   logic        second_counts;
 
   assign first_counts  = (in_commands != 2'd0) & ~in_check[0];
-  assign second_counts = in_commands == 2'd2;
+  assign second_counts = (in_commands == 2'd2) & ~in_check[1];
 
   assign before_first  = {1'b0, decoded} + {11'd0, in_literals[0]};
   assign after_first   = before_first + {2'd0, in_match[0]};
@@ -131,7 +131,7 @@ module token_commit (
     if ((kept != 2'd0) & ~in_check[0]) begin
       pushed = 2'd1;
     end
-    if (kept == 2'd2) begin
+    if ((kept == 2'd2) & ~in_check[1]) begin
       pushed = 2'd2;
     end
   end

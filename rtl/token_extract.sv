@@ -96,7 +96,9 @@ module token_extract (
 
   // A second match extension byte of 255 means the match goes on. Its command
   // is held back and the scan, which already stands at the next byte, is sent
-  // to the general path (redirect). The scan checks the first unit.
+  // to the general path (redirect). The held sequence still goes to the commit
+  // stage as a check-only entry, so that its offset is checked before any
+  // error in the extension bytes that follow.
   logic second_continues;
 
   assign second_continues = second_extended & (second_end_bytes[2] == 8'hFF);
@@ -151,7 +153,8 @@ module token_extract (
 
     if (fast_count != 2'd0) begin
       if ((fast_count == 2'd2) & second_continues) begin
-        commands_next  = 2'd1;
+        commands_next  = 2'd2;
+        check_next     = 2'b10;
         sequences_next = 2'd1;
         redirect       = 1'b1;
       end else begin

@@ -520,12 +520,20 @@ module token_scan (
     end
   end
 
-  // literal_left plus 255 times the counted 255s and the last byte
+  // literal_left plus 255 times the counted 255s and the last byte. The adding
+  // step also takes the run's first chunk, which cannot end the run, since a
+  // step that takes nothing here would cost an input bubble in every such
+  // sequence. The chunk is taken off before the add, to keep it off the sum.
   logic [31:0] length_added;
   logic [32:0] left_after_length;
+  logic [32:0] left_after_sum;
+  logic        sum_over;
 
   assign length_added      = ({8'd0, length_total} << 8) - {8'd0, length_total} + {24'd0, length_final};
   assign left_after_length = {1'b0, literal_left} + {1'b0, length_added};
+  assign left_after_sum    = {1'b0, left_after_chunk} + {1'b0, length_added};
+  assign sum_over          = left_after_length[32] | left_after_length[31] | literal_left[31] | length_total[23]
+                           | (left_after_length[31:0] > block_left);
 
   always_comb begin
     mode_next         = mode;
@@ -726,11 +734,24 @@ module token_scan (
           end
         end
 
-        // the counted extension bytes join the literal count; saturate far above any block size
+        // the counted extension bytes join the literal count, with the run's first chunk
         MODE_SUM: begin
-          literal_left_next = (left_after_length[32] | left_after_length[31] | literal_left[31] | length_total[23])
-                            ? 32'h8000_0000 : left_after_length[31:0];
-          mode_next         = MODE_LITERALS;
+          consume_chunk = 1'b1;
+          if (sum_over) begin
+            item_valid = 1'b1;
+            item_error = ERROR_OVERRUN;
+            mode_next  = MODE_STOP;
+          end else begin
+            literal_left_next = left_after_sum[31:0];
+            mode_next         = MODE_LITERALS;
+            if (chunk != 6'd0) begin
+              item_valid        = 1'b1;
+              item_take         = chunk;
+              item_command      = 1'b1;
+              item_literals     = held_total;
+              literal_held_next = 7'd0;
+            end
+          end
         end
 
         // literal run: chunks that do not end it are pushed at once
