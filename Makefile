@@ -240,13 +240,13 @@ drift: $(FINAL_DEF)
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --stage placed --def $(PLACED_DEF) --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)
 
 # The checks of the final layout read what is built and rebuild nothing, so that each can run
 # on a copy of the build.
 check-floorplan-final:
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --stage final --def $(FINAL_DEF) --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(TECH_ADDITIONAL_LEFS)
 
 # testbench and the four-state reset check

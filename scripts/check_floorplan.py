@@ -9,6 +9,8 @@ from collections import defaultdict
 PLANNED_CELLS = 100000
 SLVT_LIMIT = 0.25
 UTILIZATION_TARGET = 0.52
+# the outline is kept while the placed utilization over the L lies in this band
+UTILIZATION_BAND = (0.515, 0.525)
 CHANNEL_UM = 40.0
 TOP_SIGNAL_LAYER = "M7"
 CHAINS = 8
@@ -152,6 +154,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--stage", choices=("placed", "final"), required=True)
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -199,10 +202,18 @@ def main():
     def area(names):
         return sum(lef[components[name]["master"]]["width"] * lef[components[name]["master"]]["height"] for name in names)
 
+    # Utilization is measured after the placement repair, so the final layout's tree and hold
+    # buffers are only reported.
     used = area(logic) + area(taps) + area(macros)
-    checks.report("utilization", f"{100 * used / core_area:.1f}% over the L core of {core_area:.0f} um2 "
-                  f"(cells {area(logic):.0f}, taps {area(taps):.0f}, macros {area(macros):.0f} um2; "
-                  f"{100 * UTILIZATION_TARGET:.0f}% planned at RTL freeze)")
+    utilization = used / core_area
+    low, high = UTILIZATION_BAND
+    detail = (f"{100 * utilization:.2f}% over the L core of {core_area:.0f} um2 "
+              f"(cells {area(logic):.0f}, taps {area(taps):.0f}, macros {area(macros):.0f} um2; "
+              f"{100 * UTILIZATION_TARGET:.0f}% planned at RTL freeze, {100 * low:.1f}% to {100 * high:.1f}% after placement)")
+    if args.stage == "placed":
+        checks.result("utilization", low <= utilization <= high, detail)
+    else:
+        checks.report("utilization", detail)
 
     # notch
     in_notch = [plain(name) for name in components if components[name]["x"] is not None and overlaps(box_of(name), notch)]

@@ -136,6 +136,14 @@ command = "make check-floorplan-final"
 says = "failed: routing layers"
 needs = ["build/flow/lz4_append_engine_final.def"]
 
+# The placed layout's utilization check, on a core larger than the one it was placed in.
+[[fault]]
+name = "core_into_notch"
+patch = "tests/faults/core_into_notch.patch"
+command = "make check-floorplan -o build/flow/lz4_append_engine_placed.def"
+says = "failed: utilization"
+needs = ["build/flow/lz4_append_engine_placed.def"]
+
 [[fault]]
 name = "swapped_scan_inputs"
 build = "python3 tests/faults/swap_scan_inputs.py build/flow/lz4_append_engine_final.v"
