@@ -438,11 +438,12 @@ module token_scan (
   assign size_taken      = (size_completes & (size_room == size_chunk) & ~ended) ? 6'd0 : size_chunk;
 
   // Literal extension bytes at the head: every byte up to and including the
-  // first one below 255. A declined long token takes its own and up to four,
-  // whose sum (255 times the run plus the last byte) is added at once; the
-  // length mode takes up to 16 a step and only counts the 255s, and a further
-  // step adds 255 times the count and the last byte from registers, which
-  // keeps the multiply off the step loop.
+  // first one below 255. A declined long token takes its own and up to 15.
+  // Where the run ends within four bytes its sum (255 times the run plus the
+  // last byte) is added at once; else the 255s past the fourth are counted, as
+  // the length mode counts them 16 a step, and the adding step adds 255 times
+  // the count and the last byte from registers, which keeps the multiply off
+  // the step loop.
   logic [15:0][7:0] length_bytes;
   logic [4:0]       length_reach;
   logic [6:0]       length_block;
@@ -458,9 +459,9 @@ module token_scan (
   always_comb begin
     if (mode == MODE_TOKEN) begin
       for (int i = 0; i < 16; i++) begin
-        length_bytes[i] = (i < 4) ? ring_at_head[i + 1] : 8'h00;
+        length_bytes[i] = (i < 15) ? ring_at_head[i + 1] : 8'h00;
       end
-      length_reach = (fill > 6'd4) ? 5'd4 : 5'(fill - 6'd1);
+      length_reach = (fill > 6'd15) ? 5'd15 : 5'(fill - 6'd1);
       length_block = block_small - 7'd1;
     end else begin
       for (int i = 0; i < 16; i++) begin
@@ -484,11 +485,11 @@ module token_scan (
     length_ends  = (length_run != 5'd16) & length_more[length_run[3:0]];
     length_last  = length_ends ? length_bytes[length_run[3:0]] : 8'd0;
     length_count = {1'b0, length_run} + {5'd0, length_ends};
-    case (length_run[2:0])
-      3'd0:    header_sum = 11'd15 + {3'd0, length_last};
-      3'd1:    header_sum = 11'd270 + {3'd0, length_last};
-      3'd2:    header_sum = 11'd525 + {3'd0, length_last};
-      3'd3:    header_sum = 11'd780 + {3'd0, length_last};
+    case (length_run)
+      5'd0:    header_sum = 11'd15 + {3'd0, length_last};
+      5'd1:    header_sum = 11'd270 + {3'd0, length_last};
+      5'd2:    header_sum = 11'd525 + {3'd0, length_last};
+      5'd3:    header_sum = 11'd780 + {3'd0, length_last};
       default: header_sum = 11'd1035;
     endcase
   end
@@ -594,7 +595,13 @@ module token_scan (
             consume           = 6'd1 + length_count;
             length_step       = 1'b1;
             literal_left_next = {21'd0, header_sum};
-            mode_next         = length_ends ? MODE_LITERALS : MODE_LENGTH;
+            if (!length_ends) begin
+              mode_next = MODE_LENGTH;
+            end else if (length_run < 5'd4) begin
+              mode_next = MODE_LITERALS;
+            end else begin
+              mode_next = MODE_SUM;
+            end
           end
         end else begin
           mode_next = MODE_HEADER;
@@ -977,13 +984,26 @@ module token_scan (
     end
   end
 
+  // counted 255s past the first four and the last byte, held through the adding step
+  logic length_open;
+
+  assign length_open = to_general & header_direct & head_long;
+
   always_ff @(posedge clk) begin
-    if (rst | dec_start | (mode != MODE_LENGTH)) begin
+    if (rst | dec_start) begin
       length_total <= 24'd0;
       length_final <= 8'd0;
-    end else if (~halted & ~redirect & go & (length_count != 6'd0)) begin
-      length_total <= length_total + {19'd0, length_run};
+    end else if (length_open) begin
+      length_total <= (length_run < 5'd4) ? 24'd0 : {19'd0, length_run - 5'd4};
       length_final <= length_last;
+    end else if (mode == MODE_LENGTH) begin
+      if (~halted & ~redirect & go & (length_count != 6'd0)) begin
+        length_total <= length_total + {19'd0, length_run};
+        length_final <= length_last;
+      end
+    end else if (mode != MODE_SUM) begin
+      length_total <= 24'd0;
+      length_final <= 8'd0;
     end
   end
 
