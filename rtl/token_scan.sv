@@ -524,15 +524,18 @@ module token_scan (
   // literal_left plus 255 times the counted 255s and the last byte. The adding
   // step also takes the run's first chunk, which cannot end the run, since a
   // step that takes nothing here would cost an input bubble in every such
-  // sequence. The chunk is taken off before the add, to keep it off the sum.
+  // sequence. The chunk, which comes late from the head, is taken off the low
+  // six bits of the sum, and its borrow picks the upper bits.
   logic [31:0] length_added;
   logic [32:0] left_after_length;
-  logic [32:0] left_after_sum;
+  logic [6:0]  sum_low;
+  logic [31:0] left_after_sum;
   logic        sum_over;
 
   assign length_added      = ({8'd0, length_total} << 8) - {8'd0, length_total} + {24'd0, length_final};
   assign left_after_length = {1'b0, literal_left} + {1'b0, length_added};
-  assign left_after_sum    = {1'b0, left_after_chunk} + {1'b0, length_added};
+  assign sum_low           = {1'b0, left_after_length[5:0]} - {1'b0, chunk};
+  assign left_after_sum    = {sum_low[6] ? left_after_length[31:6] - 26'd1 : left_after_length[31:6], sum_low[5:0]};
   assign sum_over          = left_after_length[32] | left_after_length[31] | literal_left[31] | length_total[23]
                            | (left_after_length[31:0] > block_left);
 
@@ -749,7 +752,7 @@ module token_scan (
             item_error = ERROR_OVERRUN;
             mode_next  = MODE_STOP;
           end else begin
-            literal_left_next = left_after_sum[31:0];
+            literal_left_next = left_after_sum;
             mode_next         = MODE_LITERALS;
             if (chunk != 6'd0) begin
               item_valid        = 1'b1;
