@@ -7,6 +7,7 @@ import random
 import re
 import struct
 import sys
+from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -109,8 +110,8 @@ RESET_BOTH = 3
 FIGURE_REHASH = 1
 FIGURE_LATENCY = 2
 
-# Decode sections. A run whose decoded bytes are at least its compressed bytes
-# (r >= 1) is held to 16 bytes a cycle, any other to its input rate.
+# Decode sections. A run whose decoded bytes exceed its compressed bytes
+# (r > 1) is held to 16 bytes a cycle, any other to its input rate.
 SECTION_HELD = 0
 SECTION_INPUT = 1
 SECTION_BANKS = 2
@@ -283,7 +284,7 @@ class Case:
             bound = math.ceil(bank_bound * 1000)
             self.op(OP_SECTION, compressed, bound, BANK_FLOOR_MILLI, SECTION_BANKS)
             check = "bank bound %.3f, floor %.3f" % (bound / 1000, BANK_FLOOR_MILLI / 1000)
-        elif decoded >= compressed and bank_accesses is not None:
+        elif decoded > compressed and bank_accesses is not None:
             assert 16 * bank_accesses <= decoded, (name, bank_accesses, decoded)
             self.op(OP_SECTION, compressed, HELD_MILLI, bank_accesses,
                     SECTION_HELD if listed_miss is None else SECTION_LISTED)
@@ -291,7 +292,7 @@ class Case:
                 bank_accesses, decoded / bank_accesses)
             if listed_miss is not None:
                 check += ", listed miss %s" % listed_miss
-        elif decoded >= compressed:
+        elif decoded > compressed:
             self.op(OP_SECTION, compressed, HELD_MILLI, 0, SECTION_HELD)
             check = "held to 16"
         else:
@@ -776,24 +777,25 @@ def bank_defeat_packet(rng, groups, lead=61440, pool=8):
     return builder, bound, (distance, reuse, early)
 
 
-def bank_accesses(decoded, spans):
+def bank_accesses(decoded, matches):
     """Accesses of each window bank by the rule of the specification (Copy
-    engine, Streams bound by one bank): every row written once, and in each
-    span each distinct line that holds a match source byte 512 or more bytes
-    behind the byte it produces. A span is a list of (position, offset,
-    length) matches of at most 512 output bytes. Lines are counted distinct
-    within a span and added over the spans, as the specification counts its
-    bank-bound groups."""
+    engine, Streams bound by one bank): every row in which the run writes a
+    byte, once, and in each span of 512 output bytes from the run's first
+    (the last one shorter) each distinct line that holds a match source byte
+    512 or more bytes behind a byte that the span produces. A match is
+    (position, offset, length), its position counted from the run's first
+    output byte."""
     accesses = [0] * 8
     for row in range((decoded + 31) // 32):
         accesses[row % 8] += 1
-    for span in spans:
-        lines = set()
-        for position, offset, length in span:
-            if offset < 512:
-                continue
-            for source in range(position - offset, position - offset + length):
-                lines.add(((source >> 5) & 7, source >> 8))
+    spans = defaultdict(set)
+    for position, offset, length in matches:
+        if offset < 512:
+            continue
+        for produced in range(position, position + length):
+            source = produced - offset
+            spans[produced // 512].add(((source >> 5) & 7, source >> 8))
+    for lines in spans.values():
         for bank, _ in lines:
             accesses[bank] += 1
     return accesses
@@ -836,7 +838,7 @@ def bank_spread_packet(rng, groups, lead=8192, block_groups=40, shorts=23, long_
         if group % block_groups == block_groups - 1:
             builder.close_block()
     builder.close_block()
-    return builder, sequences, bank_accesses(builder.decoded(), spans)
+    return builder, sequences, bank_accesses(builder.decoded(), [match for span in spans for match in span])
 
 
 def case_alternating():
