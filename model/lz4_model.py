@@ -472,6 +472,13 @@ def _check_errors():
     # a block that ends after a match has no room for the next token
     body = encode_sequence(Sequence(b"abcd", 4, 4))
     assert decode_packet(block(body)).error == ERROR_BLOCK_OVERRUN
+    # an offset is checked before the extension bytes of its match length
+    lead = stored_block(bytes(64))
+    zero = bytes.fromhex("11410500" "2f26f8" "0000" "ff")
+    beyond = bytes.fromhex("11410500" "2f26f8" "ffff" "ff")
+    assert decode_packet(lead + block(zero) + stored_block(bytes(20))).error == ERROR_ZERO_OFFSET
+    assert decode_packet(lead + block(beyond) + stored_block(bytes(20))).error == ERROR_BEYOND_HISTORY
+    assert decode_packet(lead + block(zero, size=16)).error == ERROR_ZERO_OFFSET
     # a literal run past the block, with another block behind it
     body = encode_sequence(Sequence(b"abcdef"))
     packet = block(body[:-2]) + block(b"\x10z")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the top-level testbench's vectors into tests/cases/."""
 
+import itertools
 import math
 import os
 import random
@@ -1112,6 +1113,111 @@ def clean_small(rng, decoded=48, new_length=14):
     return packet, repeating_new_data(rng, history, new_length, repeat=0.8)
 
 
+def offset_before_extension_packets(rng):
+    """Bad offsets in a sequence that follows a whole sequence or the close of
+    a long literal run, with a match length whose extension bytes of 255 run
+    to the block's end, to the packet's end, or on inside the block. The
+    offset is checked before the extension bytes, so its code is due in every
+    one. Returns (code, packet, shape, note) for each."""
+    packets = []
+
+    # (1,5) at offset 5, then two literals and offset 0 or 65,535 with one
+    # extension byte of 255, at the end of the block or of the packet
+    lead = lz4.stored_block(random_bytes(rng, 64))
+    tail = lz4.stored_block(random_bytes(rng, 20))
+    for offset, size, after, code in ((0, 10, tail, 1), (65535, 10, tail, 2), (0, 16, b"", 1)):
+        body = bytes.fromhex("11410500" "2f26f8") + struct.pack("<H", offset) + b"\xff"
+        note = "offset %d before a 255 at the end of a %d-byte block" % (offset, size)
+        packets.append((code, lead + lz4.block(body, size=size) + after, "full", note))
+
+    befores = (("one sequence", 1, 0, 7), ("two sequences", 2, 0, 7), ("three sequences", 3, 0, 7),
+               ("a long literal run", 1, 16, 600))
+    for before, count, shortest, longest in befores:
+        for bad in ("zero", "beyond"):
+            for end in ("block", "packet", "inside"):
+                for shape in ("full", "random"):
+                    decoded = rng.randrange(16, 97)
+                    lead = lz4.stored_block(random_bytes(rng, decoded))
+                    sequences = [lz4.Sequence(random_bytes(rng, rng.randrange(shortest, longest)))
+                                 for _ in range(count)]
+                    for sequence in sequences:
+                        decoded += len(sequence.literals)
+                        sequence.match_length = rng.randrange(4, 19)
+                        sequence.offset = rng.randrange(1, decoded + 1)
+                        decoded += sequence.match_length
+                    body = bytearray(lz4.encode_block_body(sequences))
+
+                    literals = random_bytes(rng, rng.randrange(0, 9))
+                    decoded += len(literals)
+                    if bad == "zero":
+                        offset, code = 0, lz4.ERROR_ZERO_OFFSET
+                    else:
+                        offset = rng.choice([decoded + 1, rng.randrange(decoded + 1, 65536), 65535])
+                        code = lz4.ERROR_BEYOND_HISTORY
+                    extension = b"\xff" * rng.randrange(1, 5)
+                    body += bytes([len(literals) << 4 | 15]) + literals + struct.pack("<H", offset) + extension
+
+                    following = rng.choice([lz4.stored_block(random_bytes(rng, rng.randrange(1, 40))),
+                                            lz4.compressed_block([lz4.Sequence(random_bytes(rng, 12), 6, 3),
+                                                                  lz4.Sequence(random_bytes(rng, 5))])])
+                    if end == "block":
+                        packet = lead + lz4.block(body) + following
+                    elif end == "packet":
+                        packet = lead + lz4.block(body, size=len(body) + rng.randrange(1, 20))
+                    else:
+                        body += bytes([rng.randrange(0, 255)]) + lz4.encode_sequence(
+                            lz4.Sequence(random_bytes(rng, rng.randrange(0, 20))))
+                        packet = lead + lz4.block(body) + following
+                    note = "offset %d after %s, %d extension bytes of 255, cut at the %s end" % (
+                        offset, before, len(extension), end)
+                    if end == "inside":
+                        note = "offset %d after %s, %d extension bytes of 255 and a last one inside the block" % (
+                            offset, before, len(extension))
+                    packets.append((code, packet, shape, note))
+
+    # the close of a long literal run at each residue of 32, in full beats, as
+    # the block's first sequence and after a short one
+    for residue, prefixed in itertools.product(range(32), (False, True)):
+        decoded = rng.randrange(16, 97)
+        lead = lz4.stored_block(random_bytes(rng, decoded))
+        body = bytearray()
+        if prefixed:
+            prefix = lz4.Sequence(random_bytes(rng, rng.randrange(0, 7)), rng.randrange(4, 19), 1)
+            decoded += len(prefix.literals)
+            prefix.offset = rng.randrange(1, decoded + 1)
+            decoded += prefix.match_length
+            body += lz4.encode_sequence(prefix)
+        literal_length = 32 * rng.randrange(1, 18) + residue
+        match_length = rng.randrange(4, 19)
+        decoded += literal_length
+        long_run = lz4.Sequence(random_bytes(rng, literal_length), match_length, rng.randrange(1, decoded + 1))
+        decoded += match_length
+        literals = random_bytes(rng, rng.randrange(0, 9))
+        decoded += len(literals)
+        if residue % 2:
+            offset, code = 0, lz4.ERROR_ZERO_OFFSET
+        else:
+            offset, code = rng.choice([decoded + 1, 65535]), lz4.ERROR_BEYOND_HISTORY
+        extension = b"\xff" * rng.randrange(1, 4)
+        body += lz4.encode_sequence(long_run) + bytes([len(literals) << 4 | 15]) + literals \
+            + struct.pack("<H", offset) + extension
+        if residue % 4 < 2:
+            packet = lead + lz4.block(body) + lz4.stored_block(random_bytes(rng, 20))
+            end = "block"
+        else:
+            packet = lead + lz4.block(body, size=len(body) + rng.randrange(1, 20))
+            end = "packet"
+        note = "offset %d after a run of %d literals%s, %d extension bytes of 255, cut at the %s end" % (
+            offset, literal_length, " after a short sequence" if prefixed else "", len(extension), end)
+        packets.append((code, packet, "full", note))
+
+    for code, packet, shape, note in packets:
+        result = lz4.decode_packet(packet)
+        assert result.error == code, (note, code, result.error)
+        assert lz4.decode_agrees(packet)
+    return packets
+
+
 def case_errors():
     case = Case("errors", 106, timeout_us=6000)
     rng = case.rng
@@ -1204,6 +1310,15 @@ def case_errors():
             assert result.error == lz4.ERROR_BLOCK_OVERRUN
             decode_counts(result)
             case.run(*clean_small(rng))
+
+    # A bad offset that the parser can read in one step with the sequence
+    # before it, followed by match extension bytes of 255 that run past the
+    # block. The offset comes first in the stream, so codes 3 and 4 are wrong.
+    for code, packet, shape, note in offset_before_extension_packets(rng):
+        result = case.run(packet, b"", cmp_shape=shape, note=note)
+        assert result.error == code
+        decode_counts(result)
+        case.run(*clean_small(rng), cmp_shape=shape)
     return case
 
 
