@@ -5,7 +5,7 @@ module lz4_append_engine_tb;
 
   import lz4_bench_pkg::*;
 
-  localparam int CMP_DEPTH    = 32768;
+  localparam int CMP_DEPTH    = 131072;
   localparam int NEW_DEPTH    = 8192;
   localparam int RECORD_DEPTH = 65536;
   localparam int OP_DEPTH     = 8192;
