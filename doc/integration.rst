@@ -250,13 +250,14 @@ dont-use         the kit's ``*xp*`` and ``*x1p*`` cells; flip-flops without a sc
                  scan flip-flops and clock gates in synthesis, which come from the
                  scan step and the clock gate wrapper; clock gates in layout
 clock            ``BUFx4``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` (LVT)
-hold-fix         ``HB1xp67`` to ``HB4xp67`` and ``BUFx2`` (LVT), freed from the
-                 ``*xp*`` bar for hold repair only
+hold-fix         ``HB1xp67`` to ``HB4xp67``, LVT and SLVT, freed from the ``*xp*``
+                 bar for every layout step (``BUFx2`` is not under the bar)
 tie              ``TIEHIx1``, ``TIELOx1`` (LVT)
 filler           ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to ``DECAPx10``, LVT and
                  SLVT
 tap              ``TAPCELL_ASAP7_75t_L``
-Vt               LVT and SLVT, SLVT 21.7% of the cells in the final layout
+Vt               LVT and SLVT, SLVT 22.0% of the 174,870 cells of the final layout
+                 of commit ec676b3 (final floorplan check)
 ===============  ==================================================================
 
 The per-layer resistance and capacitance for the estimates are in

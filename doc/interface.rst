@@ -93,7 +93,9 @@ low nibble plus 4, plus the extended bytes. An extended length adds bytes until
 one is not 255, each adding its value. The last sequence of a block ends after
 its literals, at the end of the block, and has no offset. A block of size zero
 is allowed and produces nothing. The packet must end (``cmp_tlast``) exactly at
-the end of a block.
+the end of a block. A packet may also hold no block (one null beat with
+``cmp_tlast``), which decodes nothing (*D* = 0) without an error, and the run
+goes on to its other phases.
 
 A match copies ``length`` bytes starting ``offset`` bytes back from the current
 output position, one byte at a time in effect, so an offset below the length
@@ -222,7 +224,9 @@ those of the decoded and appended stream, so a record's ``offset`` and
 ``length`` always describe bytes the encoder can copy from.
 
 The run ends (``STATUS.DONE``) after the last record has been taken on the
-candidate link. A run that stops on a decode error ends with ``STATUS.DONE``
+candidate link. A ``new_`` packet of no bytes (one null beat with
+``new_tlast``) sends no record, and the run ends once that beat is taken. A run
+that stops on a decode error ends with ``STATUS.DONE``
 and ``STATUS.ERROR``.
 
 Order on shared resources
@@ -245,17 +249,18 @@ Two inserts on one hash bank
    position order, and every lane holds until the round's last insert is
    written. The table equals that of inserting one position at a time.
 
-APB access to a core register during a core reset
+APB access to a core register or an unmapped address during a core reset
    The access completes with ``apb_pslverr`` high and read data 0, and a write
-   has no effect. This holds for an access that begins while the APB side
+   has no effect. Unmapped addresses answer so because the core decodes them. This holds for an access that begins while the APB side
    sees the core in reset (from at most three ``apb_clk`` cycles after
    ``core_rst_n`` falls until three after it rises) and for one that is
    waiting when the core reset is seen. APB-domain registers answer normally.
 
 Two commands in one write, or a command while busy
    ``CTRL`` bits are taken only when the engine is idle (``STATUS.BUSY`` low).
-   A command written while busy is ignored and sets ``STATUS.IGNORED``. When
-   idle, ``START`` with a drain bit in the same write performs only the drains,
+   A command written while busy is ignored and sets ``STATUS.IGNORED``. A
+   write with no command bit (bits 2:0 zero, or the byte 0 strobe low) is no
+   command. When idle, ``START`` with a drain bit in the same write performs only the drains,
    and the run is not started.
 
 Drain during traffic
@@ -273,8 +278,10 @@ APB3 with ``apb_pstrb`` (APB4 write strobes), 12-bit byte addresses, 32-bit
 data. ``apb_paddr[1:0]`` are ignored. Registers in the APB domain complete
 with no wait state. Core registers are reached through a request and
 acknowledge handshake and complete after about five to seven ``apb_clk``
-cycles. Unmapped addresses read 0, ignore writes and give no error. Writes to
-read-only registers are ignored. A register bit is written only when its
+cycles. Unmapped addresses (0x03C to 0xFFC) read 0, ignore writes and give no
+error, except while the APB side sees the core in reset, when they complete
+with ``apb_pslverr`` high as a core register does. Writes to read-only
+registers are ignored. A register bit is written only when its
 byte's strobe is high.
 
 =======  ===================  ======  ======  ===============================================
@@ -286,7 +293,7 @@ offset   name                 access  domain  description
 0x00C    ``STATUS``           RO      core    run and drain state
 0x010    ``DEC_BYTES``        RO      core    bytes decoded in the last run
 0x014    ``DEC_CYCLES``       RO      core    cycles from the first decoded byte to the last, inclusive
-0x018    ``DEC_BLOCKS``       RO      core    blocks decoded, stored blocks included
+0x018    ``DEC_BLOCKS``       RO      core    blocks decoded, stored and empty blocks included
 0x01C    ``DEC_SEQUENCES``    RO      core    sequences parsed, each token counted once
 0x020    ``REHASH_INSERTS``   RO      core    positions inserted by the rehash phase
 0x024    ``REHASH_CYCLES``    RO      core    cycles of the rehash phase, see below
@@ -305,7 +312,7 @@ offset   name                 access  domain  description
 bits   name                meaning
 =====  ==================  =========================================================
 0      ``BUSY``            a run or a drain is in progress
-2:1    ``PHASE``           0 idle, 1 decode, 2 rehash, 3 match
+2:1    ``PHASE``           0 idle or draining only, 1 decode, 2 rehash, 3 match
 3      ``DONE``            the last run has ended; cleared by ``START``
 4      ``ERROR``           the last run stopped on a decode error; cleared by ``START``
 7:5    ``ERROR_CODE``      the error's code, 0 when none
@@ -317,7 +324,13 @@ bits   name                meaning
 Counters are 32 bits, wrap, and are cleared when a run starts. Each counts
 only in its own phase of the run and keeps its value after it, so beats
 discarded by a drain are not counted. After a decode error ``DEC_BLOCKS`` and
-``DEC_SEQUENCES`` hold what was counted before the error.
+``DEC_SEQUENCES`` hold what was counted before the error. The block and the
+sequence in which the error lies are not counted.
+
+``DONE``, ``ERROR`` and ``ERROR_CODE`` are set when a decode error is found.
+While the rest of the failed packet is then drained, ``STATUS`` shows
+``BUSY`` and ``DRAIN_CMP`` with ``PHASE`` 0, and a drain with no run shows
+``BUSY`` and its drain bit with ``PHASE`` 0.
 
 ``DEC_CYCLES`` counts from the cycle in which the first output byte of the run
 is produced to the cycle in which the last one is, both included, so
@@ -349,7 +362,11 @@ resume, and decodes the packet again instead.
 
 ``REHASH_CYCLES`` counts from the first cycle of the rehash phase to the cycle
 in which its last insert is presented to the hash table, both included (1 if
-there is nothing to insert).
+there is nothing to insert). The first inserts are presented in the phase's
+ninth cycle, and the rounds of four positions (the last one fewer) follow
+without a gap. A round of *n* inserts, *k* of them to even buckets (hash bank
+0), takes max(*k*, *n* - *k*) cycles, so the register reads 8 plus the sum of
+max(*k*, *n* - *k*) over the rounds.
 
 ``LOOKUP_LATENCY`` is the largest number of cycles, over the run's records that
 come from a bucket read, from the cycle in which the bucket read is issued to

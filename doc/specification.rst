@@ -252,7 +252,8 @@ because the packet's last command must carry ``cmd_last``.
 Every unit stays inside its block. An open takes no byte past the block's end,
 and in the literal mode a run whose *n* remaining literals exceed the bytes
 left in the block is a block overrun (code 3), found in the first step after
-the open or the header, before any chunk of it is taken. The bytes that the
+the open or the header (the adding step of a counted length), before any chunk
+of it is taken. The bytes that the
 open held then never get a command, so no byte of the next block is decoded and
 nothing is pushed after the error.
 
@@ -279,15 +280,23 @@ extension bytes are read from the ring at the head, so no field waits for the
 window copy. Extension bytes are taken up to and including the first one below
 255, so the taken bytes are a run of 255s and at most one last byte, and their
 sum is 255 times the run plus that byte. A token whose first extension byte is
-255 takes itself and up to four extension bytes in one step and adds their sum
-at once, which covers literal lengths up to 1,034. Further extension bytes are
-taken up to 16 a step and only counted, and one more step then adds 255 times
-the count and the last byte from registers, which keeps the multiply out of the
-step loop. A literal length of 65,536 (257 extension bytes) thus takes the
-header step, 16 counting steps and the adding step, 18 steps for 258 bytes.
+255 takes itself and up to 15 extension bytes in one step. Where the bytes end
+within the first four, which covers literal lengths up to 1,034, it adds their
+sum at once. Otherwise it counts the 255s past the fourth, further extension
+bytes are taken up to 16 a step and only counted, and one more step then adds
+255 times the count and the last byte from registers, which keeps the multiply
+out of the step loop. That adding step also takes the run's first literal
+chunk, since a step that takes nothing there would cost an input bubble. A
+literal length of 65,536 (257 extension bytes) thus takes the header step, 16
+counting steps and the adding step, 18 steps for 258 bytes and the run's first
+chunk.
 Match extension bytes of a match that goes on are taken one a step, because
 such a match gives 255 output bytes for each of them. Errors are found in
-stream order, as the interface document requires.
+stream order, as the interface document requires. When the second of two whole
+sequences in a step has a match that goes on past an extension byte of 255,
+its command is held back for the general path, and the sequence goes to the
+commit stage as a check-only entry in the same step, so that its offset is
+checked before any error in the extension bytes that follow.
 
 The extractor finds the first unit's literal bytes 0 (close, chunk), 1 or 2
 (whole, open) or 4 (stored data behind its size word) bytes into the window.
@@ -826,8 +835,9 @@ that lies 512 bytes or more behind the byte it produces is no longer in the
 ring, the partial row or the previous chunk, so the engine obtains it only by
 reading its line from the SRAM, in the chunk itself or earlier into the
 read-ahead buffer or the source store. For a section of *N* output bytes cut
-into spans of at most 512 bytes, let *W*\ :sub:`b` be the number of rows of
-bank *b* that the section writes, and *R*\ :sub:`b` the number of distinct
+into spans of 512 bytes from its first output byte (the last span shorter),
+let *W*\ :sub:`b` be the number of rows of bank *b* in which the section
+writes any byte, and *R*\ :sub:`b` the number of distinct
 lines of bank *b* that hold such source bytes, counted in each span and added
 over the spans. A design that holds no line from one span to the next takes
 at least max\ :sub:`b` (*W*\ :sub:`b` + *R*\ :sub:`b`) cycles. A section is
@@ -1089,7 +1099,7 @@ stream or a section of one, let *r* be its output bytes over its compressed
 bytes, counting every compressed byte (size words, tokens, extension bytes,
 literals, offsets and stored bytes). It can then decode at most 16\ *r* output
 bytes a cycle, and the engine must decode min(16, 16\ *r*). Where 16\ *r* is
-16 or more, the output rate is measured against 16. Below that, the parser
+above 16, the output rate is measured against 16. At 16 or below, the parser
 must take one beat in every cycle, and the measure is the number of input
 bubbles: cycles from the first beat taken to the beat with ``cmp_tlast``, both
 included, in which ``cmp_tvalid`` is high and ``cmp_tready`` is low.
@@ -1116,9 +1126,8 @@ compressed block       2 per block       the block's last sequence, which has no
                                          the block in a step that takes nothing after it;
                                          the size word takes a step of its own; a first
                                          sequence with 255 as its first extension byte takes
-                                         a further step for its header and up to four
-                                         extension bytes, and a longer length one step to
-                                         add its counted bytes
+                                         a further step for its header and up to 15
+                                         extension bytes
 =====================  ================  =====================================================
 
 A packet adds none. The count starts at the first beat taken, and for the
@@ -1130,10 +1139,14 @@ beats or follows such blocks, because a longer block lets the scan catch up at
 for 5 to 32 bytes, and a run of blocks under 12 bytes loses up to one cycle a
 block. A compressed block holding one literal-only sequence of *L* < 28 bytes
 takes two steps (size word, then the sequence) for *L* + 5 bytes. A block that starts with a run of 4,096
-literals or more takes its size word, its token with four extension bytes,
-the remaining extension bytes 16 a step, which is the input rate, and the
-adding step, so it costs at most the two bubbles listed. Blocks of a kilobyte
-or more of stored data or of sequences show none.
+literals or more takes its size word, its token with 15 extension bytes, the
+remaining extension bytes 16 a step, which is the input rate, and the adding
+step, which also takes the run's first chunk, so it costs at most the two
+bubbles listed. Inside a block, a sequence of 1,035 literals or more takes the
+close of the sequence before it, its header and any further extension bytes
+16 a step, of which at most two steps take almost nothing, and then its adding
+step with the run's first chunk. Blocks of a kilobyte or more of
+stored data or of sequences show none.
 
 Matches of 274 or more bytes take their extension bytes one a step, but they
 give *r* well above 1, so they are not listed.
@@ -1267,8 +1280,8 @@ The RTL was first frozen at commit 27fca70. It was reopened because the
 decode sections of the testbench showed literal-heavy, stored and
 constant-offset streams below 16 bytes a cycle, and frozen again at commit
 6897de0. It was reopened once more for the bank 0 group streams of design
-review R4-5 and R4-6, and it is frozen now at commit cb7df46, which holds the
-changes below. From a freeze on, an RTL change
+review R4-5 and R4-6, and for two token parser defects found at the ports, and
+it is frozen now at commit ec676b3, which holds the changes below. From a freeze on, an RTL change
 needs a reason from a report, a review or a failing test, and the change is
 listed here with its reason and commit.
 
@@ -1299,6 +1312,14 @@ so that entry numbers 10 to 15 read zero    of the ten entries by a 4-bit number
                                             the RTL past the tenth, where the netlist gives
                                             some value, and the check cannot settle that
                                             without first proving such numbers unreachable
+token parser: a second sequence whose       an offset error in such a sequence was reported as
+match goes on past an extension byte of     a block overrun or a packet end when its extension
+255 goes to the commit stage as a           ran past the block or the packet (``STATUS`` 0x78
+check-only entry in the step that reads it  where code 1 was due)
+token parser: the header step of a long     literal lengths of 1,035 or more cost two input
+literal length reads up to 15 extension     bubbles in every such sequence, not only at a
+bytes, and the adding step takes the        block's start (15 to 21 for a block of twelve
+run's first chunk                           sequences of 1,035 to 2,000 literals)
 ==========================================  ===================================================
 
 The parser change is commit ef6446a. The copy engine's shared row pairs, ring
@@ -1310,7 +1331,11 @@ read-ahead is commit 6897de0, and it lifts the 256\ *k* + 32 to 40 group to
 they lift the two bank 0 group streams to 16.27 and 16.09 bytes a cycle. The
 read-ahead's length test is commit 89d667e, and the store's AND-OR read is
 commit cb7df46, which changes no value that the planner can select (it selects
-only entries 0 to 9). The synthesis derate of commit
+only entries 0 to 9). The parser's check-only entry and adding step are
+commit dd9fdef, its longer header step is commit fef62f7, and commit ec676b3
+takes the adding step's chunk off the low six bits of the sum, because the
+layout of fef62f7 placed 205 ps outside the required time on the path from the
+head through the full sum. The synthesis derate of commit
 23210ec and the outline of commit 6b854f9 go with the store (see Budgets and
 Floorplan).
 
