@@ -16,7 +16,8 @@ source store that close R4-5 and R4-6 were reviewed from the requirements and
 the changed specification alone, before the RTL was written, which gave SS-1
 to SS-17, and the unit testbench written for those cases then found SS-18.
 The equivalence check of the store's placed netlist gave no answer, and its
-cause is entered as SS-19. Each row gives the failing case, its
+cause is entered as SS-19. Two token parser defects seen at the ports of the
+RTL frozen at cb7df46 are TP-1 and TP-2. Each row gives the failing case, its
 severity, the fix that is now in the specification, and the bench run or flow
 run that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -549,3 +550,23 @@ F-1 onwards.
        cb7df46). The three older reads are left as they are.
      - ``make equiv`` in ``make ci`` (equivalent in 70 s on the placed
        netlist; runs/equivalence-store-read.rst)
+   * - TP-1
+     - When one step takes two whole sequences and the second one's match
+       goes on past an extension byte of 255, the second offset was checked
+       only with the command that ends the extension. An extension cut by the
+       block's or the packet's end was reported as code 3 or 4 where the
+       offset's code 1 or 2 was due.
+     - moderate
+     - The held sequence goes to the commit stage as a check-only entry in the
+       step that reads it (commit dd9fdef).
+     - ``test=errors`` (115 runs of bad offsets ahead of extension bytes of
+       255; 17 failed before the change)
+   * - TP-2
+     - A literal length of 1,035 or more took three steps that take almost
+       nothing with the close before it, so every such sequence inside a
+       block cost input bubbles (77 against 8 on four blocks of twelve).
+     - moderate
+     - The header step reads up to 15 extension bytes, and the adding step
+       takes the run's first chunk (commits dd9fdef, fef62f7 and ec676b3).
+     - ``test=lengths`` (ten input-rate sections of long literal lengths and
+       of literal-only blocks of 20,000 to 70,000 literals)

@@ -344,3 +344,21 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (routing and DRC pass)
      - 172,506 (134,889 synthesized)
      - signoff-store-merged
+   * - token parser mends with the adding step's chunk before the full sum (``make final NUM_CORES=14`` on fef62f7)
+     - final
+     - -28.5 (flow's extraction; -205.0 at placement, -33.1 after the tree, -37.1 before the ECO)
+     - -2,179
+     - +8.8 (FF)
+     - not read
+     - 0 (router)
+     - not read
+     - parser-offset-bubbles
+   * - chunk taken off the sum's low bits (``make final NUM_CORES=14`` on ec676b3)
+     - final
+     - +3.8 (flow's extraction; +12.9 at placement, +10.8 after the tree, -16.8 before the ECO)
+     - 0
+     - +10.9 (FF)
+     - 7,555 tracks over 115% after global route, 0 edges short of tracks
+     - 0 (router)
+     - 157,789 placed, 52.39%; 174,870 final
+     - parser-offset-bubbles
