@@ -158,6 +158,10 @@ STORE_ENTRIES = rtl_localparam("STORE_ENTRIES")
 
 MIN_RESET_PS = 40000
 
+# Idle cycles before a paused full beat, enough for the parser to take every
+# byte before it
+PAUSE_CYCLES = 8
+
 
 def block_kinds(packet):
     """Stored and compressed blocks of a clean packet."""
@@ -325,8 +329,9 @@ class Case:
 
     # streams
 
-    def beats(self, data, shape):
-        """Splits a packet into beats of (bytes, keep, last, gap)."""
+    def beats(self, data, shape, pauses=frozenset()):
+        """Splits a packet into beats of (bytes, keep, last, gap). Full beats
+        whose index is in pauses wait PAUSE_CYCLES idle cycles."""
         rng = self.rng
         beats = []
         position = 0
@@ -335,6 +340,8 @@ class Case:
             gap = 0
             if shape == "full":
                 size = min(16, len(data) - position)
+                if position // 16 in pauses:
+                    gap = PAUSE_CYCLES
             elif shape == "random":
                 roll = rng.random()
                 if roll < 0.06:
@@ -381,12 +388,12 @@ class Case:
         value |= gap << 148
         return value
 
-    def queue(self, which, data, shape="full", garbage=None, lead_null=False):
+    def queue(self, which, data, shape="full", garbage=None, lead_null=False, pauses=frozenset()):
         if garbage is None:
             garbage = shape != "full"
         target = self.cmp if which == CMP else self.new
         start = len(target)
-        beats = self.beats(data, shape)
+        beats = self.beats(data, shape, pauses)
         if lead_null:
             beats.insert(0, (b"", 0, False, 0))
         for beat in beats:
@@ -396,12 +403,12 @@ class Case:
     # runs
 
     def run(self, packet, new_data, cmp_shape="full", new_shape="full", during=None,
-            counters="full", ready_high=True, figure=None, queue_new=None, note="run"):
+            counters="full", ready_high=True, figure=None, queue_new=None, note="run", cmp_pauses=frozenset()):
         """One run with its checks; during() adds operations while it runs."""
         result = lz4.run(packet, new_data)
         if result.error:
             assert lz4.decode_agrees(packet), "error case depends on detection order"
-        self.queue(CMP, packet, cmp_shape)
+        self.queue(CMP, packet, cmp_shape, pauses=cmp_pauses)
         if not result.error:
             self.queue(NEW, new_data, new_shape)
             self.records.extend(result.records)
@@ -946,6 +953,79 @@ def extension_step_packet(rng):
     return builder
 
 
+def token_position(builder):
+    """Packet position of the next sequence's token."""
+    pending = sum(len(lz4.encode_sequence(sequence)) for sequence in builder.pending)
+    return len(builder.packet) + 4 + pending
+
+
+def aligned_lead(rng, builder, beat_byte):
+    """A sequence of 40 or more literals and a 4-byte match, ending where the
+    next token falls on byte beat_byte of a beat."""
+    literal_length = 40
+    while True:
+        trial = lz4.Sequence(bytes(literal_length), 4, 1)
+        if (token_position(builder) + len(lz4.encode_sequence(trial))) % 16 == beat_byte:
+            break
+        literal_length += 1
+    builder.add(random_bytes(rng, literal_length), 4, spread_offset(rng, builder.decoded() + literal_length))
+
+
+def run_after_length(rng, extension_bytes, run):
+    """Literals for a literal length of exactly extension_bytes extension
+    bytes, starting with run bytes of 255 and a byte below 255."""
+    literal_length = 15 + 255 * (extension_bytes - 1) + rng.randrange(0, 255)
+    literals = bytearray(random_bytes(rng, literal_length))
+    literals[:run] = b"\xff" * run
+    literals[run] = rng.randrange(0, 255)
+    return bytes(literals)
+
+
+def extension_end_packet(rng):
+    """Literal lengths whose last extension byte falls on each byte of the
+    scan's window, each followed by literals that start with every run of
+    255s that still ends inside the window.
+
+    With the ring full, a token's own step sees the 15 bytes after the token,
+    so the last of e extension bytes is its byte e - 1. A token whose one
+    extension byte is below 255 takes this step only when its whole sequence
+    is in the ring and its match goes on past an extension byte of 255, which
+    gives byte 0. Twelve long matches before it stall the parser on the
+    command queue, so that the ring fills. Later steps read 16 bytes from
+    the head, which at 16 bytes a beat stays 16 bytes behind the token. For
+    those the token is put on byte 14 of a beat and the next beat is paused,
+    so that the token's step takes one extension byte and each later step
+    one beat, and the last of e extension bytes is byte e - 2. Returns the
+    packet's builder and the beats to pause."""
+    builder = lz4.StreamBuilder(rng)
+    for end in range(14):
+        for run in range(1, 15 - end):
+            if end == 0:
+                for _ in range(12):
+                    builder.add(random_bytes(rng, 1), rng.randrange(60, 100), spread_offset(rng, builder.decoded() + 1))
+                literals = bytearray(random_bytes(rng, rng.randrange(16, 20)))
+                literals[:run] = b"\xff" * run
+                literals[run] = rng.randrange(0, 255)
+                match_length = rng.randrange(274, 400)
+            else:
+                aligned_lead(rng, builder, (3 * run + end) % 16)
+                literals = run_after_length(rng, end + 1, run)
+                match_length = 4
+            available = builder.decoded() + len(literals)
+            builder.add(bytes(literals), match_length, spread_offset(rng, available))
+        builder.close_block(random_bytes(rng, 3))
+
+    pauses = set()
+    for end in range(16):
+        for run in range(1, max(2, 16 - end)):
+            aligned_lead(rng, builder, 14)
+            pauses.add(token_position(builder) // 16 + 1)
+            literals = run_after_length(rng, end + 2, run)
+            builder.add(literals, 4, spread_offset(rng, builder.decoded() + len(literals)))
+        builder.close_block(random_bytes(rng, 3))
+    return builder, frozenset(pauses)
+
+
 def case_lengths():
     case = Case("lengths", 104)
     rng = case.rng
@@ -1070,6 +1150,13 @@ def case_lengths():
     for name, builder in sections:
         assert builder.decoded() < len(builder.packet), name
     run_sections(case, sections)
+
+    # the end of a literal length's extension bytes at each byte of the window,
+    # then literals that start with 255s
+    builder, pauses = extension_end_packet(rng)
+    new_data = repeating_new_data(rng, builder.output, 16)
+    case.run(builder.packet, new_data, cmp_pauses=pauses, note="extension ends with 255s after, full beats")
+    case.run(builder.packet, new_data, cmp_shape="random", note="extension ends with 255s after, random beats")
     return case
 
 
