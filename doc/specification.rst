@@ -1215,10 +1215,12 @@ at 53.6% there (standard cells 21,702 um2, taps 243 um2), and the outline was
 sized again: 418.8 um by 279.2 um, with the notch from x = 209.4 um and y =
 139.6 um. The bounding box covers 116,929 um2 and the core inside the L (1.1
 to 1.3 um in from every edge, on the site and row grid) 86,121 um2, which the
-script expects to fill to 52.1%. The placement on it measured 52.4%. The macros are eight window macros
+script expects to fill to 52.1%. The placement of the RTL frozen at ec676b3
+measures 52.39% on it. The macros are eight window macros
 of 33.25 by 84 um and two hash macros of 8.36 by 33.6 um. Sign-off counts the bounding
 box for ``die_area_um2`` and ``utilisation_pct``, so our floorplan check
-measures utilization over the L-shaped core. The locked die-area goal still
+measures utilization over the L-shaped core, and fails a placed layout outside
+51.5% to 52.5%. The locked die-area goal still
 holds the first outline's 97,691 um2.
 
 The notch is kept free of rows, cells and wires on every layer, either as a
