@@ -9,10 +9,10 @@ has its own clock tree, power grid up to M9 and scan chains, and its sign-off
 timing is the flat timing of this one level.
 
 Unless a figure says otherwise, it comes from the layout that ``make final
-NUM_CORES=14`` built (floorplan to route on commit f39b7c2, the ECO on commit
-94a6026), and from ``make signoff NUM_CORES=14`` on that build (commit
-f2f26d2), which ran ``make extract``, the whole sign-off run, ``make views``
-and ``make check-views``, as ``runs/signoff-store-merged.rst`` records.
+NUM_CORES=14`` built on commit ec676b3, and from ``make signoff NUM_CORES=14``
+on that build (clean checkout of commit b3482cd), which ran ``make extract``,
+the whole sign-off run, ``make views`` and ``make check-views``, as
+``runs/signoff-parser.rst`` records.
 
 .. include:: pin_map.rst
 
@@ -34,12 +34,12 @@ sit close to that mean.
 ==============  ======  ==================  ================================
 clock           corner  mean arrival (ps)   port registers
 ==============  ======  ==================  ================================
-``core_clk``    SS      302.6               553, within 29.6 ps of the mean
-``core_clk``    TT      229.7               553, within 23.1 ps of the mean
-``core_clk``    FF      188.5               553, within 19.0 ps of the mean
-``apb_clk``     SS      79.4                83, within 1.3 ps of the mean
-``apb_clk``     TT      59.6                83, within 1.3 ps of the mean
-``apb_clk``     FF      48.5                83, within 1.5 ps of the mean
+``core_clk``    SS      302.6               553, within 23.9 ps of the mean
+``core_clk``    TT      229.6               553, within 16.4 ps of the mean
+``core_clk``    FF      188.4               553, within 12.5 ps of the mean
+``apb_clk``     SS      66.9                83, within 0.4 ps of the mean
+``apb_clk``     TT      49.0                83, within 0.5 ps of the mean
+``apb_clk``     FF      38.8                83, within 0.5 ps of the mean
 ==============  ======  ==================  ================================
 
 These are sign-off's figures (its clock check in the run above), on its own
@@ -136,27 +136,27 @@ arrival at the pin with the 5% derate that the top applies to the model's
 arcs. ``make check-views`` finds every port of these figures within 0.5 ps
 of the flat block on the unsafe side. Each output is driven by a buffer
 placed at its pin, so the model's load tables start near the outside load.
-The largest differences are +0.75 ps (the late clock to output of
-``apb_pslverr`` at SS, on the safe side) and -0.23 ps (the early clock to
-output of ``cmp_tready`` and ``cand_data[5]`` at SS). On the safe side, APB
-inputs ask up to 16.0 ps more setup in the model than in the flat block.
+The largest differences are +0.57 ps (the late clock to output of
+``cand_data[0]`` at FF, on the safe side) and -0.28 ps (the early clock to
+output of ``cmp_tready`` at FF). On the safe side, APB inputs ask up to
+13.0 ps more setup in the model than in the flat block.
 
 =========  ======  ==========  =========  =====================  ======================
 ports      corner  setup (ps)  hold (ps)  clock to output, late  clock to output, early
 =========  ======  ==========  =========  =====================  ======================
-cmp_t*     SS      52.7        187.5      583.2                  423.7
-new_t*     SS      72.0        242.5      733.7                  567.2
-cand_*     SS      145.3       193.3      657.0                  412.2
-apb_p*     SS      558.9       6.5        406.0                  210.8
-cmp_t*     FF      3.1         130.3      354.5                  251.5
-new_t*     FF      35.5        155.4      416.4                  334.9
-cand_*     FF      67.6        130.3      382.0                  244.1
-apb_p*     FF      282.2       12.7       221.9                  115.4
+cmp_t*     SS      50.2        220.3      587.6                  481.7
+new_t*     SS      91.1        255.4      716.9                  556.6
+cand_*     SS      98.8        230.7      723.9                  404.7
+apb_p*     SS      446.1       -24.9      350.1                  162.9
+cmp_t*     FF      3.6         144.9      363.6                  282.0
+new_t*     FF      49.7        160.2      426.9                  325.9
+cand_*     FF      34.4        148.7      429.9                  242.8
+apb_p*     FF      232.3       -5.3       185.3                  90.4
 =========  ======  ==========  =========  =====================  ======================
 
 With the budgets above and sign-off's extraction, the worst port slack in
-``func`` is +24.3 ps for setup at SS (``new_t*``) and +17.6 ps for hold at FF
-(``apb_p*``). The block keeps +12.4 ps of hold at FF inside it at sign-off,
+``func`` is +33.7 ps for setup at SS (``cmp_t*``) and +6.1 ps for hold at FF
+(``new_t*``). The block keeps +8.1 ps of hold at FF inside it at sign-off,
 which covers the 6 ps that flat timing at the top has read worse than the
 block alone on this kit.
 
@@ -166,19 +166,19 @@ Power and IR drop
 =============================  ============================================
 figure                         value
 =============================  ============================================
-power on the workload, TT      136.4 mW (estimate)
+power on the workload, TT      136.8 mW (estimate)
 of which SRAM macros           81.8 mW (estimate)
-registers and combinational    27.5 mW and 15.4 mW
-clock tree                     11.7 mW
+registers and combinational    27.5 mW and 15.6 mW
+clock tree                     11.9 mW
 leakage                        1.9 mW
 static drop, VDD               1.12% (7.8 mV), at a hash macro (estimate)
-static drop, VSS               1.29% (9.1 mV), at a hash macro (estimate)
+static drop, VSS               1.30% (9.1 mV), at a hash macro (estimate)
 =============================  ============================================
 
 The drop is measured with ideal supplies on the block's M9 straps. The
 specification allows 3% per rail in all, and drops of the levels add, so the
 top's grid, from its bumps to the block's straps, may drop at most 1.88% on
-VDD (about 13 mV) and 1.71% on VSS (about 12 mV) while this block draws the
+VDD (about 13 mV) and 1.70% on VSS (about 12 mV) while this block draws the
 workload's power.
 
 Estimates
@@ -197,7 +197,7 @@ Hand-off views
 (``build/flow/layout/results/asap7/lz4_append_engine/base/6_final.odb``) into
 ``build/flow/views``, and ``make check-views`` reads them back against the
 block. No view is committed. From a clean checkout, ``make final
-NUM_CORES=14`` builds the layout first (about 20 minutes on 15 cores), then
+NUM_CORES=14`` builds the layout first (26 minutes on 15 cores for ec676b3), then
 ``make views NUM_CORES=14`` and ``make check-views NUM_CORES=14`` take a few
 minutes each. The layout stages record the thread count, so every later target
 must be given the same ``NUM_CORES``, or the layout is built again.
@@ -232,7 +232,7 @@ the mode's own constraints the timer credits each port path with the clock
 reconvergence pessimism of the tree that its register shares with the
 reference register, and a number counted from the clock pin shares no tree.
 Each port's budget therefore carries the credit of its worst path under the
-mode's own constraints: 0 to 19.5 ps at SS and 0 to 11.3 ps at FF on this
+mode's own constraints: 0 to 20.8 ps at SS and 0 to 19.5 ps at FF on this
 layout, listed in the header by range. The worst path of every port then has
 the same slack under both files, which ``make check-views`` holds.
 

@@ -362,3 +362,12 @@ by ``make signoff SIGNOFF_ARGS=--record`` and committed as written.
      - 0 (router)
      - 157,789 placed, 52.39%; 174,870 final
      - parser-offset-bubbles
+   * - ``make signoff`` with ``--record`` (clean checkout of b3482cd, layout of ec676b3)
+     - sign-off, SIGNOFF OPEN (28 passed, faults 8 of 8 among them; goals open on the die area alone)
+     - +10.6 (SS)
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0 (routing and DRC pass)
+     - 174,870 (134,957 synthesized)
+     - signoff-parser
