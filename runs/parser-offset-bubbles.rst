@@ -1,5 +1,5 @@
 Token parser: offset checks of held sequences and long literal lengths
-=====================================================================
+======================================================================
 
 Two defects of the token parser were seen at the ports on the RTL frozen at
 commit cb7df46. Both were mended in the RTL (commits dd9fdef, fef62f7 and
