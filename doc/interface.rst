@@ -251,8 +251,9 @@ Two inserts on one hash bank
 
 APB access to a core register or an unmapped address during a core reset
    The access completes with ``apb_pslverr`` high and read data 0, and a write
-   has no effect. Unmapped addresses answer so because the core decodes them. This holds for an access that begins while the APB side
-   sees the core in reset (from at most three ``apb_clk`` cycles after
+   has no effect. Unmapped addresses answer so because the core decodes
+   them. This holds for an access that begins while the APB side sees the
+   core in reset (from at most three ``apb_clk`` cycles after
    ``core_rst_n`` falls until three after it rises) and for one that is
    waiting when the core reset is seen. APB-domain registers answer normally.
 
@@ -260,8 +261,8 @@ Two commands in one write, or a command while busy
    ``CTRL`` bits are taken only when the engine is idle (``STATUS.BUSY`` low).
    A command written while busy is ignored and sets ``STATUS.IGNORED``. A
    write with no command bit (bits 2:0 zero, or the byte 0 strobe low) is no
-   command. When idle, ``START`` with a drain bit in the same write performs only the drains,
-   and the run is not started.
+   command. When idle, ``START`` with a drain bit in the same write performs
+   only the drains, and the run is not started.
 
 Drain during traffic
    ``DRAIN_CMP`` discards ``cmp_`` beats up to and including the next
