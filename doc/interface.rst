@@ -361,13 +361,15 @@ defines 99 bytes before its error, so ``DEC_BYTES`` reads at most 99 after it.
 Software must not take ``DEC_BYTES`` after an error as a point from which to
 resume, and decodes the packet again instead.
 
+The parameter ``HASH_LANES`` (4 to 8, default 4) sets the number of rehash lanes.
+
 ``REHASH_CYCLES`` counts from the first cycle of the rehash phase to the cycle
 in which its last insert is presented to the hash table, both included (1 if
 there is nothing to insert). The first inserts are presented in the phase's
-ninth cycle, and the rounds of four positions (the last one fewer) follow
-without a gap. A round of *n* inserts, *k* of them to even buckets (hash bank
-0), takes max(*k*, *n* - *k*) cycles, so the register reads 8 plus the sum of
-max(*k*, *n* - *k*) over the rounds.
+ninth cycle, and the rounds of ``HASH_LANES`` positions (4 by default, the
+last round fewer) follow without a gap. A round of *n* inserts, *k* of them to
+even buckets (hash bank 0), takes max(*k*, *n* - *k*) cycles, so the register
+reads 8 plus the sum of max(*k*, *n* - *k*) over the rounds.
 
 ``LOOKUP_LATENCY`` is the largest number of cycles, over the run's records that
 come from a bucket read, from the cycle in which the bucket read is issued to

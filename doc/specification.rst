@@ -1112,7 +1112,8 @@ ring takes a beat while it holds 47 bytes or fewer, so two steps in a row that
 take almost nothing are absorbed, and the third one costs a bubble. The input
 buffer's second beat gives no lasting slack, because the ring takes at most
 one beat a cycle, so once filled it stays filled. Steps that take almost
-nothing happen only at block boundaries.
+nothing happen at block boundaries, and inside a block at most two in a row,
+before a literal length of 1,035 or more.
 
 Input bubbles
 ~~~~~~~~~~~~~
